@@ -272,18 +272,19 @@ high. Completions leave in request order.
 
 A failing chunk does not stop its request: later chunks are still
 decompressed. The status is ``CANCELLED`` if the request was cancelled,
-otherwise that of the first failing chunk by index, otherwise ``OK``. A read
-error on a chunk's data takes precedence over the lane's CRC or format result
-for that chunk. ``good`` and ``first_bad`` of a cancelled request count only
+otherwise that of the first failing chunk by index, otherwise ``OK``. Within
+one chunk a read error takes precedence over the lane's CRC or format result,
+and both over a write error. ``good`` and ``first_bad`` of a cancelled request count only
 chunks that retired before the cancel took effect and are informative only.
 
 Request rules
 -------------
 
 - Chunks retire in order from a 32-entry window. A chunk retires when its lane
-  has reported its end, every line of it has been written and every write
-  response is in. A cancelled chunk retires once its lane has acknowledged the
-  flush and no read, line or write response of it is outstanding.
+  has reported its end, no read of it is outstanding, every line of it has
+  been written and every write response is in. A cancelled chunk retires once
+  its lane has acknowledged the flush (or it was never given to a lane) and no
+  read, line or write response of it is outstanding.
 - A request completes when it is the oldest in the request table, it has no
   chunk in the window and no descriptor read outstanding, and either all its
   chunks have retired or it was cancelled. A submit with ``count`` 0 completes
@@ -294,6 +295,13 @@ Request rules
   second beat of a burst whose first beat has been sent. A cancel for an ID
   that is not in the table (never submitted, or already completed) has no
   effect. A cancel produces no completion of its own.
+- A cancel accepted before the request's last write response has been
+  received gives ``CANCELLED``. A cancel accepted after the completion has
+  been transferred has no effect. Between the two, either outcome is correct.
+- From the 11th cycle after a cancel was accepted, no write burst of the
+  request is started: no AW and no first W beat of it is presented. Bursts
+  whose AW or first W beat was presented before then are completed, with their
+  beats leaving as ``axiw_wready`` allows.
 - Two requests with one ID are independent, except that a cancel of the ID
   marks both. Their completions leave in request order.
 - Chunks of different requests whose destinations overlap are written in an
@@ -433,8 +441,10 @@ Resets
 ``rst_n`` resets the whole clk domain, lanes included: the request table,
 window, all counters and every transaction in flight are discarded, and
 ``cmd_ready``, ``cpl_valid``, ``axir_arvalid``, ``axir_rready``,
-``axiw_awvalid``, ``axiw_wvalid`` and ``axiw_bready`` are low while it is
-asserted and in the cycle after. The fabric's AXI ports and the requester must
+``axiw_awvalid``, ``axiw_wvalid``, ``axiw_bready`` and ``pwr_off_ack`` are low
+from the first ``clk`` edge after ``rst_n`` falls until the block has left
+reset. ``rst_n`` must be held low for at least 16 ``clk`` cycles with the clock
+running. The fabric's AXI ports and the requester must
 be reset together with ``rst_n``: transactions that were open when it was
 asserted are discarded on both sides before it is released, because the block
 keeps no record of them. Registers in the cfg_clk domain keep their values.
@@ -444,9 +454,12 @@ in the cfg_clk domain and reaches the clk domain by the handshake. Until then
 the clk domain keeps the last value it received. Requests in flight are not
 affected. No access is acknowledged while cfg_clk is in reset.
 
-An access in the first cycle after either reset is released is taken normally:
-a command is accepted in the second cycle after ``rst_n`` rises, and a register
-access in the first ``cfg_clk`` cycle after ``cfg_rst_n`` rises is acknowledged.
+An access in the first cycle after either reset ends is taken normally.
+``cmd_ready`` rises no later than 8 ``clk`` cycles after ``rst_n`` rises, and a
+command held on the port across the release is accepted in the first cycle in
+which ``cmd_ready`` is high. ``reg_req`` raised in the first ``cfg_clk`` cycle in
+which the cfg_clk domain has left reset (at most 3 cycles after ``cfg_rst_n``
+rises) is acknowledged.
 
 Lane boundary
 -------------

@@ -1,0 +1,244 @@
+wadena-dcmp integration notes
+=============================
+
+wadena-dcmp is delivered as one hard macro of 542 x 271 um for the I/O complex.
+It contains the top level ``dcmp`` on VDD and eight hardened lanes
+(``dcmp_lane``) on VDDL, a rail that the chip switches off between streaming
+bursts. It runs on a 937.5 MHz ``clk`` with a 250 MHz ``cfg_clk`` for its
+registers. Its ports, data formats, registers and handshakes are given in the
+interface specification, and its design, floorplan and clocking in the plan.
+
+Deliverables
+------------
+
+The Makefile builds each view from a clean checkout of the repository.
+
+=============  ===============================================================
+view           content
+=============  ===============================================================
+GDS            the block with both levels merged, lanes and SRAMs included
+LEF            abstract of ``dcmp`` for the chip floorplan, and the lane
+               abstract ``dcmp_lane`` that the top level was built with
+Liberty        ``dcmp`` and ``dcmp_lane`` at SS (0.63 V, 100 C) and FF
+               (0.77 V, 0 C)
+netlist        Verilog of ``dcmp`` with the eight lane instances, and of
+               ``dcmp_lane``
+SPEF           both levels at each corner
+SDC            ``dcmp`` in the modes ``func``, ``lanes_off`` and ``shift``, and
+               ``dcmp_lane`` in ``func`` and ``shift``
+UPF            both power domains, the supply states and the clamps
+=============  ===============================================================
+
+The SRAM macros have typical views only. Timing through them is derated in
+sign-off, and any IR or power figure that rests on them is an estimate. The
+margins reached on each rail and in each mode are recorded with the runs in
+the repository.
+
+Outline, pins and layers
+------------------------
+
+The block is 542 um wide and 271 um high. Both AXI masters are on the north
+edge (682 pins on M5 and M7). The clocks, resets, command, completion,
+register, power handshake and scan ports are on the west edge (319 pins on M4
+and M6). The east and south edges have no pins.
+
+Signals inside the block route on M1 to M7, and M8 and M9 carry its power
+mesh. The block takes all layers up to M9, so chip routing must go around it.
+
+Supplies and bumps
+------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 12 76
+
+   * - supply
+     - voltage
+     - use
+   * - ``VDD``
+     - 0.7 V
+     - always on, the top level with its clamps, port registers and power
+       sequencer
+   * - ``VDDL``
+     - 0.7 V
+     - the eight lanes, switched by the chip's load switch outside the block
+   * - ``VSS``
+     - 0 V
+     - common ground of both
+
+The block contains no power switch and no level shifter. Supply enters from
+50 um bumps. Each rail has a separate array at a 50 um pitch: VSS over the
+whole block, VDD in one row along the spine centre line (131 um from the south
+edge), and VDDL over the two lane rows. VDD and VDDL bumps are offset from
+the VSS bumps by half a pitch in each direction.
+
+Static IR drop inside the block, from its bumps to the cells, is held within
+3% at 1.25 times peak load on each rail, which is 2.4% at peak. Peak load is
+all lanes copying with the write master saturated. The drop in the package and
+the chip's bump supply comes on top of that and is the chip's budget. The
+peak current on each rail is taken from the sign-off power over the steady
+window of the sustained workload.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 18 68
+
+   * - clock
+     - frequency
+     - relation
+   * - ``clk``
+     - 937.5 MHz
+     - an eighth of the fabric's LPDDR5X-7500 rate, and the clock of both AXI
+       masters, the command port and the completion port
+   * - ``cfg_clk``
+     - 250 MHz
+     - asynchronous to ``clk``, clock of the register port only
+   * - both in ``shift``
+     - 100 MHz
+     - from the tester while ``scan_en`` and ``test_mode`` are 1
+
+The AXI fabric, the requester and the completion consumer must run on the
+same ``clk`` as the block, because the block has no crossing on those ports.
+Both clock pins are on the west edge. The clock insertion delay to the port
+flip-flops is in the block's Liberty, and the chip's tree should be balanced
+to it. The lane clocks are gated inside the block while the lanes are off.
+
+Port timing
+-----------
+
+The block's constraints take the external delays below, as input and output
+delay from ``clk`` or ``cfg_clk`` at the pin. The chip's paths must fit within
+them. The minimum input and output delay is 0, so the chip must also hold its
+paths to and from these pins without help from the block.
+
+===================================  =======  ======================
+ports                                clock    external delay
+===================================  =======  ======================
+``axiw_*``                           clk      693 ps (65%)
+``axir_*``                           clk      480 ps
+``cmd_*``, ``cpl_*``                 clk      430 ps
+``reg_*``                            cfg_clk  2.0 ns
+``pwr_off_req``                      none     synchronised in the block
+``scan_*``                           shift    5.0 ns
+===================================  =======  ======================
+
+All outputs come straight from flip-flops, and all inputs go to flip-flops
+through little or no logic.
+
+Resets
+------
+
+``rst_n`` resets the ``clk`` domain, lanes included, and ``cfg_rst_n`` resets
+the register file only. Both are active low, asserted asynchronously, and
+released inside the block through a synchroniser. All other flip-flops have a
+synchronous reset. Each reset must therefore be held low for at least 16
+cycles of its clock with that clock running.
+
+The fabric's AXI ports and the requester must be reset together with
+``rst_n``. Transactions that were open when ``rst_n`` was asserted must be
+discarded on both sides before it is released, because the block keeps no
+record of them. A register access that is in progress when ``cfg_rst_n`` is
+asserted gets no acknowledge and must be started again after the reset.
+The cycle in which each port takes its first transfer after a reset is given
+in the interface specification, section Resets.
+
+Power handshake
+---------------
+
+The power controller switches VDDL through a four-phase handshake on
+``pwr_off_req`` (input) and ``pwr_off_ack`` (output, from a ``clk``
+flip-flop). The sequence is given in the interface specification, section
+Power handshake. The controller must keep these rules:
+
+- Drive ``pwr_off_req`` from a flip-flop. The block synchronises it, and a
+  glitch could be taken as a request.
+- Raise ``pwr_off_req`` only while ``pwr_off_ack`` is low, and hold it high
+  until ``pwr_off_ack`` rises.
+- Never switch VDDL, on or off, while ``pwr_off_ack`` is low.
+- Lower ``pwr_off_req`` only when VDDL is on and stable.
+- Synchronise ``pwr_off_ack`` into the controller's clock domain.
+
+The block has no time-out. Draining the lanes before ``pwr_off_ack`` rises can
+take about 35 us in ordinary traffic, because a lane may hold two 64 KB
+chunks, and longer while the AXI fabric stalls the block. After
+``pwr_off_req`` falls, the block lowers ``pwr_off_ack`` about 20 ``clk``
+cycles later and resumes.
+
+``rst_n`` also resets the block's side of the handshake. ``pwr_off_ack`` is low
+during the reset and for at least 4 cycles after it. If ``pwr_off_req`` is
+still high, the block then raises ``pwr_off_ack`` without draining, since the
+lanes may be unpowered. Because the controller may not switch VDDL while the
+acknowledge is low, the rail stays as it was through this and the handshake
+continues where it stood.
+
+Scan
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - port
+     - use
+   * - ``scan_en``
+     - shift enable, 0 in functional operation
+   * - ``test_mode``
+     - 1 in test, which holds the lane clamps transparent and lets the lane
+       clocks follow ``scan_en``, and 0 in functional operation
+   * - ``scan_in[2*L]``, ``scan_in[2*L+1]``
+     - the two chains of lane ``L``, with ``scan_out`` of the same index
+   * - ``scan_in[18:16]``
+     - the top's three ``clk`` chains
+   * - ``scan_in[19]``
+     - the top's ``cfg_clk`` chain
+
+Chains shift at 100 MHz on both clocks. No chain crosses from one clock or
+power domain to another. VDDL must be on whenever ``test_mode`` is 1, because
+the clamps then pass the lane outputs through. Capture at the shift frequency
+is slower than functional timing on the same paths and needs no constraint of
+its own.
+
+AXI usage
+---------
+
+The AXI4 read and write masters are specified in the interface
+specification, sections AXI4 read master and AXI4 write master. In short:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 39 39
+
+   * - item
+     - read master (``axir_``)
+     - write master (``axiw_``)
+   * - data and address
+     - 256 bits, 40 bits
+     - 256 bits, 40 bits
+   * - IDs
+     - 0 to 7 for lane data, 8 for descriptors
+     - 0 only
+   * - bursts
+     - INCR, 32-byte beats, 2 beats for data, 1 to 8 for descriptors
+     - INCR, 32-byte beats, 2 beats for each 64-byte line
+   * - alignment
+     - 64 bytes for data, 32 bytes for descriptors, no 4 KB crossing
+     - 64 bytes
+   * - outstanding
+     - 17 data bursts per lane, 16 descriptor beats
+     - 32 bursts
+   * - ordering needed
+     - in order within an ID, interleaving across IDs allowed
+     - B responses in order
+   * - strobes
+     -
+     - partial only in a chunk's last line
+   * - error responses
+     - SLVERR and DECERR complete the chunk with ``READ_ERR``
+     - SLVERR and DECERR complete the chunk with ``WRITE_ERR``
+
+For the full rate of one write beat per cycle, read data should return within
+about 270 cycles of its request and B responses within about 60 cycles of
+their burst. Longer latencies are legal and only lower the throughput.

@@ -1,0 +1,959 @@
+wadena-dcmp plan
+================
+
+wadena-dcmp is the asset decompression scheduler in the I/O complex of the
+console SoC. A requester submits a table of LZ4 chunks. The block reads the
+chunk descriptors and the compressed data over a 256-bit AXI4 read master,
+decompresses eight chunks at a time in eight lanes, and writes the output over
+a 256-bit AXI4 write master. Chunks end in any order, retire in request order
+from a 32-entry window, and each request gets one completion.
+
+The top level ``dcmp`` runs on VDD and holds everything but the decompressors.
+The lanes (module ``dcmp_lane``, instances ``u_lane0`` to ``u_lane7``) are
+hardened partitions on VDDL, which the SoC's power controller switches off
+between streaming bursts. Both rails are 0.7 V over a common VSS. The block is
+built in ASAP7 for a 937.5 MHz ``clk`` and comes to about 202,000 placed cells
+and 32 SRAM macros. The lane count is the parameter ``NUM_LANES``, planned at 8
+and accepted from 6 to 8. The figures in this plan are for eight lanes.
+
+This plan is the block's specification, with its floorplan and clocking. What
+is seen at the ports, the registers and the lane boundary is given in the
+interface specification. We use its names here and do not repeat its tables.
+
+Normal operation
+----------------
+
+Commands and the request table
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Commands are registered at the west edge before any logic looks at them. A
+submit takes an entry in the request table, which holds up to 8 requests in
+arrival order. An entry keeps the ID, the chunk count, the chunk-table address,
+the number of descriptors requested so far, the number of live window entries
+of the request, a cancelled bit, and the completion being built (``good``,
+``first_bad`` and the status). The oldest entry is the head of the table.
+``cmd_ready`` comes from a flip-flop and is computed from the occupancy that
+the table will have after the current cycle's transfer.
+
+Descriptor fetch
+~~~~~~~~~~~~~~~~
+
+The descriptor fetcher works on the oldest request that still has descriptors
+to read. It reads them with ARID 8 in bursts of up to 8 beats, one descriptor
+per beat, and splits a burst at a 4 KB boundary. At most 16 descriptor beats
+are outstanding.
+
+Before it issues a read of n beats, the fetcher reserves the next n entries at
+the tail of the window, and the read waits while fewer than n entries are
+free. A reserved entry is live from that cycle until it retires. It stays live
+while its descriptor is in flight, and after the descriptor has been dropped,
+until retire takes it. A request therefore cannot complete with a descriptor
+read outstanding. Reserving at issue also keeps the window in request order,
+although the descriptor beats share the R channel with the lanes' data.
+
+For example, a submit with a count of 20 whose table starts at 0x1F80, 128
+bytes before a 4 KB boundary, is read as 4 beats at 0x1F80, then 8 beats at
+0x2000 and 8 beats at 0x2100. The fetcher reserves 4, 8 and 8 entries as it
+issues them.
+
+A returning descriptor is checked (``dst`` aligned to 64 bytes, ``clen`` and
+``dlen`` from 1 to 65536) and written into its entry. An entry whose descriptor
+fails the check, or comes back with an error response, gets its final status
+at once and is not dispatched.
+
+Dispatch and reads
+~~~~~~~~~~~~~~~~~~
+
+The dispatcher starts the oldest chunk whose descriptor is in and which has
+not been started. A lane can take it when its bit in ``lane_mask`` is set,
+``enable`` is set, the lanes are powered and released, and the lane holds
+fewer than two chunks that have not ended. An idle lane is preferred over a
+busy one, and the choice among equal lanes rotates. The dispatcher sends the
+entry, ``src`` bits 5:0 as ``chunk_offset``, the two lengths and the CRC on the
+chunk bus, and records the lane in the entry. Chunks start in window order,
+which means a chunk that has to wait holds up the ones behind it.
+
+A chunk's data is read in two-beat bursts (ARLEN 1, ARID the lane number) at
+64-byte aligned addresses, from ``src`` rounded down to 64 bytes up to
+``src + clen`` rounded up. An aligned 64-byte burst cannot cross a 4 KB
+boundary, and data reads need no splitting. The lane discards the bytes before
+``src`` and from ``src + clen`` on. A chunk with ``src`` 0x4_0000_0123 and
+``clen`` 300, for example, is read as six bursts from 0x4_0000_0100 to
+0x4_0000_027F, which is 384 bytes in 12 beats. The lane gets a
+``chunk_offset`` of 35, uses bytes 35 to 334 of that stream and discards the
+first 35 bytes and the last 49.
+
+The read master issues at most one read per cycle. It rotates between the
+descriptor fetcher and the lanes that have a burst ready, and no lane gets two
+bursts in a row while another lane waits. A lane's next chunk is read as soon
+as the reads of its current one have been issued, to spare the lane a read
+latency between chunks. Reads stop for a chunk whose lane has already reported
+done, which happens after a format error.
+
+For each lane the top keeps 34 input credits (two staging slots and 32 beats of
+input SRAM) and counts the two staging slots separately. A burst is issued
+only with two input credits. A 17-deep queue of outstanding bursts for each
+lane holds the window entry of each burst. The data of one ARID comes back in
+order, and the head of that queue names the entry of the next beat to arrive.
+Each entry also counts its outstanding bursts.
+
+R beats are registered at the north edge, sent down to a shared R queue at the
+spine centre, and broadcast east and west along the spine on one 256-bit bus
+with a valid for each lane. A lane takes a beat into staging only when a slot
+is free, and it empties a slot into its 64-bit input SRAM in four cycles at
+best. Beats for a full lane wait in the R queue. ``axir_rready`` is registered
+and falls as soon as the queue has no room for the beats that may still be on
+their way from the port.
+
+Decompression in a lane
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The parser reads the compressed stream from the input SRAM 8 bytes at a time,
+skips ``chunk_offset`` bytes, and decodes LZ4 sequences into literal runs and
+matches. The copy engine turns these into up to 8 output bytes per cycle. It
+keeps the newest 32 bytes in registers and writes each 16-byte line of the
+8 KB window into one of two banks (bank = byte address bit 4) only once the
+line is complete, because the banks have no write mask. A match reads 32 bytes
+from both banks at once, and each source byte is taken from the registers or
+from a bank according to whether its line has been written yet.
+
+For example, after 40 literals a match with offset 20 and length 16 copies
+bytes 20 to 35 into bytes 40 to 55. Bytes 32 to 35 belong to line 2, which is
+still incomplete. They come from the registers and not from bank 0.
+
+The output bytes feed the CRC-32C, 64 bits per cycle, and the line assembler,
+which collects 64-byte lines in the line buffer and sends each as two beats in
+consecutive cycles. After the last beat of its last line, the lane raises
+``done_valid`` with the CRC or format result.
+
+Write path
+~~~~~~~~~~
+
+Each lane's line beats pass their clamps and land in the spine at the lane's
+column arbiter, which holds four beats for each lane behind the lane's line
+credits. The column arbiter picks whole lines and alternates between the lane
+above and the lane below. Columns 0 and 1 merge at column 1 and columns 2 and 3
+at column 2, leaving one line bus along each half of the spine. The root merge
+at the spine centre alternates between the two halves and sends lines up to
+the write master on the north edge. A stage forwards a beat only against a
+credit from the stage after it, and no ready signal crosses the die within
+one cycle.
+
+The write master looks up the entry's ``dst`` and ``dlen`` and writes each line
+as one burst, with AWADDR ``dst + 64 * line`` and WSTRB cut at ``dlen`` in the
+chunk's last line. It presents a line's AW and first W beat together when both
+ports are free. The W port is a two-entry buffer whose output register loads
+when ``axiw_wready`` is high or when the register is empty.
+
+The top counts lines for each window entry from the cycle in which a line's
+first beat is registered at the lane boundary. A burst is open from the cycle
+in which its AW or its first W beat is presented, since AXI does not let a
+master withdraw a valid. When a burst opens, its line leaves the entry's line
+count and joins the entry's count of outstanding B responses in the same
+cycle. The two counts are then never both zero while the line is in flight. B
+responses return in order, and a 32-deep queue of entries, one per open burst,
+tells which entry each response belongs to.
+
+Retirement
+~~~~~~~~~~
+
+Retire looks at the window head in each cycle and decides in one cycle. The
+rule is this:
+
+- A chunk that is not cancelled retires when its lane has reported done, and
+  its entry has no line, B response or read burst outstanding. Lines are
+  counted from the lane boundary. The lane reports done only after its last
+  line has left it, and done passes the same boundary registers as the line
+  beats, which means all its lines are counted by the time done is seen. An
+  entry that was not dispatched (a bad descriptor or a descriptor read error)
+  retires as soon as it is the head.
+- A cancelled chunk retires once its flush has been acknowledged, or it was
+  not dispatched, and its entry has no read, line or B response outstanding.
+  An entry whose done arrived before the cancel gets no flush and counts as
+  acknowledged.
+
+The read condition for a chunk that is not cancelled goes beyond what the
+interface specification needs. We add it because a lane can report done before
+the last beats of its reads arrive, after a format error or when the last beat
+holds only bytes beyond ``clen``. If the entry retired and came back on the
+same lane, those late beats would carry the new chunk's entry number and the
+lane would take them as its data. Waiting for them costs at most one read
+latency in these cases.
+
+Each entry keeps registered flags for done, flush acknowledged, cancelled and
+dispatched, and one flag saying that nothing is outstanding, which is computed
+from the counters' next values. Retire reads the head's flags through a 32-way
+multiplexer, and the decision is a few gates deep. Retiring the head updates
+its request's ``good``, ``first_bad`` and status, counts the chunk in
+``CHUNKS`` and ``ERRORS``, and frees the entry. A fenced chunk behind it can
+start in the next cycle.
+
+Within one chunk a read error takes precedence over the lane's result, and the
+lane's format or CRC error over a write error.
+
+Completions
+~~~~~~~~~~~
+
+A request completes when it is the oldest in the request table, it has no live
+window entry (an entry reserved for a descriptor in flight is live), and either
+all its chunks have retired or it was cancelled. Its completion is written into
+the completion queue in that cycle and its table entry is freed. A submit with
+a count of 0 has nothing to fetch and completes when it reaches the head.
+While ``cpl_ready`` is low the queue fills and requests stop completing, and
+once the table is full ``cmd_ready`` falls. Chunks of later requests go on
+retiring in the meantime.
+
+Special cases
+-------------
+
+Cancellation
+~~~~~~~~~~~~
+
+A cancel marks each request in the table with its ID, and all window entries
+of those requests. The write beats of a marked request must stop within 10
+cycles of the cycle in which the cancel was accepted. We meet that with a fixed
+pipeline, counted from that cycle:
+
+=====  =======================================================================
+cycle  step
+=====  =======================================================================
+0      cancel accepted, command registered at the west edge
+1      ID compared with the 8 request-table entries, matching entries marked
+2      entries of marked requests marked, one compare of each entry's request
+       slot, after which no descriptor read, chunk start or data read of a
+       marked request is issued
+3      entry cancel vector registered at the spine centre, flushes sent to the
+       lanes
+4      entry cancel vector registered at the write master
+5      no further burst of a marked entry is opened, and its lines are dropped
+       as they reach the write master
+=====  =======================================================================
+
+A burst opened in cycle 4 sends its beats by cycle 6 when ``axiw_wready`` is
+high. That leaves four cycles of the bound for extra registers on the 140 um
+between the spine centre and the north edge, should placement need them. The
+beats of a burst that opened before the cancel took effect still wait for
+``axiw_wready``, as AXI requires.
+
+The dispatcher sends ``flush_valid`` with the entry to each lane that holds a
+chunk of a marked entry whose done has not arrived. A chunk started in cycle 2
+gets its flush in cycle 3, behind its ``chunk_valid``, and the lane sees the
+two in order. R beats that answer a marked entry's bursts are dropped in the
+top by the entry recorded for their burst, and return their credits at once.
+Descriptors of a marked request that are still in flight are dropped on
+arrival, and their entries retire as not dispatched.
+
+A completion is posted in the cycle it is written into the completion queue,
+which can be well before ``cpl_valid`` shows it. A cancel accepted before the
+last B response of its request always gives ``CANCELLED``, and one accepted
+after the completion has transferred has no effect. In between, either outcome
+is correct, and the testbench accepts both. For a request without writes the
+window of either outcome opens at its submit.
+
+Fences
+~~~~~~
+
+A fenced chunk starts only when it is at the window head, that is, when all
+older chunks of any request have retired. Chunks start in window order, and
+the chunks behind it wait too. Retiring the head releases the fenced chunk in
+the next cycle. A fenced chunk of a cancelled request still waits for the head
+and then retires as cancelled without starting. A fenced chunk with a bad
+descriptor retires when it reaches the head, like any other.
+
+A fence drains the lanes and the write path. The fenced chunk starts only after
+the last B response of the chunks before it, and its first line follows a read
+latency later. With a read latency of 100 cycles and a B round trip of 50, a
+fence costs about 150 cycles, plus the time that lanes which finish early
+spend idle while the slowest older chunk ends.
+
+Errors
+~~~~~~
+
+A failing chunk does not stop its request. The request's status is that of its
+first failing chunk by index.
+
+=====================  ============  ========================================
+error                  found by      what happens
+=====================  ============  ========================================
+bad descriptor         fetcher       ``DESC_ERR``, chunk neither read nor
+                                     written
+descriptor read error  fetcher       ``READ_ERR``, chunk neither read nor
+                                     written
+data read error        read master   ``READ_ERR`` recorded, beat still
+                                     delivered so that credits and counts run
+                                     as usual
+bad LZ4 data           lane          lane stops producing, ``done_status`` 2
+                                     after its last line, later beats of the
+                                     chunk discarded
+CRC mismatch           lane          ``done_status`` 1 after the last line
+write error            write master  ``WRITE_ERR`` recorded
+=====================  ============  ========================================
+
+Resets
+~~~~~~
+
+Each clock domain has a separate reset. ``rst_n`` and ``cfg_rst_n`` are
+asserted asynchronously and released through a reset synchroniser
+(``dcmp_rst_sync``) on their domain's clock. All other flip-flops have a
+synchronous reset, because no ASAP7 scan flop has an asynchronous one. The
+clocks must therefore run while a reset is asserted. No port accepts a transfer
+while the logic behind it is in reset.
+
+``rst_n`` resets the whole clk domain: request table, window, fetcher,
+dispatcher, both AXI paths with their credit counters, retire, completion
+queue, counters, the clk side of both register handshakes and the power
+sequencer. The sequencer's reset state asserts lane reset with the lane clocks
+running. The lanes are thus reset with the top while VDDL is on, and the credit
+counters on both sides of the lane boundary restart together at 34, 2 and 4.
+The clk side's copy of ``CTRL`` resets to the register's reset value and is
+overwritten by the next handshake. The register file and the register port
+carry on.
+
+``cfg_rst_n`` resets the register file and the cfg_clk side of both
+handshakes. The clk domain carries on with the last ``CTRL`` it received, and
+requests in flight are not affected.
+
+The register handshakes are four-phase. Either side can be reset alone, and
+the handshake resumes from the other side's state without a false transfer.
+After ``rst_n`` alone, for example, the clk side's acknowledge is low while
+the cfg_clk side may still hold its request high with stable data, and the clk
+side simply takes that value. Lane reset is driven by the power sequencer and
+touches nothing in the top. The outputs held low during ``rst_n`` and the cycle
+of the first access after each reset are given in the interface
+specification, section Resets.
+
+Power-down and power-up
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The power sequencer ``dcmp_pwr`` runs the handshake with the power controller
+and drives the clamp enable, lane reset and the lane clock gates. In the table
+the request is the synchronised ``pwr_off_req`` and ack is ``pwr_off_ack``.
+
+=======  ======  =====  =======  =========  ========  =======================
+state    clamps  reset  clocks   ack        dispatch  next state
+=======  ======  =====  =======  =========  ========  =======================
+hold     on      on     run      0          off       after 4 cycles, wake if
+                                                      the request is low and
+                                                      off if it is high
+wake     on      on     run      unchanged  off       release after 16 cycles
+release  on      off    run      unchanged  off       on in the next cycle
+on       off     off    run      0          on        drain when the request
+                                                      rises
+drain    off     off    run      0          off       isolate when the lanes
+                                                      are empty
+isolate  on      on     run      0          off       off after 2 cycles
+off      on      on     stopped  1          off       wake when the request
+                                                      falls
+=======  ======  =====  =======  =========  ========  =======================
+
+The lanes are empty when all chunks given to them have ended, no data read is
+outstanding and all line credits have returned to them. The last two
+conditions let the credit counters on both sides restart from their reset
+values after power-up. Isolate keeps the lane clocks running for two cycles
+to let the synchronous lane reset take effect before the clocks stop. While
+the lanes are off, commands are still accepted, descriptors are fetched while
+the window has room, and chunks already done still retire and complete.
+
+A lane can hold two chunks of up to 64 KB. Draining can then take about 33,000
+cycles (35 us) at 4 bytes per cycle, and longer while the write master is
+stalled.
+
+In the hold state the sequencer waits 4 cycles while the synchroniser on
+``pwr_off_req`` refills after ``rst_n``, because its flip-flops reset to 0 and
+would read a high request as low. It then branches. With the request low it
+powers up. With the request high the rail may be off and there is nothing to
+drain, and it stops the lane clocks and raises ``pwr_off_ack`` at once. A
+request that rises during wake or release is taken once the lanes are on.
+``STATUS.lanes_on`` is set in the on and drain states.
+
+Units
+-----
+
+Top
+~~~
+
+``dcmp_cmd`` registers commands, holds the request table, applies cancels to
+it, and decides when the head request completes.
+
+``dcmp_desc`` reads descriptors, reserves window entries at issue, checks each
+descriptor, and drops those of cancelled requests.
+
+``dcmp_window`` holds the 32 entries with their descriptor fields, lane,
+request slot, chunk index, flags and the read, line and B counters.
+
+``dcmp_dispatch`` starts chunks on lanes, keeps the input credits, staging
+slots and burst queues of the lanes, sends flushes, and routes R beats to
+their lane or drops them.
+
+``dcmp_axi_rd`` owns the AR and R ports, the rotation between requesters, the
+north-edge R register and the R queue at the spine centre.
+
+``dcmp_lane_iso`` holds the clamps of all lane outputs, 286 for each lane.
+
+``dcmp_line_arb`` holds the column arbiters, the two half merges, the root
+merge and the pipeline to the north edge, with the credits between them.
+
+``dcmp_axi_wr`` owns the AW, W and B ports, the two-entry W buffer, the queue
+of open bursts and the line drop for cancelled entries.
+
+``dcmp_retire`` makes the one-cycle decision on the window head, and
+``dcmp_cpl`` is the completion queue behind the completion port. ``dcmp_regs``
+is the register file on ``cfg_clk`` with its side of the two handshakes, and
+``dcmp_pwr`` is the power sequencer.
+
+Wrappers hold the cells that synthesis must not touch: ``dcmp_sync``
+(two-flop synchroniser), ``dcmp_rst_sync``, ``dcmp_icg`` (ICGx1 with its test
+enable on ``scan_en``), ``dcmp_clamp`` (an instantiated AND2, kept through
+synthesis) and the SRAM wrappers ``dcmp_sram_*``. The kit ships no simulation
+model for ``fakeram7_128x64`` and ``fakeram7_64x256``, and the project writes
+them.
+
+Lane
+~~~~
+
+The input buffer takes 256-bit beats into a two-beat staging queue and writes
+them 64 bits at a time into the 1 KB input SRAM (``fakeram7_128x64``). It
+returns ``src_free`` and ``src_credit`` and discards beats of entries the lane
+does not hold.
+
+The token parser decodes the LZ4 block format with offsets up to the 8 KB
+window and checks the format rules of the interface specification.
+
+The copy engine executes literals and matches at up to 8 bytes per cycle over
+the two window banks (``fakeram_256x128``, interleaved by 16-byte line). One
+32-byte read of both banks and one 16-byte write share the banks in each pair
+of cycles. It is the hardest unit and is designed first. Its hazards are a
+match that reads bytes not yet written to the banks (any offset up to 31 can,
+depending on alignment), a read and a write to one bank in one cycle, and a
+match at the largest offset, whose source line is the one being overwritten.
+
+The CRC-32C unit takes 64 bits per cycle and compares the result with
+``chunk_crc`` at the end of the chunk.
+
+The line assembler places output bytes into 64-byte lines in the 2 KB line
+buffer (``fakeram7_64x256``) and sends them as two beats against line credits.
+
+The lane control holds the current and the next chunk, handles flushes, and
+raises ``done_valid`` after the last line.
+
+Cell budget
+~~~~~~~~~~~
+
+These are planning estimates, to be replaced by the counts of the first
+synthesis.
+
+==================================  ======  ===================================
+top unit                            cells   main content
+==================================  ======  ===================================
+``dcmp_cmd``                        1,100   request table, 8 entries of about
+                                            130 bits
+``dcmp_desc``                       1,000   address and split logic, checks
+``dcmp_window``                     2,600   32 entries
+``dcmp_dispatch``                   1,300   credits, burst queues (8 x 17
+                                            entries of 5 bits)
+``dcmp_axi_rd``                     2,200   R register and R queue
+``dcmp_lane_iso``                   2,300   2,288 clamps
+``dcmp_line_arb``                   4,400   landing space and merge stages
+``dcmp_axi_wr``                     1,400   W buffer, AW, queue of open bursts
+``dcmp_retire``                     400
+``dcmp_cpl``                        300
+``dcmp_regs``                       500
+``dcmp_pwr``                        100
+wrappers, clock and repair buffers  400
+top                                 18,000
+==================================  ======  ===================================
+
+==============================  ======  ======================================
+lane part                       cells   main content
+==============================  ======  ======================================
+input buffer                    2,400   staging queue, word select, credits
+token parser                    4,200   byte aligner, length adders
+copy engine                     9,400   32-byte register, selection of 8
+                                        bytes from 64 sources, bank
+                                        scheduling and hazard compares
+CRC-32C                         1,600   64-bit XOR network
+line assembler                  3,200   byte placement, beat output register
+lane control                    1,200   two chunk slots, flush, done
+scan, clock and repair buffers  1,000
+lane                            23,000
+==============================  ======  ======================================
+
+Eight lanes and the top make 202,000 cells. The line arbiter is the least
+certain figure. Its landing space alone, four beats of 272 bits for each of
+eight lanes, comes to about 8,700 flip-flops. Unless the first synthesis finds
+a cheaper form for that storage, the top will come out above 18,000. The lane
+figures do not depend on it.
+
+Throughput
+----------
+
+The target is one 32-byte write beat per cycle, which is 30 GB/s at 937.5 MHz,
+with eight lanes at 4 bytes per cycle each. Three things must keep up with it:
+the lanes' output, the lanes' input SRAM and the shared R bus.
+
+The copy engine writes the window at 8 bytes per cycle, twice the rate needed,
+and a lane's output is not the limit. Its input is. The 128x64 input SRAM is
+64 bits wide and single-ported, and each compressed byte is written into it
+once and read from it once. A lane can therefore take at most 4 compressed
+bytes per cycle. We count all fetched bytes against that port, which is the
+case when the lane writes whole beats.
+
+For a chunk of ``D`` decompressed and ``C`` compressed bytes, with ``o`` =
+``src`` mod 64, the lane fetches
+
+.. math::
+
+   F = 64 \lceil (o + C) / 64 \rceil
+
+bytes, which is at most ``C + 126`` and ``C + 63`` on average over ``o``. To
+put out 4 bytes per cycle the lane needs ``F / 4 <= D / 4`` cycles of input,
+that is ``F <= D``.
+
+The R bus carries 32 bytes per cycle for all lanes, and it also carries one
+32-byte descriptor per chunk. For one write beat per cycle it must bring
+``F + 32`` bytes in the time the lanes put out ``D``:
+
+.. math::
+
+   F + 32 \le D
+
+This is tighter than the lane's bound. It gives the compression ratio
+``r = C / D`` up to which one beat per cycle holds:
+
+.. math::
+
+   r \le 1 - 158 / D \text{ at any alignment}, \qquad
+   r \le 1 - 95 / D \text{ on average}
+
+========  =========================  ================
+``dlen``  safe ratio, any alignment  ratio on average
+========  =========================  ================
+1 KB      0.846                      0.907
+2 KB      0.923                      0.954
+4 KB      0.961                      0.977
+64 KB     0.998                      0.999
+========  =========================  ================
+
+We keep the sustained workload at a ratio of 0.9 or less with chunks of at
+least 2 KB. That leaves about 10% for lane changes, token overhead and gaps in
+the read stream.
+
+As a worked example, take 4 KB chunks at a ratio of 0.6. ``C`` is then 2458
+bytes and ``F`` 2521 bytes on average. The R bus carries 2553 bytes for each
+4096 bytes written, a load of 0.62. Each lane needs 2.5 compressed bytes per
+cycle, 62% of its input port. A lane ends a chunk each 1024 cycles, and the
+eight lanes need one descriptor each 128 cycles. Chunks of 1 KB at a ratio of
+0.95, on the other hand, need 1068 bytes on the R bus for each 1024 written
+on average and up to 1120. That limits the output to between 914 and 959
+beats per kcycle.
+
+Stored (incompressible) data is one LZ4 literal run per chunk. A 64 KB run
+needs a token, 257 length bytes and the 65,536 literals, which makes ``C``
+65,794 bytes, a ratio of 1.004. The bound is ``1000 * D / (F + 32)`` beats per
+kcycle:
+
+============  ======  ==============  ============  =======================
+stored chunk  ``C``   ``F``, aligned  ``F``, worst  beats per kcycle, worst
+============  ======  ==============  ============  =======================
+64 KB         65,794  65,856          65,920        993.7
+4 KB          4,114   4,160           4,224         962.4
+============  ======  ==============  ============  =======================
+
+With 64 KB chunks the bound is 994.6 beats per kcycle on average over the
+alignment and 993.7 at worst. Stored data cannot reach one beat per cycle. The
+input SRAM alone would allow 994.2 at the worst alignment, and the R bus sets
+the bound here too.
+
+Latency must also be covered. Each lane may have 34 beats in flight, which a
+lane reading 4 bytes per cycle uses up in 272 cycles. A read latency of up to
+about 272 cycles (290 ns) does not slow a lane down. On the write side at most
+32 bursts may be outstanding and a burst leaves each second cycle. A B
+response must then return within about 60 cycles of its burst.
+
+Floorplan
+---------
+
+The block is a 2:1 rectangle. Lanes 0 to 3 form the north row and lanes 4 to 7
+the south row, west to east, around a horizontal spine of top logic. Lane
+``L`` and lane ``L + 4`` share column ``L``. The south-row lanes are mirrored
+(MX) to turn their ports towards the spine. The top also fills a 12 um north
+strip with both AXI masters' port registers, and a 12 um west strip with the
+west ports' registers, the register file and the power sequencer. The spine is
+a placement region of the top, while the gaps between neighbouring lanes are
+channels of 10 um.
+
+These are first sizings, to be redone from the first synthesis.
+
+Lane outline
+~~~~~~~~~~~~
+
+=======================  ======================================================
+item                     figure
+=======================  ======================================================
+window banks             2 x ``fakeram_256x128``, 16.72 x 84.0 um, 1,404 um2
+                         each
+input buffer             ``fakeram7_128x64``, 16.72 x 21.6 um, 361 um2
+line buffer              ``fakeram7_64x256``, 33.25 x 46.8 um, 1,556 um2
+macros                   4,726 um2
+cells                    23,000 at about 0.11 um2, with taps and repair, about
+                         2,650 um2
+core at 54% utilization  (4,726 + 2,650) / 0.54, about 13,660 um2
+outline                  124 x 110 um (13,640 um2)
+=======================  ======================================================
+
+The SRAM pins all lie on one edge, on M4, and macros are placed only in R0,
+MY, MX or R180. The two window banks stand at the lane's east and west sides,
+with their pin edges facing the copy engine between them. The input SRAM sits
+by the parser near the ``src_`` pins, and the line buffer by the line assembler
+near the ``line_`` pins. The 84 um banks leave 26 um of the lane height for the
+logic along the spine edge.
+
+The lane has 352 input and 286 output pins, all on its spine edge. On M5 at a
+48 nm pitch that edge has about 2,580 tracks, enough for one pin per four
+tracks.
+
+Spine and die
+~~~~~~~~~~~~~
+
+The worst cut through the spine is just west or east of the root merge. It
+carries:
+
+===========================  =========
+wires at the worst cut       count
+===========================  =========
+R bus, data and lane valids  260
+line bus of one half         273
+chunk bus                    80
+status, flush and credits    70
+scan                         32
+total                        about 720
+===========================  =========
+
+The spine runs east to west and its long wires are on M4 (48 nm pitch, 20.8
+tracks per um) and M6 (64 nm pitch, 15.6 tracks per um). Of the 36.4 tracks
+per um, the top's straps and the global router's layer adjustment leave about
+20. M2 is left to the cells placed in the spine. 720 wires at 20 tracks per um
+need a spine of 36 um.
+
+=========  =======  ===========================================================
+dimension  um       made of
+=========  =======  ===========================================================
+width      542      west strip 12, four lanes 4 x 124, three channels 3 x 10,
+                    east margin 4
+height     271      north strip 12, two lanes 2 x 110, spine 36, south margin 3
+area       146,900  aspect ratio 2.0
+=========  =======  ===========================================================
+
+Top cells take about 2,300 um2 against about 37,000 um2 outside the lanes. The
+spine is sized by its wires, and its placement density stays low. The line bus
+and the R bus, about 540 wires, go between the north edge and the spine centre
+on M7 over lanes 1 and 2, with their repeaters and a register stage in the
+channel between those lanes.
+
+Pins
+~~~~
+
+=====  ========================================================  ====  ======
+edge   ports                                                     pins  layers
+=====  ========================================================  ====  ======
+north  ``axiw_`` (AW 59, W 291, B 8), ``axir_`` (AR 59, R 265)   682   M5, M7
+west   clocks and resets 4, ``cmd_`` 130, ``cpl_`` 66, ``reg_``  319   M4, M6
+       75, ``pwr_`` 2, scan 42
+=====  ========================================================  ====  ======
+
+At four tracks per pin on M5 the north pins take about 131 um. The write
+master's pins are centred over the central channel, where the root merge comes
+up, and the read master's sit beside them. The W buffer's flip-flops are placed
+as one group beside ``axiw_wready``. The command and completion pins lie near
+the west end of the spine, and the register and power pins near the register
+file. Pins are placed by script from this data flow.
+
+Supplies and routing layers
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Lanes route on M1 to M6 and the top on M1 to M7. Top signals cross the lanes
+on M7. M8 and M9 carry only power. Each lane's grid has M1 and M2 rails, M5
+and M6 straps (with VDDL straps over its SRAMs) and its supply pins on M6. The
+top adds M7 straps and an M8 and M9 mesh to the bumps. The SRAMs block M1 to
+M4, and the VDDL straps over them take M5 and M6 tracks that the lane's
+routing needs in the same place.
+
+Supply enters from 50 um bumps, each rail with a separate array at a 50 um
+pitch. VSS covers the whole block. VDD sits over the spine and VDDL over the
+lane rows, both offset from the VSS array by half a pitch in each direction.
+The VDD row lies on the spine centre line, 131 um from the south edge, with
+VDDL rows 50 and 100 um to either side of it and VSS rows halfway between.
+Sign-off feeds each bump over its pad footprint on the M9 straps.
+
+Clocking
+--------
+
+Clocks and modes
+~~~~~~~~~~~~~~~~
+
+``clk`` (1.0667 ns, 937.5 MHz) is an eighth of the fabric's LPDDR5X-7500 rate.
+``cfg_clk`` (4.0 ns, 250 MHz) clocks only the register file and is asynchronous
+to ``clk``. ``clk`` enters on the west edge and its tree runs along the spine.
+Each lane gets its clock through a clock gate (``dcmp_icg``) in the spine
+beside the lane's clock pin, which the power sequencer turns off while the lane
+is unpowered. The top's tree is balanced to the lane's insertion delay, which
+comes from the lane's timing view.
+
+=============  ================================================================
+mode           setting
+=============  ================================================================
+``func``       both clocks at speed, ``scan_en`` and ``test_mode`` 0
+``lanes_off``  as ``func``, with the clamp enable active and the lane clock
+               gates off by case analysis, and only the top timed
+``shift``      both clocks at 10 ns (100 MHz), ``scan_en`` and ``test_mode`` 1,
+               clamps transparent, lane clocks running through the gates' test
+               enable
+=============  ================================================================
+
+The lane has only ``func`` and ``shift``, because an unpowered lane has nothing
+to time.
+
+Crossings
+~~~~~~~~~
+
+Three signals or groups cross between the domains, each through a synchroniser:
+
+- ``CTRL`` goes from ``cfg_clk`` to ``clk`` over a four-phase handshake that
+  repeats continuously. The data is held while the request is high, and the
+  request and acknowledge each pass a two-flop synchroniser.
+- The status registers and counters come back from ``clk`` to ``cfg_clk`` over
+  a second handshake of the same kind.
+- ``pwr_off_req`` enters through a two-flop synchroniser in the clk domain.
+  ``pwr_off_ack`` leaves from a flip-flop.
+
+The timing exceptions are few, and each has a reason in the constraints:
+
+- Handshake data and the first synchroniser stages get a maximum delay of one
+  ``clk`` period with the clock skew ignored. The data is then stable well
+  before the synchronised request is seen, and no path between the clocks is
+  left unconstrained.
+- ``pwr_off_req`` gets the same maximum delay from its port to the first stage,
+  since it has no clock.
+- ``rst_n`` and ``cfg_rst_n`` are not timed to the asynchronous inputs of their
+  synchronisers, because the assertion is asynchronous by design. Release is
+  timed from the synchroniser's output as an ordinary path.
+
+Scan
+~~~~
+
+Scan flops are swapped in by the project's script, and chains are stitched by
+placement. There are 20 chains, each on a separate pair of ports: two in each
+lane (scan bits ``2*L`` and ``2*L+1``), three for the top's ``clk`` flops (bits
+16 to 18) and one for the ``cfg_clk`` flops (bit 19). A lane's chains go
+straight from their top ports into the lane, and come back out through the
+clamps, which ``test_mode`` holds transparent. No chain crosses the power or
+clock domain boundary. No chain ends on a synchroniser's first stage. We keep
+that stage's output short, because its settling time is what the synchroniser
+relies on.
+
+Port budgets
+------------
+
+Each port has an external budget, the part of the cycle used outside the block,
+given as input and output delay. The block has the rest of the period, and less
+the setup uncertainty that leaves the net figure below (all in ps).
+``pwr_off_req`` has no clock and gets a maximum delay to its synchroniser
+instead.
+
+==========  =======  ========  ====  ====  ====================================
+ports       clock    external  left  net   what the design does
+==========  =======  ========  ====  ====  ====================================
+``axiw_*``  clk      693       374   342   outputs straight from flip-flops in
+                                           the north strip, ``axiw_wready``
+                                           drives only the W buffer's load
+                                           enable, and ``axiw_awready`` and
+                                           ``axiw_bvalid`` likewise
+``axir_*``  clk      480       587   555   R beat registered at the pins with
+                                           no logic in front, ``axir_rready``
+                                           from a flip-flop
+``cmd_*``   clk      430       637   605   command registered before decoding,
+                                           ``cmd_ready`` from a flip-flop
+``cpl_*``   clk      430       637   605   ``cpl_ready`` drives only the
+                                           completion output register
+``reg_*``   cfg_clk  2000      2000  1880  registered in the west strip
+``scan_*``  shift    5000      5000  4968  shift only
+==========  =======  ========  ====  ====  ====================================
+
+The write master is the hard case, with ``1067 - 693 - 32 = 342`` ps from
+``axiw_wready`` to the W data flip-flops. That enable fans out to about 290
+loads through a small buffer tree, and the flip-flops are placed as one group
+beside the pin to keep the tree within the 342 ps. The minimum input delay is
+0, and hold repair adds delay on port inputs roughly equal to the clock
+insertion delay at the port flip-flops. We keep that insertion delay short in
+the north strip for this reason.
+
+Power intent
+------------
+
+Domains and clamps
+~~~~~~~~~~~~~~~~~~
+
+Both domains are described in UPF. VDD is always on. VDDL is switched outside
+the block by the SoC's load switch, and the block has no power switch. Each
+lane is a hardened partition with a separate VDDL grid, and the eight lanes
+form one switchable domain. Both rails are 0.7 V and need no level shifters.
+
+Each lane output passes a clamp in the top, an AND gate on VDD whose other
+input is an always-on enable from the power sequencer. An unpowered lane then
+reads as 0. In test mode the enable is held inactive, which keeps the scan
+chains through the lane boundary working while shifting. Signals from the top
+into a lane need no clamp, because they only drive gate inputs in the lane.
+The clamps are instantiated cells in the RTL. The UPF describes them as the
+lanes' isolation (clamp value 0, enable from the sequencer), and no tool
+inserts others.
+
+The sequence and the sequencer's reset behaviour are given under Power-down
+and power-up, and the handshake in the interface specification.
+
+IR drop and SRAM power
+~~~~~~~~~~~~~~~~~~~~~~
+
+Static IR drop must stay within 3% at 1.25 times peak load. Drop is linear in
+current, which makes that 2.4% at peak load. Peak load means all lanes copying
+and the write master saturated, which is the steady window of the sustained
+workload, and sign-off takes power over that window. Drops in the lane and in
+the top add, and we share the 2.4% out between them:
+
+=====  ======================================  ================================
+level  path                                    share at peak on each of VDD,
+                                               VDDL and VSS
+=====  ======================================  ================================
+lane   M6 pins to the lane's cells and SRAMs   0.4% (2.8 mV)
+top    bumps to lane pins and top cells        2.0% (14 mV)
+=====  ======================================  ================================
+
+The required SRAM power is 2.4 mW per 256x128, 1.2 mW per 128x64 and 2.8 mW
+per 64x256. The kit's SRAM views give 1.345 pJ for each clock edge, which is
+2.52 mW per SRAM at 937.5 MHz. That already covers the 256x128 and the 128x64.
+Only the 64x256 gets 0.3 mW added, to 2.82 mW, and a lane's SRAMs then draw
+10.4 mW. The power report must show each SRAM instance at or above its
+required figure. The SRAM views are typical only, and any IR figure that rests
+on them is an estimate.
+
+Timing targets
+--------------
+
+==================  ==========================================================
+item                target
+==================  ==========================================================
+setup corner        SS, 0.63 V, 100 C
+hold corners        SS, and FF at 0.77 V, 0 C
+``clk`` period      1.0667 ns, 10 ns in ``shift``
+``cfg_clk`` period  4.0 ns, 10 ns in ``shift``
+setup uncertainty   32 ps on ``clk``, 120 ps on ``cfg_clk``
+hold uncertainty    8 ps
+on-chip variation   5% early and late
+modes               ``func``, ``lanes_off`` and ``shift`` at the top, ``func``
+                    and ``shift`` in the lane
+threshold voltage   SLVT at most 35% of cells, RVT and LVT used first
+placed worst slack  no worse than 5% of the period (53 ps), with scan, clock
+                    gates, OCV and uncertainty
+routed timing       met at both corners in all modes, at both levels and flat
+lane utilization    54%
+channels            at most 12 um between lanes
+write throughput    at least 1000 beats per kcycle in the sustained workload
+==================  ==========================================================
+
+Verification plan
+-----------------
+
+Reference model
+~~~~~~~~~~~~~~~
+
+A Python reference model takes a command stream and a memory image and gives
+the memory written and the completion stream. It also makes the test data in
+``tests/cases``: chunk tables, LZ4 blocks and the expected output. Where the
+outcome may vary (a cancel in its window of either outcome, or overlapping
+destinations without a fence), the model gives the set of correct results.
+
+Testbench runs
+~~~~~~~~~~~~~~
+
+The self-checking top-level testbench is written from this plan and the
+interface specification by someone other than the RTL's author. It checks the
+written memory and the completions against the model, and AXI protocol
+assertions are on in all runs.
+
+==================  ===========================================================
+run                 what it covers
+==================  ===========================================================
+``workload``        sustained traffic on all eight lanes at a ratio of 0.9 or
+                    less, chunks of 2 KB or more, ready signals high, read
+                    latency of 100 cycles and B latency of 30. It prints
+                    ``FIGURE steady_start_ns`` (the first cycle by which each
+                    lane has sent a line), ``FIGURE steady_end_ns`` (the last
+                    cycle in which all lanes still hold a chunk) and
+                    ``FIGURE write_beats_per_kcycle`` over that window, which
+                    must be at least 1000. Sign-off takes power over the same
+                    window.
+``incompressible``  stored 64 KB chunks at all ``src`` alignments, data
+                    checked, figure printed against the bound of 993.7
+``cancel``          cancel during descriptor fetch, within a descriptor read
+                    latency and followed by a new submit, before any entry
+                    exists, of an unknown ID, of an ID used twice, while a lane
+                    already holds another request's next chunk, with
+                    ``axiw_wready`` held low and an entry waiting to be reused,
+                    and the 10-cycle bound on write beats
+``fence``           fenced chunks within and across requests, overlapping
+                    destinations, a fence in a cancelled request
+``errors``          each descriptor error including a misaligned ``dst``, each
+                    format error rule, CRC errors, error responses on
+                    descriptor, data and write beats, precedence within a chunk
+                    and across a request
+``stalls``          random ready and valid on all AXI channels and on
+                    ``cpl_ready``, random read latency, back-to-back bursts to
+                    one lane, R data interleaved across IDs, ``axiw_wready``
+                    held low while lanes finish, unaligned sources across 4 KB
+                    boundaries, request table and window full
+``offsets``         match offsets from 1 to 40 at each destination alignment
+                    mod 16, the offset 8192, overlapping matches, each ``src``
+                    alignment mod 64, lengths of 1, 63, 64, 65 and 65536
+``power``           power-down and power-up in mid-traffic, commands while the
+                    lanes are off, ``rst_n`` alone while VDDL is off and in the
+                    middle of the handshake, lane outputs forced unknown while
+                    off
+``resets``          ``rst_n`` alone and ``cfg_rst_n`` alone in mid-traffic,
+                    with the memory model reset together with ``rst_n``, and an
+                    access in the first cycle after each reset ends
+``regs``            reset values, read-only and unused addresses, ``enable``
+                    and ``lane_mask`` in effect, counters, the acknowledge
+                    protocol
+``rules``           the request rules: order of completions, count 0, one ID
+                    twice, cancel without effect, status and counts of mixed
+                    requests
+==================  ===========================================================
+
+Model checking of the retire window
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The retire window with fences and cancellation is checked in Murphi, as a
+message model and as a cycle model of the one-cycle retire.
+
+Project scripts
+~~~~~~~~~~~~~~~
+
+The sign-off command covers simulation, equivalence, crossings, timing,
+layout and IR. The project's scripts cover the rest:
+
+=====================  ========================================================
+script                 what it checks
+=====================  ========================================================
+scan shift simulation  a pattern shifted through each of the 20 chains on the
+                       final netlists
+four-state simulation  a short Icarus run in which no control output is unknown
+                       after reset
+power-off proof        four-state simulation of the final netlists with lane
+                       outputs forced unknown while VDDL is off, in which no
+                       top output and no always-on flip-flop goes unknown, and
+                       a netlist check that each lane-to-top net passes a clamp
+flat timing            both levels' final netlists and parasitics linked and
+                       timed flat in each mode
+floorplan and targets  lane utilization, keep-outs, channel width, outline, pin
+                       sides, macro orientation, chains, routing layers, SLVT
+                       share and SRAM power per instance
+=====================  ========================================================

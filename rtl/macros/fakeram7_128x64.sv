@@ -1,0 +1,22 @@
+// Behavioural model of the fakeram7_128x64 macro: single port, one-cycle read, plain write
+module fakeram7_128x64 (
+  output logic [63:0] rd_out,
+  input  logic [6:0] addr_in,
+  input  logic        we_in,
+  input  logic [63:0] wd_in,
+  input  logic        clk,
+  input  logic        ce_in
+);
+
+  logic [63:0] mem [0:127];
+
+  always_ff @(posedge clk) begin
+    if (ce_in) begin
+      if (we_in) begin
+        mem[addr_in] <= wd_in;
+      end
+      rd_out <= mem[addr_in];
+    end
+  end
+
+endmodule

@@ -448,6 +448,9 @@ running. The fabric's AXI ports and the requester must
 be reset together with ``rst_n``: transactions that were open when it was
 asserted are discarded on both sides before it is released, because the block
 keeps no record of them. Registers in the cfg_clk domain keep their values.
+The clk domain's copy of ``CTRL`` is cleared by ``rst_n``, so no chunk is
+dispatched until the handshake has delivered ``CTRL`` again, at most 40 ``clk``
+cycles plus 8 ``cfg_clk`` cycles after the release.
 
 ``cfg_rst_n`` resets the register file only. ``CTRL`` returns to its reset value
 in the cfg_clk domain and reaches the clk domain by the handshake. Until then
@@ -573,7 +576,7 @@ discarded and still returns its slot and its credit.
 
 Output. A chunk produces ``ceil(chunk_dlen / 64)`` lines, in index order, each
 as two beats in consecutive cycles, the bytes of the line beyond ``dlen`` being
-undefined. After lane reset the lane holds 4 line credits and sends a beat only
+undefined. After lane reset the lane holds 2 line credits and sends a beat only
 with a credit. ``done_valid`` comes after the last beat of the chunk's last
 line, or, on a format error, after the last line produced.
 

@@ -1,0 +1,206 @@
+// AXI4 read master
+// R beats are registered at the north edge and written to a shared queue at the
+// spine centre. rready is a flop that stays high only while the queue has room
+// for every beat that may still arrive, counted from the pin. The queue head
+// goes to its lane when the lane has a free staging slot, and a beat of a
+// cancelled chunk is dropped with its input credit returned.
+module dcmp_axi_rd #(
+  parameter int NUM_LANES = 8,
+  parameter int QUEUE_DEPTH = 4
+) (
+  input  logic                      clk,
+  input  logic                      rst_n,
+  input  logic                      lane_clear,
+
+  output logic                      axir_arvalid,
+  input  logic                      axir_arready,
+  output logic [39:0]               axir_araddr,
+  output logic [3:0]                axir_arid,
+  output logic [7:0]                axir_arlen,
+  output logic [2:0]                axir_arsize,
+  output logic [1:0]                axir_arburst,
+  input  logic                      axir_rvalid,
+  output logic                      axir_rready,
+  input  logic [255:0]              axir_rdata,
+  input  logic [3:0]                axir_rid,
+  input  logic [1:0]                axir_rresp,
+  input  logic                      axir_rlast,
+
+  input  logic                      ar_push,
+  input  logic [39:0]               ar_push_addr,
+  input  logic [3:0]                ar_push_id,
+  input  logic [7:0]                ar_push_len,
+  output logic                      ar_space,
+
+  output logic                      desc_valid,
+  output logic [255:0]              desc_data,
+  output logic                      desc_error,
+
+  input  logic [NUM_LANES-1:0][4:0] read_entry,
+  input  logic [NUM_LANES-1:0][2:0] read_slot,
+  input  logic [7:0]                slot_cancel,
+  input  logic [NUM_LANES-1:0]      src_free,
+  output logic [NUM_LANES-1:0]      burst_done,
+  output logic [NUM_LANES-1:0]      drop_credit,
+  output logic [NUM_LANES-1:0]      src_valid,
+  output logic [255:0]              src_data,
+  output logic [4:0]                src_entry,
+  output logic                      read_err_valid,
+  output logic [4:0]                read_err_entry,
+  output logic                      staging_idle
+);
+
+  localparam int COUNT_WIDTH = $clog2(QUEUE_DEPTH + 1);
+
+  // AR port
+  dcmp_outbuf #(
+    .WIDTH (52)
+  ) u_ar (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .in_valid  (ar_push),
+    .in_data   ({ar_push_len, ar_push_id, ar_push_addr}),
+    .space     (ar_space),
+    .out_valid (axir_arvalid),
+    .out_data  ({axir_arlen, axir_arid, axir_araddr}),
+    .out_ready (axir_arready)
+  );
+
+  assign axir_arsize = 3'd5;
+  assign axir_arburst = 2'd1;
+
+  // R port register
+  logic         beat_valid;
+  logic [255:0] beat_data;
+  logic [3:0]   beat_id;
+  logic         beat_error;
+  logic         beat_last;
+  logic         beat_desc;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      beat_valid <= 1'b0;
+      beat_data <= '0;
+      beat_id <= '0;
+      beat_error <= 1'b0;
+      beat_last <= 1'b0;
+    end else begin
+      beat_valid <= axir_rvalid && axir_rready;
+      beat_data <= axir_rdata;
+      beat_id <= axir_rid;
+      beat_error <= axir_rresp[1];
+      beat_last <= axir_rlast;
+    end
+  end
+
+  assign beat_desc = beat_id == 4'd8;
+  assign desc_valid = beat_valid && beat_desc;
+  assign desc_data = beat_data;
+  assign desc_error = beat_error;
+
+  // Room counts every beat from its acceptance at the pin until it leaves the
+  // queue. Descriptor beats never enter the queue and give theirs back at once.
+  logic [COUNT_WIDTH-1:0] room;
+  logic [COUNT_WIDTH:0]   room_next;
+  logic                   popped;
+
+  assign room_next = {1'b0, room} - {{COUNT_WIDTH{1'b0}}, axir_rvalid && axir_rready}
+                     + {{COUNT_WIDTH{1'b0}}, desc_valid} + {{COUNT_WIDTH{1'b0}}, popped};
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      room <= COUNT_WIDTH'(QUEUE_DEPTH);
+      axir_rready <= 1'b0;
+    end else begin
+      room <= room_next[COUNT_WIDTH-1:0];
+      axir_rready <= room_next != '0;
+    end
+  end
+
+  // R queue
+  logic [260:0]           head;
+  logic [COUNT_WIDTH-1:0] queue_count;
+  logic [2:0]             head_lane;
+  logic [4:0]             head_entry;
+  logic                   head_drop;
+  logic                   head_send;
+  logic                   pop;
+  logic [NUM_LANES-1:0][1:0] staging;
+
+  dcmp_fifo #(
+    .WIDTH (261),
+    .DEPTH (QUEUE_DEPTH)
+  ) u_queue (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .push      (beat_valid && !beat_desc),
+    .push_data ({beat_error, beat_last, beat_id[2:0], beat_data}),
+    .pop       (pop),
+    .head      (head),
+    .count     (queue_count)
+  );
+
+  assign head_lane = head[258:256];
+  assign head_entry = read_entry[head_lane];
+  assign head_drop = slot_cancel[read_slot[head_lane]];
+  assign head_send = !head_drop && staging[head_lane] != '0;
+  assign pop = queue_count != '0 && (head_drop || head_send);
+
+  always_comb begin
+    burst_done = '0;
+    drop_credit = '0;
+    if (pop && head[259]) begin
+      burst_done[head_lane] = 1'b1;
+    end
+    if (pop && head_drop) begin
+      drop_credit[head_lane] = 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      popped <= 1'b0;
+      src_valid <= '0;
+      src_data <= '0;
+      src_entry <= '0;
+      read_err_valid <= 1'b0;
+      read_err_entry <= '0;
+    end else begin
+      popped <= pop;
+      src_valid <= '0;
+      if (pop && head_send) begin
+        src_valid[head_lane] <= 1'b1;
+      end
+      src_data <= head[255:0];
+      src_entry <= head_entry;
+      read_err_valid <= pop && head[260];
+      read_err_entry <= head_entry;
+    end
+  end
+
+  // staging slots of each lane
+  logic lane_rst_n;
+
+  assign lane_rst_n = rst_n && !lane_clear;
+
+  always_ff @(posedge clk) begin
+    if (!lane_rst_n) begin
+      staging <= {NUM_LANES{2'd2}};
+    end else begin
+      for (int l = 0; l < NUM_LANES; l++) begin
+        staging[l] <= staging[l] + {1'b0, src_free[l]}
+                      - {1'b0, pop && head_send && head_lane == 3'(l)};
+      end
+    end
+  end
+
+  always_comb begin
+    staging_idle = 1'b1;
+    for (int l = 0; l < NUM_LANES; l++) begin
+      if (staging[l] != 2'd2) begin
+        staging_idle = 1'b0;
+      end
+    end
+  end
+
+endmodule

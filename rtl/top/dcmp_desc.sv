@@ -1,0 +1,209 @@
+// Descriptor fetch
+// We walk the request table in order and read each chunk table in bursts of up
+// to eight descriptors, never across a 4 KB boundary and never beyond the room
+// left in the window and in the descriptor queue. Window entries are taken when
+// the read is issued, so a request cannot complete while one of its descriptors
+// is in flight. Returning beats fill the entries in order and are checked here.
+module dcmp_desc #(
+  parameter int QUEUE_DEPTH = 8
+) (
+  input  logic             clk,
+  input  logic             rst_n,
+
+  input  logic [7:0]       slot_valid,
+  input  logic [7:0]       slot_cancel,
+  input  logic [7:0][15:0] slot_count,
+  input  logic [7:0][34:0] slot_table,
+  input  logic [5:0]       window_free,
+
+  output logic             ar_req,
+  output logic [39:0]      ar_addr,
+  output logic [7:0]       ar_len,
+  input  logic             ar_grant,
+
+  output logic             alloc_valid,
+  output logic [2:0]       alloc_slot,
+  output logic [3:0]       alloc_count,
+
+  input  logic             beat_valid,
+  input  logic [255:0]     beat_data,
+  input  logic             beat_error,
+
+  input  logic [31:0]      entry_cancel,
+  input  logic [31:0][2:0] entry_slot,
+  output logic             fill_valid,
+  output logic [4:0]       fill_entry,
+  output logic             fill_finish,
+  output logic [2:0]       fill_status,
+  output logic [33:0]      fill_dst,
+  output logic [15:0]      fill_dlen_m1,
+
+  output logic             queue_valid,
+  output logic [114:0]     queue_head,
+  input  logic             queue_pop
+);
+
+  localparam logic [2:0] STATUS_DESC_ERR = 3'd4;
+  localparam logic [2:0] STATUS_READ_ERR = 3'd5;
+  localparam int COUNT_WIDTH = $clog2(QUEUE_DEPTH + 1);
+
+  function automatic logic [3:0] cap8(input logic [16:0] value);
+    return (value > 17'd8) ? 4'd8 : value[3:0];
+  endfunction
+
+  function automatic logic [3:0] min4(input logic [3:0] a, input logic [3:0] b);
+    return (a < b) ? a : b;
+  endfunction
+
+  function automatic logic length_ok(input logic [31:0] value);
+    return value[31:17] == '0 && value[16:0] != '0 && !(value[16] && value[15:0] != '0);
+  endfunction
+
+  // fetch position
+  logic [2:0]  fetch_slot;
+  logic [15:0] issued;
+  logic [4:0]  outstanding;
+
+  logic                   prop_valid;
+  logic [2:0]             prop_slot;
+  logic [3:0]             prop_count;
+  logic [34:0]            prop_addr;
+  logic [COUNT_WIDTH-1:0] queue_count;
+
+  logic [15:0] remaining;
+  logic [34:0] next_addr;
+  logic [7:0]  to_boundary;
+  logic [5:0]  queue_room;
+  logic [3:0]  burst;
+  logic        issue;
+  logic        advance;
+
+  assign remaining = slot_count[fetch_slot] - issued;
+  assign next_addr = slot_table[fetch_slot] + {19'd0, issued};
+  assign to_boundary = 8'd128 - {1'b0, next_addr[6:0]};
+  assign queue_room = 6'(QUEUE_DEPTH) - 6'(queue_count) - {1'b0, outstanding};
+  assign burst = min4(min4(cap8({1'b0, remaining}), cap8({9'd0, to_boundary})),
+                      min4(cap8({11'd0, window_free}), cap8({11'd0, queue_room})));
+
+  // The proposal is a cycle old, so it is withheld for the cycle after any
+  // issue or move to the next request. The cancel bit is the live one, so a
+  // request never completes in the cycle its last entry is allocated.
+  assign ar_req = prop_valid && slot_valid[prop_slot] && !slot_cancel[prop_slot];
+  assign ar_addr = {prop_addr, 5'd0};
+  assign ar_len = {4'd0, prop_count - 4'd1};
+  assign issue = ar_req && ar_grant;
+  assign advance = !issue && slot_valid[fetch_slot]
+                   && (slot_cancel[fetch_slot] || issued == slot_count[fetch_slot]);
+
+  assign alloc_valid = issue;
+  assign alloc_slot = prop_slot;
+  assign alloc_count = prop_count;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      fetch_slot <= '0;
+      issued <= '0;
+      prop_valid <= 1'b0;
+      prop_slot <= '0;
+      prop_count <= '0;
+      prop_addr <= '0;
+    end else begin
+      if (issue) begin
+        issued <= issued + {12'd0, prop_count};
+      end else if (advance) begin
+        fetch_slot <= fetch_slot + 1'b1;
+        issued <= '0;
+      end
+
+      prop_valid <= !issue && !advance && slot_valid[fetch_slot] && !slot_cancel[fetch_slot]
+                    && burst != '0;
+      prop_slot <= fetch_slot;
+      prop_count <= burst;
+      prop_addr <= next_addr;
+    end
+  end
+
+  // parse
+  logic        parse_valid;
+  logic [4:0]  parse_entry;
+  logic [39:0] parse_src;
+  logic [33:0] parse_dst;
+  logic [16:0] parse_clen;
+  logic [16:0] parse_dlen;
+  logic [15:0] parse_dlen_m1;
+  logic [31:0] parse_crc;
+  logic        parse_fence;
+  logic        parse_desc_err;
+  logic        parse_read_err;
+  logic [4:0]  fill_ptr;
+  logic [16:0] dlen_m1;
+
+  assign dlen_m1 = beat_data[176:160] - 17'd1;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      parse_valid <= 1'b0;
+      parse_entry <= '0;
+      parse_src <= '0;
+      parse_dst <= '0;
+      parse_clen <= '0;
+      parse_dlen <= '0;
+      parse_dlen_m1 <= '0;
+      parse_crc <= '0;
+      parse_fence <= 1'b0;
+      parse_desc_err <= 1'b0;
+      parse_read_err <= 1'b0;
+      fill_ptr <= '0;
+    end else begin
+      parse_valid <= beat_valid;
+      parse_entry <= fill_ptr;
+      parse_src <= beat_data[39:0];
+      parse_dst <= beat_data[103:70];
+      parse_clen <= beat_data[144:128];
+      parse_dlen <= beat_data[176:160];
+      parse_dlen_m1 <= dlen_m1[15:0];
+      parse_crc <= beat_data[223:192];
+      parse_fence <= beat_data[224];
+      parse_desc_err <= beat_data[69:64] != '0 || !length_ok(beat_data[159:128])
+                        || !length_ok(beat_data[191:160]);
+      parse_read_err <= beat_error;
+      if (beat_valid) begin
+        fill_ptr <= fill_ptr + 1'b1;
+      end
+    end
+  end
+
+  // A read error wins over a bad descriptor because the beat is garbage then.
+  // Descriptors of a cancelled request finish here and are never queued.
+  assign fill_valid = parse_valid;
+  assign fill_entry = parse_entry;
+  assign fill_finish = parse_desc_err || parse_read_err || entry_cancel[parse_entry];
+  assign fill_status = parse_read_err ? STATUS_READ_ERR : (parse_desc_err ? STATUS_DESC_ERR : 3'd0);
+  assign fill_dst = parse_dst;
+  assign fill_dlen_m1 = parse_dlen_m1;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      outstanding <= '0;
+    end else begin
+      outstanding <= outstanding + (issue ? {1'b0, prop_count} : 5'd0) - {4'd0, parse_valid};
+    end
+  end
+
+  // descriptor queue
+  dcmp_fifo #(
+    .WIDTH (115),
+    .DEPTH (QUEUE_DEPTH)
+  ) u_queue (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .push      (parse_valid && !fill_finish),
+    .push_data ({entry_slot[parse_entry], parse_entry, parse_fence, parse_crc, parse_dlen, parse_clen, parse_src}),
+    .pop       (queue_pop),
+    .head      (queue_head),
+    .count     (queue_count)
+  );
+
+  assign queue_valid = queue_count != '0;
+
+endmodule

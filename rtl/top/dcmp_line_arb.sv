@@ -1,0 +1,227 @@
+// Line arbiter
+// The root at the spine centre counts the complete lines waiting in every
+// column queue and grants one whole line every other cycle, round robin, while
+// the write master's input queue has room for it. Grants reach every column
+// with the same latency, so granted lines never meet at the merges and each
+// merge is a plain select.
+module dcmp_line_arb #(
+  parameter int NUM_LANES = 8,
+  parameter int LINK_CREDITS = 8
+) (
+  input  logic                        clk,
+  input  logic                        rst_n,
+  input  logic                        lane_clear,
+
+  input  logic [NUM_LANES-1:0]        line_valid,
+  input  logic [NUM_LANES-1:0][271:0] line_beat,
+  output logic [NUM_LANES-1:0]        line_credit,
+
+  output logic [NUM_LANES-1:0]        first_valid,
+  output logic [NUM_LANES-1:0][4:0]   first_entry,
+
+  output logic                        link_valid,
+  output logic [271:0]                link_beat,
+  input  logic                        link_credit,
+
+  output logic                        lines_idle
+);
+
+  localparam int LANE_BITS = $clog2(NUM_LANES);
+  localparam int CREDIT_BITS = $clog2(LINK_CREDITS + 1);
+
+  function automatic logic [7:0] rotate_pick(input logic [7:0] request, input int unsigned start,
+                                             input int unsigned size);
+    logic [7:0]  grant;
+    int unsigned index;
+    grant = '0;
+    for (int unsigned k = 0; k < 8; k++) begin
+      index = start + k;
+      if (index >= size) begin
+        index = index - size;
+      end
+      if (k < size && grant == '0 && request[index[2:0]]) begin
+        grant[index[2:0]] = 1'b1;
+      end
+    end
+    return grant;
+  endfunction
+
+  // columns
+  logic [3:0]        col_grant;
+  logic [3:0]        col_grant_south;
+  logic [3:0]        col_grant_relay;
+  logic [3:0]        col_grant_south_relay;
+  logic [3:0]        col_valid;
+  logic [3:0][271:0] col_beat;
+  logic [7:0]        ready_event;
+  logic [7:0]        ready_relay;
+  logic [7:0]        first_event;
+  logic [7:0][4:0]   first_event_entry;
+  logic [7:0]        queue_empty;
+  logic [7:0]        credit;
+
+  for (genvar c = 0; c < 4; c++) begin : g_col
+    localparam bit HAS_SOUTH = (c + 4) < NUM_LANES;
+    localparam int SOUTH = HAS_SOUTH ? c + 4 : c;
+
+    logic [1:0]        valid;
+    logic [1:0][271:0] beat;
+    logic [1:0]        col_credit;
+    logic [1:0]        col_ready;
+    logic [1:0]        col_first;
+    logic [1:0][4:0]   col_first_entry;
+    logic [1:0]        col_empty;
+
+    assign valid[0] = line_valid[c];
+    assign beat[0] = line_beat[c];
+    assign valid[1] = HAS_SOUTH ? line_valid[SOUTH] : 1'b0;
+    assign beat[1] = HAS_SOUTH ? line_beat[SOUTH] : '0;
+
+    dcmp_pipe #(
+      .WIDTH  (2),
+      .STAGES (1)
+    ) u_grant_relay (
+      .clk   (clk),
+      .rst_n (rst_n),
+      .d     ({col_grant_south[c], col_grant[c]}),
+      .q     ({col_grant_south_relay[c], col_grant_relay[c]})
+    );
+
+    dcmp_line_col #(
+      .HAS_SOUTH (HAS_SOUTH)
+    ) u_col (
+      .clk         (clk),
+      .rst_n       (rst_n),
+      .lane_clear  (lane_clear),
+      .line_valid  (valid),
+      .line_beat   (beat),
+      .line_credit (col_credit),
+      .grant_valid (col_grant_relay[c]),
+      .grant_south (col_grant_south_relay[c]),
+      .out_valid   (col_valid[c]),
+      .out_beat    (col_beat[c]),
+      .ready_event (col_ready),
+      .first_event (col_first),
+      .first_entry (col_first_entry),
+      .empty       (col_empty)
+    );
+
+    assign credit[c] = col_credit[0];
+    assign ready_event[c] = col_ready[0];
+    assign first_event[c] = col_first[0];
+    assign first_event_entry[c] = col_first_entry[0];
+    assign queue_empty[c] = col_empty[0];
+    assign credit[c+4] = col_credit[1];
+    assign ready_event[c+4] = col_ready[1];
+    assign first_event[c+4] = col_first[1];
+    assign first_event_entry[c+4] = col_first_entry[1];
+    assign queue_empty[c+4] = col_empty[1];
+  end
+
+  assign line_credit = credit[NUM_LANES-1:0];
+  assign lines_idle = &queue_empty;
+
+  // events to the centre
+  dcmp_pipe #(
+    .WIDTH  (8),
+    .STAGES (1)
+  ) u_ready_relay (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .d     (ready_event),
+    .q     (ready_relay)
+  );
+
+  logic [7:0]      first_relay;
+  logic [7:0][4:0] first_entry_relay;
+
+  dcmp_pipe #(
+    .WIDTH  (48),
+    .STAGES (1)
+  ) u_first_relay (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .d     ({first_event_entry, first_event}),
+    .q     ({first_entry_relay, first_relay})
+  );
+
+  assign first_valid = first_relay[NUM_LANES-1:0];
+  assign first_entry = first_entry_relay[NUM_LANES-1:0];
+
+  // merges at columns 1 and 2, then the root
+  logic         west_valid;
+  logic [271:0] west_beat;
+  logic         east_valid;
+  logic [271:0] east_beat;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      west_valid <= 1'b0;
+      west_beat <= '0;
+      east_valid <= 1'b0;
+      east_beat <= '0;
+      link_valid <= 1'b0;
+      link_beat <= '0;
+    end else begin
+      west_valid <= col_valid[0] || col_valid[1];
+      west_beat <= col_valid[0] ? col_beat[0] : col_beat[1];
+      east_valid <= col_valid[2] || col_valid[3];
+      east_beat <= col_valid[3] ? col_beat[3] : col_beat[2];
+      link_valid <= west_valid || east_valid;
+      link_beat <= west_valid ? west_beat : east_beat;
+    end
+  end
+
+  // root grant
+  logic [NUM_LANES-1:0][1:0] waiting;
+  logic [CREDIT_BITS-1:0]    credits;
+  logic                      granted;
+  logic [LANE_BITS-1:0]      rotate;
+  logic [7:0]                want;
+  logic [7:0]                grant;
+  logic                      can_grant;
+  logic                      lane_rst_n;
+
+  assign lane_rst_n = rst_n && !lane_clear;
+  assign can_grant = credits >= CREDIT_BITS'(2) && !granted;
+
+  always_comb begin
+    want = '0;
+    for (int l = 0; l < NUM_LANES; l++) begin
+      want[l] = waiting[l] != '0;
+    end
+  end
+
+  assign grant = can_grant ? rotate_pick(want, 32'(rotate), NUM_LANES) : '0;
+
+  always_ff @(posedge clk) begin
+    if (!lane_rst_n) begin
+      waiting <= '0;
+      rotate <= '0;
+    end else begin
+      for (int l = 0; l < NUM_LANES; l++) begin
+        waiting[l] <= waiting[l] + {1'b0, ready_relay[l]} - {1'b0, grant[l]};
+        if (grant[l]) begin
+          rotate <= (l == NUM_LANES - 1) ? '0 : LANE_BITS'(l + 1);
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      credits <= CREDIT_BITS'(LINK_CREDITS);
+      granted <= 1'b0;
+      col_grant <= '0;
+      col_grant_south <= '0;
+    end else begin
+      credits <= credits + {{(CREDIT_BITS-1){1'b0}}, link_credit} - ((grant != '0) ? CREDIT_BITS'(2) : '0);
+      granted <= grant != '0;
+      for (int c = 0; c < 4; c++) begin
+        col_grant[c] <= grant[c] || grant[c+4];
+        col_grant_south[c] <= grant[c+4];
+      end
+    end
+  end
+
+endmodule

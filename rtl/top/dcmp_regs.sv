@@ -1,0 +1,170 @@
+// Register file
+// Accesses are served on cfg_clk. CTRL is carried to the clk domain, and a
+// snapshot of the status and counters back, by two toggle handshakes that
+// restart as soon as they finish. Either side can be reset alone: the other
+// sees a toggle that differs from its own and completes one more transfer.
+module dcmp_regs (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        cfg_clk,
+  input  logic        cfg_rst_n,
+
+  input  logic        reg_req,
+  input  logic        reg_we,
+  input  logic [7:0]  reg_addr,
+  input  logic [31:0] reg_wdata,
+  output logic        reg_ack,
+  output logic [31:0] reg_rdata,
+
+  output logic        ctrl_enable,
+  output logic [7:0]  ctrl_lane_mask,
+
+  input  logic        status_busy,
+  input  logic        status_lanes_on,
+  input  logic [5:0]  status_window,
+  input  logic [3:0]  status_requests,
+  input  logic        chunk_retired,
+  input  logic        chunk_error,
+  input  logic        beat_sent
+);
+
+  localparam logic [31:0] BLOCK_ID = 32'h4443_0001;
+
+  // cfg_clk side
+  logic        cfg_enable;
+  logic [7:0]  cfg_lane_mask;
+  logic        ctrl_toggle;
+  logic [8:0]  ctrl_hold;
+  logic        ctrl_echo_sync;
+  logic        status_toggle_sync;
+  logic        status_echo;
+  logic [1:0]  cfg_lanes_status;
+  logic [5:0]  cfg_window;
+  logic [3:0]  cfg_requests;
+  logic [31:0] cfg_chunks;
+  logic [31:0] cfg_beats;
+  logic [31:0] cfg_errors;
+  logic        access;
+  logic [31:0] read_value;
+
+  logic         ctrl_toggle_sync;
+  logic         ctrl_echo;
+  logic         status_toggle;
+  logic         status_echo_sync;
+  logic [107:0] status_hold;
+  logic [31:0]  chunks;
+  logic [31:0]  beats;
+  logic [31:0]  errors;
+
+  assign access = reg_req && !reg_ack;
+
+  always_comb begin
+    case (reg_addr[7:2])
+      6'h00: read_value = BLOCK_ID;
+      6'h01: read_value = {16'd0, cfg_lane_mask, 7'd0, cfg_enable};
+      6'h02: read_value = {12'd0, cfg_requests, 2'd0, cfg_window, 6'd0, cfg_lanes_status};
+      6'h03: read_value = cfg_chunks;
+      6'h04: read_value = cfg_beats;
+      6'h05: read_value = cfg_errors;
+      default: read_value = '0;
+    endcase
+  end
+
+  always_ff @(posedge cfg_clk) begin
+    if (!cfg_rst_n) begin
+      reg_ack <= 1'b0;
+      reg_rdata <= '0;
+      cfg_enable <= 1'b1;
+      cfg_lane_mask <= 8'hff;
+    end else begin
+      reg_ack <= access;
+      reg_rdata <= (access && !reg_we) ? read_value : '0;
+      if (access && reg_we && reg_addr[7:2] == 6'h01) begin
+        cfg_enable <= reg_wdata[0];
+        cfg_lane_mask <= reg_wdata[15:8];
+      end
+    end
+  end
+
+  // CTRL to clk: a new value is offered each time the echo comes back
+  always_ff @(posedge cfg_clk) begin
+    if (!cfg_rst_n) begin
+      ctrl_toggle <= 1'b0;
+      ctrl_hold <= 9'h1ff;
+    end else if (ctrl_echo_sync == ctrl_toggle) begin
+      ctrl_toggle <= !ctrl_toggle;
+      ctrl_hold <= {cfg_lane_mask, cfg_enable};
+    end
+  end
+
+  // status from clk
+  always_ff @(posedge cfg_clk) begin
+    if (!cfg_rst_n) begin
+      status_echo <= 1'b0;
+      cfg_lanes_status <= '0;
+      cfg_window <= '0;
+      cfg_requests <= '0;
+      cfg_chunks <= '0;
+      cfg_beats <= '0;
+      cfg_errors <= '0;
+    end else if (status_toggle_sync != status_echo) begin
+      status_echo <= status_toggle_sync;
+      {cfg_lanes_status, cfg_window, cfg_requests, cfg_chunks, cfg_beats, cfg_errors} <= status_hold;
+    end
+  end
+
+  // clk side
+  dcmp_sync #(
+    .WIDTH (2)
+  ) u_to_clk (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .d     ({status_echo, ctrl_toggle}),
+    .q     ({status_echo_sync, ctrl_toggle_sync})
+  );
+
+  dcmp_sync #(
+    .WIDTH (2)
+  ) u_to_cfg (
+    .clk   (cfg_clk),
+    .rst_n (cfg_rst_n),
+    .d     ({status_toggle, ctrl_echo}),
+    .q     ({status_toggle_sync, ctrl_echo_sync})
+  );
+
+  // Until the first transfer after rst_n arrives, nothing is dispatched.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ctrl_echo <= 1'b0;
+      ctrl_enable <= 1'b0;
+      ctrl_lane_mask <= '0;
+    end else if (ctrl_toggle_sync != ctrl_echo) begin
+      ctrl_echo <= ctrl_toggle_sync;
+      {ctrl_lane_mask, ctrl_enable} <= ctrl_hold;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      status_toggle <= 1'b0;
+      status_hold <= '0;
+    end else if (status_echo_sync == status_toggle) begin
+      status_toggle <= !status_toggle;
+      status_hold <= {status_lanes_on, status_busy, status_window, status_requests, chunks, beats, errors};
+    end
+  end
+
+  // counters
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      chunks <= '0;
+      beats <= '0;
+      errors <= '0;
+    end else begin
+      chunks <= chunks + {31'd0, chunk_retired};
+      beats <= beats + {31'd0, beat_sent};
+      errors <= errors + {31'd0, chunk_error};
+    end
+  end
+
+endmodule

@@ -931,8 +931,145 @@ run                 what it covers
 Model checking of the retire window
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The retire window with fences and cancellation is checked in Murphi, as a
-message model and as a cycle model of the one-cycle retire.
+The retire window, with its page fences and cancellation, is checked in
+Murphi (Rumur). There are two models in
+``model/murphi``. The message model ``window_msg.m`` has the request table,
+the window, the lanes and the write path exchange messages in any order, and
+treats every message that the receiving state does not expect as an error. The
+cycle model ``window_cycle.m`` fires one rule per ``clk`` cycle and holds the
+window tables as registers, so it shows what the one-cycle retire sees when
+several events reach one entry in the same cycle. ``make model`` builds and
+runs both. It is not part of CI.
+
+.. list-table:: Model sizes and results (4 threads)
+   :header-rows: 1
+
+   * - model
+     - size
+     - states
+     - run time
+   * - ``window_msg``
+     - 2 requests, 2 IDs, counts 0 to 2, 2 window entries, 2 lanes of 2
+       chunks, 1 data burst and 1 line per chunk, 1 line in flight per lane,
+       2 B responses
+     - 1,220,056
+     - 73 s
+   * - ``window_cycle``
+     - 2 requests, 2 window entries, 1 lane of 2 chunks, 2 lines per chunk,
+       2 data bursts, 2 lines in the spine, 2 outstanding bursts
+     - 38,852
+     - 43 s
+
+Both models check that every descriptor, R burst, line and B response in
+flight belongs to the chunk that now holds its entry, and that the window's
+read, line and B counters equal the work in flight. From every reachable state
+the block can drain to idle. The message model also checks that completions
+leave in request order, exactly one per submit, with the right ID, count and
+status, that a clean chunk retires only after all its lines are written, that
+a cancelled request opens no write burst once its cancel is accepted, and that
+a fenced chunk is dispatched only after every older chunk has retired. The
+cycle model checks that no counter under- or overflows and that no event
+reaches the head entry in the cycle it retires.
+
+Rules fixed by the models
+^^^^^^^^^^^^^^^^^^^^^^^^^
+
+These rules are part of this specification and the RTL must follow them.
+
+- Lines are counted per window entry at the lane boundary, in the cycle the
+  first beat of a line enters the top. The count falls when the write master
+  opens the line's AW burst or drops the line. B responses are counted from
+  the AW burst to its B response.
+- Every retirement, cancelled or not, needs the descriptor returned and no
+  data read, line or B response outstanding. A dispatched entry also needs its
+  ``done_valid``, and no flush that is needed or unacknowledged. A cancelled
+  entry that was never dispatched retires on the first condition alone.
+- An entry is reserved when its descriptor read is issued, and it stays live
+  until the descriptor returns, even when its request is cancelled.
+- Each lane has at most one flush outstanding, and its ``flush_ack`` is
+  matched to the entry held in that lane's flush register. A cancelled entry
+  that was flushed retires only after the ``flush_ack``, because a stale flush
+  would otherwise drop the next chunk of the same entry on that lane.
+- A normal ``done_valid`` (OK or format error) that crosses a flush is
+  expected. The top takes it and still waits for the ``flush_ack``.
+- An entry needs a flush when it is cancelled, dispatched and its
+  ``done_valid`` has not arrived, judged on the next state. A chunk dispatched
+  in the cycle its request is cancelled is therefore flushed, and a
+  ``done_valid`` that arrives before the flush is sent removes the need.
+- A cancel marks only entries that are not yet cancelled. A head entry that
+  retires in the cycle a cancel of its request is accepted retires as it
+  would without the cancel.
+- Retire, dispatch, data read issue, flush issue, AW issue and descriptor
+  allocation read registered state only. A fenced successor is dispatched at
+  the earliest in the cycle after the head retires. A descriptor read issued
+  in the cycle its request is cancelled gives an unmarked entry, which is
+  marked when its descriptor returns, so it is never dispatched.
+- A flush takes effect at a line boundary, so a line whose first beat has
+  left the lane is sent whole. A format error may end a chunk while its data
+  read is still outstanding, and the lane discards the beats that follow.
+- The write master issues no AW burst while 32 bursts are outstanding.
+
+Counterexamples
+^^^^^^^^^^^^^^^
+
+The first three were produced by the cycle model as first written. The others
+come from variants that each drop one rule above, which shows that the checks
+fail on a bad design. Each row is a testbench case.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - result without the rule
+     - rule
+   * - a second cancel of an ID while the first cancel's flush is outstanding
+     - flush issued again, unexpected ``flush_ack``
+     - a cancel marks only entries not yet cancelled
+   * - cancel accepted in the cycle the dispatcher starts a chunk of that
+       request
+     - chunk on the lane without a flush, its reads dropped, window hangs
+     - flush need judged on the next state
+   * - ``axiw_bvalid`` held low until the outstanding limit
+     - B tracking overflows
+     - no AW burst at the outstanding limit
+   * - cancel with a line waiting behind low ``axiw_wready`` and a refill
+       waiting (DR-8)
+     - line written to the refilled entry's destination
+     - no retirement with lines or B responses outstanding
+   * - last line of a clean chunk still in the spine when ``done_valid``
+       arrives
+     - chunk retires before its line is written
+     - lines counted at the lane boundary
+   * - format error while the chunk's data burst is still in flight
+     - the late R burst reaches the refilled entry
+     - no retirement with a data read outstanding
+   * - cancel while a descriptor read of the request is in flight
+     - descriptor lands on a reused entry, or the request completes early
+     - entry live until its descriptor returns
+   * - lane ends a chunk with a format error while its flush is in flight
+     - stale ``flush_ack`` meets a reused entry
+     - retirement waits for the ``flush_ack``
+   * - retire taking this cycle's last B response as already in
+     - the B response updates a freed entry
+     - retire reads registered state only
+   * - fenced chunk behind an unfinished older chunk
+     - fenced chunk dispatched early
+     - fenced chunk dispatched only at the head
+
+What the models leave out
+^^^^^^^^^^^^^^^^^^^^^^^^^
+
+With 3 window entries the message model had explored 14 million states
+after five minutes without finishing, and the cycle model (711,523 states)
+had not finished its proof that every state drains to idle, so both use 2. Two entries are enough for an entry to be reused while the
+other is live. Neither model has read or write error responses, descriptor
+errors, CRC errors, the power-down sequence, ``CTRL`` or resets. The message
+model gives each chunk one data burst and one line and handles a flush in the
+lane in one step. The cycle model has one lane and no fences, and abstracts
+the request table to a cancelled bit per request. It times the window only and
+does not check the bound of 10 cycles from a cancel to the last write beat,
+which the testbench measures.
+
 
 Project scripts
 ~~~~~~~~~~~~~~~

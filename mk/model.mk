@@ -15,7 +15,8 @@ MODEL_RUNS := $(MODEL_NAMES:%=model-%)
 model: $(MODEL_RUNS)
 
 model-tools:
-	@command -v rumur >/dev/null 2>&1 || { echo "model: rumur is not installed, install the Debian package rumur" >&2; exit 1; }
+	@command -v rumur >/dev/null 2>&1 || { apt-get update -qq && apt-get install -y -qq rumur; }
+	@command -v rumur >/dev/null 2>&1 || { echo "model: rumur could not be installed (Debian package rumur)" >&2; exit 1; }
 	@command -v cc >/dev/null 2>&1 || { echo "model: no C compiler (cc) found" >&2; exit 1; }
 
 $(MODEL_C): $(MODEL_DIR)/%.c: $(MODEL_ROOT)/model/murphi/%.m | model-tools

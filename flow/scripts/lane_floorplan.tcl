@@ -1,0 +1,66 @@
+# Lane floorplan: scan flops, then pins
+
+source [file join [file dirname [info script]] scan_swap.tcl]
+
+# Pins
+#
+# All signal pins sit on the south edge, which faces the spine in the north
+# row and, mirrored (MX), in the south row too. They follow the data flow from
+# west to east: compressed beats beside the input SRAM, then chunk starts,
+# flushes, clock, reset and scan in the middle, and chunk ends and lines
+# beside the line buffer.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
+
+proc bit_order {name} {
+  if {[regexp {^(.*)\[([0-9]+)\]$} $name -> base bit]} {
+    return [format "%s %05d" $base $bit]
+  }
+  return "$name 00000"
+}
+
+set groups {src_* chunk_* flush_* {clk rst_n} scan_* done_* line_*}
+set placed {}
+set ordered {}
+foreach group $groups {
+  set names {}
+  foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    if {[[$bterm getNet] getSigType] in {POWER GROUND} || $name in $placed} {
+      continue
+    }
+    foreach pattern $group {
+      if {[string match $pattern $name]} {
+        lappend names [list [bit_order $name] $name]
+        break
+      }
+    }
+  }
+  foreach entry [lsort -index 0 $names] {
+    lappend ordered [lindex $entry 1]
+    lappend placed [lindex $entry 1]
+  }
+}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getName] ni $placed && [[$bterm getNet] getSigType] ni {POWER GROUND}} {
+    error "lane pins: [$bterm getName] belongs to no pin group"
+  }
+}
+
+# Spread over the edge on M5 tracks, a micron in from each corner
+set pitch 0.048
+set offset 0.012
+set first [expr {int(ceil((1.0 - $offset) / $pitch))}]
+set last [expr {int(floor(([$die dx] / double($dbu) - 1.0 - $offset) / $pitch))}]
+set count [llength $ordered]
+if {$last - $first < $count} {
+  error "lane pins: $count pins do not fit on the south edge"
+}
+for {set index 0} {$index < $count} {incr index} {
+  set track [expr {$first + int(round($index * ($last - $first) / double($count - 1)))}]
+  set x [expr {$offset + $track * $pitch}]
+  place_pin -pin_name [lindex $ordered $index] -layer M5 -location [list $x 0] \
+    -pin_size {0.024 0.192} -force_to_die_boundary
+}
+puts "Lane pins: $count on the south edge"

@@ -1,0 +1,22 @@
+# Lane timing view at one corner, and its abstract
+#
+# Run once for each corner in a session of its own: with both corners loaded
+# the fast view takes the slow clock-to-output. The constraints are the clock
+# alone, because a driving cell on the clock port would be counted into every
+# arc of the view.
+
+source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(RESULTS_DIR)/3_place.odb
+
+set clk_period 1066.7
+read_sdc [file join $::env(DCMP_CONSTRAINTS) dcmp_lane clocks.sdc]
+source $::env(PLATFORM_DIR)/setRC.tcl
+estimate_parasitics -placement
+
+set corner [lindex $::env(CORNERS) 0]
+file mkdir $::env(DCMP_VIEWS)
+write_timing_model -library_name dcmp_lane_$corner [file join $::env(DCMP_VIEWS) dcmp_lane_$corner.lib]
+if {$corner eq "slow"} {
+  write_abstract_lef -bloat_occupied_layers [file join $::env(DCMP_VIEWS) dcmp_lane.lef]
+}

@@ -1,0 +1,158 @@
+# Scan flop swap
+#
+# Every rising-edge flop without a reset becomes its SDFH twin, with SE on
+# scan_en and SI left open for stitching after global placement. SDFH has only
+# QN, so a flop with Q gets an inverter to keep its output's sense. Flops with
+# an asynchronous reset (the reset synchronisers) have no scan twin and stay,
+# and so do both stages of every synchroniser, so that no chain passes
+# through one.
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+set async_inputs {pwr_off_req}
+
+# Clock root of a register: the port reached by stepping back through
+# buffers, inverters and clock gates
+proc clock_root {iterm} {
+  for {set depth 0} {$depth < 64} {incr depth} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      return ""
+    }
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return [$bterm getName]
+      }
+    }
+    set driver ""
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver $candidate
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match ICG* $master]} {
+      set iterm [$inst findITerm CLK]
+    } elseif {[regexp {^(BUF|INV|CKINV|HB)} $master]} {
+      set iterm [$inst findITerm A]
+    } else {
+      return ""
+    }
+  }
+  return ""
+}
+
+proc is_register {inst} {
+  return [regexp {^(DFF|SDF)} [[$inst getMaster] getName]]
+}
+
+# Register domains
+set domain [dict create]
+foreach inst [$block getInsts] {
+  if {[is_register $inst]} {
+    dict set domain [$inst getName] [clock_root [$inst findITerm CLK]]
+  }
+}
+
+# Synchroniser stages: a register whose D comes from a register of another
+# clock or from an asynchronous input through buffers and inverters alone,
+# and the register after it
+proc d_source {inst} {
+  set net [[$inst findITerm D] getNet]
+  for {set depth 0} {$depth < 8 && $net ne "NULL"} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      return [list port [$bterm getName]]
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    if {[is_register $driver]} {
+      return [list register [$driver getName]]
+    }
+    if {![regexp {^(BUF|INV)} [[$driver getMaster] getName]]} {
+      return ""
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return ""
+}
+
+set first_stages {}
+foreach inst [$block getInsts] {
+  if {![is_register $inst]} {
+    continue
+  }
+  lassign [d_source $inst] kind name
+  if {$kind eq "port" && $name in $async_inputs} {
+    lappend first_stages [$inst getName]
+  } elseif {$kind eq "register" && [dict get $domain $name] ne [dict get $domain [$inst getName]]} {
+    lappend first_stages [$inst getName]
+  }
+}
+set sync_stages $first_stages
+foreach inst [$block getInsts] {
+  if {[is_register $inst]} {
+    lassign [d_source $inst] kind name
+    if {$kind eq "register" && $name in $first_stages} {
+      lappend sync_stages [$inst getName]
+    }
+  }
+}
+
+# Scan enable net
+set scan_en_port [$block findBTerm scan_en]
+set scan_en [$scan_en_port getNet]
+if {$scan_en eq "NULL"} {
+  set scan_en [odb::dbNet_create $block scan_en]
+  $scan_en_port connect $scan_en
+}
+
+# Swap
+set swapped 0
+set inverted 0
+foreach inst [$block getInsts] {
+  if {![regexp {^DFFHQ(N?)x([0-9])_ASAP7_75t_(\w+)$} [[$inst getMaster] getName] -> has_qn drive vt]} {
+    continue
+  }
+  if {[$inst getName] in $sync_stages} {
+    continue
+  }
+  set twin [$db findMaster "SDFHx${drive}_ASAP7_75t_$vt"]
+
+  # SDFH has more pins than the flop it replaces, so swapMaster refuses it:
+  # make the twin under the same name and move the connections over.
+  set name [$inst getName]
+  set clock_net [[$inst findITerm CLK] getNet]
+  set data_net [[$inst findITerm D] getNet]
+  set out_net [[$inst findITerm [expr {$has_qn eq "N" ? "QN" : "Q"}]] getNet]
+  odb::dbInst_destroy $inst
+  set inst [odb::dbInst_create $block $twin $name]
+  [$inst findITerm CLK] connect $clock_net
+  [$inst findITerm D] connect $data_net
+  if {$out_net eq "NULL"} {
+    set out_net [odb::dbNet_create $block "${name}_out"]
+  }
+  if {$has_qn eq "N"} {
+    [$inst findITerm QN] connect $out_net
+  } else {
+    set qn_net [odb::dbNet_create $block "${name}_qn"]
+    [$inst findITerm QN] connect $qn_net
+    set inverter [odb::dbInst_create $block [$db findMaster "INVx2_ASAP7_75t_$vt"] "${name}_qinv"]
+    [$inverter findITerm A] connect $qn_net
+    [$inverter findITerm Y] connect $out_net
+    incr inverted
+  }
+  [$inst findITerm SE] connect $scan_en
+  incr swapped
+}
+puts "Scan swap: $swapped flops to SDFH ($inverted with an inverter), [llength $sync_stages] synchroniser stages kept"

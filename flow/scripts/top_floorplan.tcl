@@ -1,0 +1,87 @@
+# Top floorplan: scan flops, then pins
+
+source [file join [file dirname [info script]] scan_swap.tcl]
+
+# Pins
+#
+# Both AXI masters sit on the north edge, read master west of the centre
+# and write master east of it, with the data buses meeting at the middle
+# where the lines come up from the spine. Every other port is on the west
+# edge, with the register port at the north end, the clock and the command
+# and completion ports around the spine, and scan at the south end.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
+set die_width [expr {[$die dx] / double($dbu)}]
+set die_height [expr {[$die dy] / double($dbu)}]
+
+proc bit_order {name} {
+  if {[regexp {^(.*)\[([0-9]+)\]$} $name -> base bit]} {
+    return [format "%s %05d" $base $bit]
+  }
+  return "$name 00000"
+}
+
+# Signal ports matching the groups, in group order
+proc ports_in_groups {groups} {
+  set ordered {}
+  foreach group $groups {
+    set names {}
+    foreach bterm [[ord::get_db_block] getBTerms] {
+      set name [$bterm getName]
+      if {[[$bterm getNet] getSigType] in {POWER GROUND} || $name in $ordered} {
+        continue
+      }
+      foreach pattern $group {
+        if {[string match $pattern $name]} {
+          lappend names [list [bit_order $name] $name]
+          break
+        }
+      }
+    }
+    foreach entry [lsort -index 0 $names] {
+      lappend ordered [lindex $entry 1]
+    }
+  }
+  return $ordered
+}
+
+# Spread pins evenly from one point to another on the given tracks
+proc spread_pins {names layer pitch offset from to size horizontal} {
+  set block [ord::get_db_block]
+  set die_height [expr {[[$block getDieArea] dy] / double([$block getDbUnitsPerMicron])}]
+  set first [expr {int(ceil(($from - $offset) / $pitch))}]
+  set last [expr {int(floor(($to - $offset) / $pitch))}]
+  set count [llength $names]
+  if {abs($last - $first) < $count} {
+    error "top pins: $count pins do not fit between $from and $to um"
+  }
+  for {set index 0} {$index < $count} {incr index} {
+    set track [expr {$first + int(round($index * ($last - $first) / double($count - 1)))}]
+    set position [expr {$offset + $track * $pitch}]
+    if {$horizontal} {
+      set location [list 0 $position]
+    } else {
+      set location [list $position $die_height]
+    }
+    place_pin -pin_name [lindex $names $index] -layer $layer -location $location \
+      -pin_size $size -force_to_die_boundary
+  }
+}
+
+set read_pins [ports_in_groups {axir_ar* axir_r*}]
+set write_pins [ports_in_groups {{axiw_wready axiw_wvalid axiw_wlast} axiw_wdata* axiw_wstrb* axiw_aw* axiw_b*}]
+set middle [expr {$die_width / 2}]
+spread_pins [lreverse $read_pins] M5 0.048 0.012 [expr {$middle - 1}] [expr {$die_width / 4}] {0.024 0.192} 0
+spread_pins $write_pins M5 0.048 0.012 [expr {$middle + 1}] [expr {3 * $die_width / 4}] {0.024 0.192} 0
+
+# West edge, from north to south
+set west_pins [ports_in_groups {reg_* {cfg_clk cfg_rst_n} cmd_* {clk rst_n} pwr_* cpl_* {scan_en test_mode} scan_in* scan_out*}]
+spread_pins $west_pins M4 0.048 0.012 [expr {$die_height - 2}] 2 {0.192 0.024} 1
+
+foreach bterm [$block getBTerms] {
+  if {[[$bterm getNet] getSigType] ni {POWER GROUND} && [$bterm getFirstPinPlacementStatus] eq "NONE"} {
+    error "top pins: [$bterm getName] belongs to no pin group"
+  }
+}
+puts "Top pins: [llength $read_pins] read and [llength $write_pins] write on the north edge, [llength $west_pins] on the west edge"

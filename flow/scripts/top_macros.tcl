@@ -1,0 +1,46 @@
+# Lane placement
+#
+# Lanes 0 to 3 form the north row under the north strip and lanes 4 to 7 the
+# south row on the die's south edge, west to east, with the spine between.
+# South-row lanes are mirrored (MX), so every lane's pins face the spine.
+set west_strip 12.0
+set north_strip 12.0
+set channel 10.0
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
+set die_height [expr {[$die dy] / double($dbu)}]
+
+set lanes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "dcmp_lane"} {
+    if {![regexp {u_lane([0-9]+)$} [$inst getName] -> number]} {
+      error "lane placement: cannot number lane [$inst getName]"
+    }
+    lappend lanes [list $number $inst]
+  }
+}
+if {[llength $lanes] != 8} {
+  error "lane placement: found [llength $lanes] lanes, expected 8"
+}
+
+foreach entry [lsort -integer -index 0 $lanes] {
+  lassign $entry number inst
+  set master [$inst getMaster]
+  set lane_width [expr {[$master getWidth] / double($dbu)}]
+  set lane_height [expr {[$master getHeight] / double($dbu)}]
+  set column [expr {$number % 4}]
+  set x [expr {$west_strip + $column * ($lane_width + $channel)}]
+  set x [expr {round($x / 0.432) * 0.432}]
+  if {$number < 4} {
+    set y [expr {$die_height - $north_strip - $lane_height}]
+    set y [expr {floor($y / 0.27) * 0.27}]
+    set orientation R0
+  } else {
+    set y 0
+    set orientation MX
+  }
+  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation
+  $inst setPlacementStatus LOCKED
+}

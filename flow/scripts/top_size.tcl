@@ -1,0 +1,31 @@
+# Top die from the lane abstract
+#
+# Lanes stand in two rows of four. The west strip (12 um) holds the west
+# ports, the register file and the power sequencer, the north strip (12 um)
+# both AXI masters' port registers, and 10 um channels separate the lanes.
+# The die is 2:1, so its height follows from its width and the spine takes
+# what is left between the rows (about 36 um).
+set west_strip 12.0
+set north_strip 12.0
+set channel 10.0
+
+set lane [[ord::get_db] findMaster dcmp_lane]
+if {$lane eq "NULL"} {
+  error "top size: no dcmp_lane abstract is loaded"
+}
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set lane_width [expr {[$lane getWidth] / double($dbu)}]
+set lane_height [expr {[$lane getHeight] / double($dbu)}]
+
+set width [expr {$west_strip + 4 * $lane_width + 3 * $channel}]
+set width [expr {ceil($width / 0.432) * 0.432}]
+set height [expr {round($width / 2 / 0.54) * 0.54}]
+set spine [expr {$height - $north_strip - 2 * $lane_height}]
+if {$spine < 30.0 || $spine > 42.0} {
+  error [format "top size: a %.1f um spine is outside 30 to 42 um; reshape the lane" $spine]
+}
+
+set ::env(DIE_AREA) [format "0 0 %.3f %.3f" $width $height]
+set ::env(CORE_AREA) $::env(DIE_AREA)
+puts [format "Top die %.3f x %.3f um, lanes %.3f x %.3f um, spine %.2f um" \
+  $width $height $lane_width $lane_height $spine]

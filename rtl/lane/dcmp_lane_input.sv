@@ -2,7 +2,8 @@
 // slots. Only the words of a beat that hold bytes of its chunk are written, and
 // each slot is tagged with the lane chunk slot it belongs to. The parser reads
 // the words of its own chunk in order, and slots of a chunk that ended early are
-// marked dead and freed unread. Writes and reads share the single port in turn.
+// marked dead and freed unread. Reads take the single port first, writes the
+// cycles they leave.
 module dcmp_lane_input (
   input  logic         clk,
   input  logic         rst_n,
@@ -145,7 +146,6 @@ module dcmp_lane_input (
   logic rd_req;
   logic wr_grant;
   logic rd_grant;
-  logic prefer_write;
   logic wr_done;
 
   logic        rd_active;
@@ -163,8 +163,11 @@ module dcmp_lane_input (
   assign dead_skip = head_full && head_dead;
   assign rd_req = rd_active && (rd_left != 14'd0) && (rd_credit != 2'd0) && head_full && !head_dead && (slot_tag[rd_slot] == rd_tag_q);
   assign wr_req = cls_valid && !cls_drop && (occupied != 6'd32);
-  assign wr_grant = wr_req && (!rd_req || prefer_write);
-  assign rd_grant = rd_req && (!wr_req || !prefer_write);
+  // Reads go first. A write only refills the buffer, while a parser that waits
+  // on the port stops the lane, which happens most as the buffer fills at the
+  // start of a chunk.
+  assign wr_grant = wr_req && !rd_req;
+  assign rd_grant = rd_req;
   assign wr_done = wr_grant && (cls_word == cls_last);
   assign rd_free = rd_grant && ((rd_word == 2'd3) || (rd_left == 14'd1));
   assign stage_pop = (cls_valid && cls_drop) || wr_done;
@@ -180,7 +183,6 @@ module dcmp_lane_input (
       alloc_q <= 1'b0;
       alloc_qq <= 1'b0;
       alloc_slot_q <= 1'b0;
-      prefer_write <= 1'b0;
       for (int c = 0; c < 2; c++) begin
         beat_word[c] <= '0;
         end_word[c] <= '0;
@@ -215,10 +217,6 @@ module dcmp_lane_input (
         cls_valid <= 1'b0;
       end else if (wr_grant) begin
         cls_word <= cls_word + 2'd1;
-      end
-
-      if (wr_req && rd_req) begin
-        prefer_write <= !prefer_write;
       end
     end
   end

@@ -141,7 +141,7 @@ module dcmp_lane_line (
   logic [4:0]  rl;
   logic [5:0]  lines_ready;
   logic [10:0] sent;
-  logic [2:0]  credits;
+  logic [1:0]  credits;
   logic        credit_q;
   logic [4:0]  cur_entry;
   logic        cur_flushed;
@@ -160,7 +160,7 @@ module dcmp_lane_line (
   assign cur_flushed = chunk_flushed[rptr] || (flush_hit && (flush_hit_entry == cur_entry));
   assign at_end = (end_used != 2'd0) && (sent == end_lines[end_rd]);
   assign line_added = (ww_valid && ww_close) || close_only;
-  assign start = !odd && !ww_valid && (lines_ready != 6'd0) && (credits >= 3'd2) && !at_end && !cur_flushed;
+  assign start = !odd && !ww_valid && (lines_ready != 6'd0) && (credits == 2'd2) && !at_end && !cur_flushed;
   assign skip = cur_flushed && (lines_ready != 6'd0) && !at_end;
   assign idle = !second && !cap_first && !cap_second && !line_valid;
   assign done_fire = at_end && idle && (crc_used != 2'd0);
@@ -173,7 +173,7 @@ module dcmp_lane_line (
       wl <= '0;
       lines_ready <= '0;
       sent <= '0;
-      credits <= 3'd4;
+      credits <= 2'd2;
       credit_q <= 1'b0;
       second <= 1'b0;
       cap_first <= 1'b0;
@@ -186,7 +186,7 @@ module dcmp_lane_line (
       crc_used <= '0;
     end else begin
       credit_q <= line_credit;
-      credits <= credits + {2'd0, credit_q} - (start ? 3'd2 : 3'd0);
+      credits <= credits + {1'b0, credit_q} - (start ? 2'd2 : 2'd0);
       lines_ready <= lines_ready + {5'd0, line_added} - {5'd0, start || skip};
       if (line_added) begin
         wl <= wl + 5'd1;

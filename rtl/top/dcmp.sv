@@ -62,9 +62,12 @@ module dcmp #(
   output logic [2*NUM_LANES+3:0]     scan_out
 );
 
+  // The write queue backs the root's line credits and covers their six-cycle
+  // loop from a grant to the returned credit. Six R queue entries let beats for
+  // other lanes pass one whose lane is full while the R port stays busy.
   localparam int DESC_QUEUE_DEPTH = 8;
-  localparam int READ_QUEUE_DEPTH = 4;
-  localparam int WRITE_QUEUE_DEPTH = 8;
+  localparam int READ_QUEUE_DEPTH = 6;
+  localparam int WRITE_QUEUE_DEPTH = 6;
 
   // resets
   logic core_rst_n;
@@ -108,17 +111,6 @@ module dcmp #(
 
   // lane boundary
   logic [NUM_LANES-1:0]         lane_clk;
-  logic [NUM_LANES-1:0]         lane_chunk_valid;
-  logic [NUM_LANES-1:0][4:0]    lane_chunk_entry;
-  logic [NUM_LANES-1:0][5:0]    lane_chunk_offset;
-  logic [NUM_LANES-1:0][16:0]   lane_chunk_clen;
-  logic [NUM_LANES-1:0][16:0]   lane_chunk_dlen;
-  logic [NUM_LANES-1:0][31:0]   lane_chunk_crc;
-  logic [NUM_LANES-1:0]         lane_src_valid;
-  logic [NUM_LANES-1:0][255:0]  lane_src_data;
-  logic [NUM_LANES-1:0][4:0]    lane_src_entry;
-  logic [NUM_LANES-1:0]         lane_flush_valid;
-  logic [NUM_LANES-1:0][4:0]    lane_flush_entry;
   logic [NUM_LANES-1:0]         line_credit;
 
   logic [NUM_LANES-1:0]         raw_src_free;
@@ -194,12 +186,12 @@ module dcmp #(
 
     assign iso_line_beat[l] = {line_last, line_index, line_entry, line_data};
 
-    // Lane status takes a column register and a relay to the centre, the same
-    // two stages as the line events, so a line is counted before its chunk's
-    // done is seen.
+    // Lane status is registered once at the spine centre, the same single
+    // stage as the line events at the column, so a line is counted before its
+    // chunk's done is seen.
     dcmp_pipe #(
       .WIDTH  (11),
-      .STAGES (2)
+      .STAGES (1)
     ) u_status_relay (
       .clk   (clk),
       .rst_n (core_rst_n),
@@ -216,6 +208,7 @@ module dcmp #(
   assign scan_out[2*NUM_LANES+3:2*NUM_LANES] = '0;
 
   // request table
+  logic             submit;
   logic             cmd_alloc_valid;
   logic [2:0]       cmd_alloc_slot;
   logic [3:0]       cmd_alloc_count;
@@ -241,6 +234,7 @@ module dcmp #(
     .slot_cancel   (slot_cancel),
     .slot_count    (slot_count),
     .slot_table    (slot_table),
+    .submit        (submit),
     .alloc_valid   (cmd_alloc_valid),
     .alloc_slot    (cmd_alloc_slot),
     .alloc_count   (cmd_alloc_count),
@@ -295,6 +289,7 @@ module dcmp #(
     .slot_count   (slot_count),
     .slot_table   (slot_table),
     .window_free  (window_free),
+    .submit       (submit),
     .ar_req       (desc_req),
     .ar_addr      (desc_addr),
     .ar_len       (desc_len),
@@ -519,66 +514,6 @@ module dcmp #(
     .staging_idle   (staging_idle)
   );
 
-  // Lane-bound buses run once along each half of the spine. Their relays load
-  // only for a lane of their own half.
-  logic [1:0][NUM_LANES-1:0] half_lanes;
-  logic [1:0][76:0]          chunk_half;
-  logic [1:0][260:0]         src_half;
-
-  for (genvar h = 0; h < 2; h++) begin : g_half
-    for (genvar l = 0; l < NUM_LANES; l++) begin : g_member
-      assign half_lanes[h][l] = ((l % 4) >= 2) == (h == 1);
-    end
-
-    dcmp_relay #(
-      .WIDTH (77)
-    ) u_chunk_relay (
-      .clk   (clk),
-      .rst_n (core_rst_n),
-      .load  ((chunk_valid & half_lanes[h]) != '0),
-      .d     ({chunk_entry, chunk_offset, chunk_clen, chunk_dlen, chunk_crc}),
-      .q     (chunk_half[h])
-    );
-
-    dcmp_relay #(
-      .WIDTH (261)
-    ) u_src_relay (
-      .clk   (clk),
-      .rst_n (core_rst_n),
-      .load  ((src_valid & half_lanes[h]) != '0),
-      .d     ({src_entry, src_data}),
-      .q     (src_half[h])
-    );
-  end
-
-  dcmp_pipe #(
-    .WIDTH  (2 * NUM_LANES),
-    .STAGES (1)
-  ) u_valid_relay (
-    .clk   (clk),
-    .rst_n (core_rst_n),
-    .d     ({chunk_valid, src_valid}),
-    .q     ({lane_chunk_valid, lane_src_valid})
-  );
-
-  dcmp_pipe #(
-    .WIDTH  (6 * NUM_LANES),
-    .STAGES (1)
-  ) u_flush_relay (
-    .clk   (clk),
-    .rst_n (core_rst_n),
-    .d     ({flush_entry, flush_valid}),
-    .q     ({lane_flush_entry, lane_flush_valid})
-  );
-
-  for (genvar l = 0; l < NUM_LANES; l++) begin : g_lane_bus
-    localparam int HALF = (l % 4) >= 2 ? 1 : 0;
-
-    assign {lane_chunk_entry[l], lane_chunk_offset[l], lane_chunk_clen[l], lane_chunk_dlen[l],
-            lane_chunk_crc[l]} = chunk_half[HALF];
-    assign {lane_src_entry[l], lane_src_data[l]} = src_half[HALF];
-  end
-
   // line path and write master
   logic         link_valid;
   logic [271:0] link_beat;
@@ -681,15 +616,15 @@ module dcmp #(
   dcmp_lane u_lane0 (
     .clk          (lane_clk[0]),
     .rst_n        (lane_rst_n),
-    .chunk_valid  (lane_chunk_valid[0]),
-    .chunk_entry  (lane_chunk_entry[0]),
-    .chunk_offset (lane_chunk_offset[0]),
-    .chunk_clen   (lane_chunk_clen[0]),
-    .chunk_dlen   (lane_chunk_dlen[0]),
-    .chunk_crc    (lane_chunk_crc[0]),
-    .src_valid    (lane_src_valid[0]),
-    .src_data     (lane_src_data[0]),
-    .src_entry    (lane_src_entry[0]),
+    .chunk_valid  (chunk_valid[0]),
+    .chunk_entry  (chunk_entry),
+    .chunk_offset (chunk_offset),
+    .chunk_clen   (chunk_clen),
+    .chunk_dlen   (chunk_dlen),
+    .chunk_crc    (chunk_crc),
+    .src_valid    (src_valid[0]),
+    .src_data     (src_data),
+    .src_entry    (src_entry),
     .src_free     (raw_src_free[0]),
     .src_credit   (raw_src_credit[0]),
     .line_valid   (raw_line_valid[0]),
@@ -701,8 +636,8 @@ module dcmp #(
     .done_valid   (raw_done_valid[0]),
     .done_entry   (raw_done_entry[0]),
     .done_status  (raw_done_status[0]),
-    .flush_valid  (lane_flush_valid[0]),
-    .flush_entry  (lane_flush_entry[0]),
+    .flush_valid  (flush_valid[0]),
+    .flush_entry  (flush_entry[0]),
     .flush_ack    (raw_flush_ack[0]),
     .scan_en      (scan_en),
     .scan_in      (scan_in[1:0]),
@@ -712,15 +647,15 @@ module dcmp #(
   dcmp_lane u_lane1 (
     .clk          (lane_clk[1]),
     .rst_n        (lane_rst_n),
-    .chunk_valid  (lane_chunk_valid[1]),
-    .chunk_entry  (lane_chunk_entry[1]),
-    .chunk_offset (lane_chunk_offset[1]),
-    .chunk_clen   (lane_chunk_clen[1]),
-    .chunk_dlen   (lane_chunk_dlen[1]),
-    .chunk_crc    (lane_chunk_crc[1]),
-    .src_valid    (lane_src_valid[1]),
-    .src_data     (lane_src_data[1]),
-    .src_entry    (lane_src_entry[1]),
+    .chunk_valid  (chunk_valid[1]),
+    .chunk_entry  (chunk_entry),
+    .chunk_offset (chunk_offset),
+    .chunk_clen   (chunk_clen),
+    .chunk_dlen   (chunk_dlen),
+    .chunk_crc    (chunk_crc),
+    .src_valid    (src_valid[1]),
+    .src_data     (src_data),
+    .src_entry    (src_entry),
     .src_free     (raw_src_free[1]),
     .src_credit   (raw_src_credit[1]),
     .line_valid   (raw_line_valid[1]),
@@ -732,8 +667,8 @@ module dcmp #(
     .done_valid   (raw_done_valid[1]),
     .done_entry   (raw_done_entry[1]),
     .done_status  (raw_done_status[1]),
-    .flush_valid  (lane_flush_valid[1]),
-    .flush_entry  (lane_flush_entry[1]),
+    .flush_valid  (flush_valid[1]),
+    .flush_entry  (flush_entry[1]),
     .flush_ack    (raw_flush_ack[1]),
     .scan_en      (scan_en),
     .scan_in      (scan_in[3:2]),
@@ -743,15 +678,15 @@ module dcmp #(
   dcmp_lane u_lane2 (
     .clk          (lane_clk[2]),
     .rst_n        (lane_rst_n),
-    .chunk_valid  (lane_chunk_valid[2]),
-    .chunk_entry  (lane_chunk_entry[2]),
-    .chunk_offset (lane_chunk_offset[2]),
-    .chunk_clen   (lane_chunk_clen[2]),
-    .chunk_dlen   (lane_chunk_dlen[2]),
-    .chunk_crc    (lane_chunk_crc[2]),
-    .src_valid    (lane_src_valid[2]),
-    .src_data     (lane_src_data[2]),
-    .src_entry    (lane_src_entry[2]),
+    .chunk_valid  (chunk_valid[2]),
+    .chunk_entry  (chunk_entry),
+    .chunk_offset (chunk_offset),
+    .chunk_clen   (chunk_clen),
+    .chunk_dlen   (chunk_dlen),
+    .chunk_crc    (chunk_crc),
+    .src_valid    (src_valid[2]),
+    .src_data     (src_data),
+    .src_entry    (src_entry),
     .src_free     (raw_src_free[2]),
     .src_credit   (raw_src_credit[2]),
     .line_valid   (raw_line_valid[2]),
@@ -763,8 +698,8 @@ module dcmp #(
     .done_valid   (raw_done_valid[2]),
     .done_entry   (raw_done_entry[2]),
     .done_status  (raw_done_status[2]),
-    .flush_valid  (lane_flush_valid[2]),
-    .flush_entry  (lane_flush_entry[2]),
+    .flush_valid  (flush_valid[2]),
+    .flush_entry  (flush_entry[2]),
     .flush_ack    (raw_flush_ack[2]),
     .scan_en      (scan_en),
     .scan_in      (scan_in[5:4]),
@@ -774,15 +709,15 @@ module dcmp #(
   dcmp_lane u_lane3 (
     .clk          (lane_clk[3]),
     .rst_n        (lane_rst_n),
-    .chunk_valid  (lane_chunk_valid[3]),
-    .chunk_entry  (lane_chunk_entry[3]),
-    .chunk_offset (lane_chunk_offset[3]),
-    .chunk_clen   (lane_chunk_clen[3]),
-    .chunk_dlen   (lane_chunk_dlen[3]),
-    .chunk_crc    (lane_chunk_crc[3]),
-    .src_valid    (lane_src_valid[3]),
-    .src_data     (lane_src_data[3]),
-    .src_entry    (lane_src_entry[3]),
+    .chunk_valid  (chunk_valid[3]),
+    .chunk_entry  (chunk_entry),
+    .chunk_offset (chunk_offset),
+    .chunk_clen   (chunk_clen),
+    .chunk_dlen   (chunk_dlen),
+    .chunk_crc    (chunk_crc),
+    .src_valid    (src_valid[3]),
+    .src_data     (src_data),
+    .src_entry    (src_entry),
     .src_free     (raw_src_free[3]),
     .src_credit   (raw_src_credit[3]),
     .line_valid   (raw_line_valid[3]),
@@ -794,8 +729,8 @@ module dcmp #(
     .done_valid   (raw_done_valid[3]),
     .done_entry   (raw_done_entry[3]),
     .done_status  (raw_done_status[3]),
-    .flush_valid  (lane_flush_valid[3]),
-    .flush_entry  (lane_flush_entry[3]),
+    .flush_valid  (flush_valid[3]),
+    .flush_entry  (flush_entry[3]),
     .flush_ack    (raw_flush_ack[3]),
     .scan_en      (scan_en),
     .scan_in      (scan_in[7:6]),
@@ -805,15 +740,15 @@ module dcmp #(
   dcmp_lane u_lane4 (
     .clk          (lane_clk[4]),
     .rst_n        (lane_rst_n),
-    .chunk_valid  (lane_chunk_valid[4]),
-    .chunk_entry  (lane_chunk_entry[4]),
-    .chunk_offset (lane_chunk_offset[4]),
-    .chunk_clen   (lane_chunk_clen[4]),
-    .chunk_dlen   (lane_chunk_dlen[4]),
-    .chunk_crc    (lane_chunk_crc[4]),
-    .src_valid    (lane_src_valid[4]),
-    .src_data     (lane_src_data[4]),
-    .src_entry    (lane_src_entry[4]),
+    .chunk_valid  (chunk_valid[4]),
+    .chunk_entry  (chunk_entry),
+    .chunk_offset (chunk_offset),
+    .chunk_clen   (chunk_clen),
+    .chunk_dlen   (chunk_dlen),
+    .chunk_crc    (chunk_crc),
+    .src_valid    (src_valid[4]),
+    .src_data     (src_data),
+    .src_entry    (src_entry),
     .src_free     (raw_src_free[4]),
     .src_credit   (raw_src_credit[4]),
     .line_valid   (raw_line_valid[4]),
@@ -825,8 +760,8 @@ module dcmp #(
     .done_valid   (raw_done_valid[4]),
     .done_entry   (raw_done_entry[4]),
     .done_status  (raw_done_status[4]),
-    .flush_valid  (lane_flush_valid[4]),
-    .flush_entry  (lane_flush_entry[4]),
+    .flush_valid  (flush_valid[4]),
+    .flush_entry  (flush_entry[4]),
     .flush_ack    (raw_flush_ack[4]),
     .scan_en      (scan_en),
     .scan_in      (scan_in[9:8]),
@@ -836,15 +771,15 @@ module dcmp #(
   dcmp_lane u_lane5 (
     .clk          (lane_clk[5]),
     .rst_n        (lane_rst_n),
-    .chunk_valid  (lane_chunk_valid[5]),
-    .chunk_entry  (lane_chunk_entry[5]),
-    .chunk_offset (lane_chunk_offset[5]),
-    .chunk_clen   (lane_chunk_clen[5]),
-    .chunk_dlen   (lane_chunk_dlen[5]),
-    .chunk_crc    (lane_chunk_crc[5]),
-    .src_valid    (lane_src_valid[5]),
-    .src_data     (lane_src_data[5]),
-    .src_entry    (lane_src_entry[5]),
+    .chunk_valid  (chunk_valid[5]),
+    .chunk_entry  (chunk_entry),
+    .chunk_offset (chunk_offset),
+    .chunk_clen   (chunk_clen),
+    .chunk_dlen   (chunk_dlen),
+    .chunk_crc    (chunk_crc),
+    .src_valid    (src_valid[5]),
+    .src_data     (src_data),
+    .src_entry    (src_entry),
     .src_free     (raw_src_free[5]),
     .src_credit   (raw_src_credit[5]),
     .line_valid   (raw_line_valid[5]),
@@ -856,8 +791,8 @@ module dcmp #(
     .done_valid   (raw_done_valid[5]),
     .done_entry   (raw_done_entry[5]),
     .done_status  (raw_done_status[5]),
-    .flush_valid  (lane_flush_valid[5]),
-    .flush_entry  (lane_flush_entry[5]),
+    .flush_valid  (flush_valid[5]),
+    .flush_entry  (flush_entry[5]),
     .flush_ack    (raw_flush_ack[5]),
     .scan_en      (scan_en),
     .scan_in      (scan_in[11:10]),
@@ -868,15 +803,15 @@ module dcmp #(
     dcmp_lane u_lane6 (
       .clk          (lane_clk[6]),
       .rst_n        (lane_rst_n),
-      .chunk_valid  (lane_chunk_valid[6]),
-      .chunk_entry  (lane_chunk_entry[6]),
-      .chunk_offset (lane_chunk_offset[6]),
-      .chunk_clen   (lane_chunk_clen[6]),
-      .chunk_dlen   (lane_chunk_dlen[6]),
-      .chunk_crc    (lane_chunk_crc[6]),
-      .src_valid    (lane_src_valid[6]),
-      .src_data     (lane_src_data[6]),
-      .src_entry    (lane_src_entry[6]),
+      .chunk_valid  (chunk_valid[6]),
+      .chunk_entry  (chunk_entry),
+      .chunk_offset (chunk_offset),
+      .chunk_clen   (chunk_clen),
+      .chunk_dlen   (chunk_dlen),
+      .chunk_crc    (chunk_crc),
+      .src_valid    (src_valid[6]),
+      .src_data     (src_data),
+      .src_entry    (src_entry),
       .src_free     (raw_src_free[6]),
       .src_credit   (raw_src_credit[6]),
       .line_valid   (raw_line_valid[6]),
@@ -888,8 +823,8 @@ module dcmp #(
       .done_valid   (raw_done_valid[6]),
       .done_entry   (raw_done_entry[6]),
       .done_status  (raw_done_status[6]),
-      .flush_valid  (lane_flush_valid[6]),
-      .flush_entry  (lane_flush_entry[6]),
+      .flush_valid  (flush_valid[6]),
+      .flush_entry  (flush_entry[6]),
       .flush_ack    (raw_flush_ack[6]),
       .scan_en      (scan_en),
       .scan_in      (scan_in[13:12]),
@@ -901,15 +836,15 @@ module dcmp #(
     dcmp_lane u_lane7 (
       .clk          (lane_clk[7]),
       .rst_n        (lane_rst_n),
-      .chunk_valid  (lane_chunk_valid[7]),
-      .chunk_entry  (lane_chunk_entry[7]),
-      .chunk_offset (lane_chunk_offset[7]),
-      .chunk_clen   (lane_chunk_clen[7]),
-      .chunk_dlen   (lane_chunk_dlen[7]),
-      .chunk_crc    (lane_chunk_crc[7]),
-      .src_valid    (lane_src_valid[7]),
-      .src_data     (lane_src_data[7]),
-      .src_entry    (lane_src_entry[7]),
+      .chunk_valid  (chunk_valid[7]),
+      .chunk_entry  (chunk_entry),
+      .chunk_offset (chunk_offset),
+      .chunk_clen   (chunk_clen),
+      .chunk_dlen   (chunk_dlen),
+      .chunk_crc    (chunk_crc),
+      .src_valid    (src_valid[7]),
+      .src_data     (src_data),
+      .src_entry    (src_entry),
       .src_free     (raw_src_free[7]),
       .src_credit   (raw_src_credit[7]),
       .line_valid   (raw_line_valid[7]),
@@ -921,8 +856,8 @@ module dcmp #(
       .done_valid   (raw_done_valid[7]),
       .done_entry   (raw_done_entry[7]),
       .done_status  (raw_done_status[7]),
-      .flush_valid  (lane_flush_valid[7]),
-      .flush_entry  (lane_flush_entry[7]),
+      .flush_valid  (flush_valid[7]),
+      .flush_entry  (flush_entry[7]),
       .flush_ack    (raw_flush_ack[7]),
       .scan_en      (scan_en),
       .scan_in      (scan_in[15:14]),

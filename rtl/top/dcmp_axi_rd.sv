@@ -1,8 +1,8 @@
 // AXI4 read master
 // R beats are registered at the north edge and written to a shared queue at the
 // spine centre. rready is a flop that stays high only while the queue has room
-// for every beat that may still arrive, counted from the pin. The queue head
-// goes to its lane when the lane has a free staging slot, and a beat of a
+// for every beat that may still arrive, counted from the pin. The oldest beat
+// whose lane has a free staging slot goes to that lane, and a beat of a
 // cancelled chunk is dropped with its input credit returned.
 module dcmp_axi_rd #(
   parameter int NUM_LANES = 8,
@@ -80,17 +80,16 @@ module dcmp_axi_rd #(
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       beat_valid <= 1'b0;
-      beat_data <= '0;
-      beat_id <= '0;
-      beat_error <= 1'b0;
-      beat_last <= 1'b0;
     end else begin
       beat_valid <= axir_rvalid && axir_rready;
-      beat_data <= axir_rdata;
-      beat_id <= axir_rid;
-      beat_error <= axir_rresp[1];
-      beat_last <= axir_rlast;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    beat_data <= axir_rdata;
+    beat_id <= axir_rid;
+    beat_error <= axir_rresp[1];
+    beat_last <= axir_rlast;
   end
 
   assign beat_desc = beat_id == 4'd8;
@@ -118,42 +117,91 @@ module dcmp_axi_rd #(
   end
 
   // R queue
-  logic [260:0]           head;
-  logic [COUNT_WIDTH-1:0] queue_count;
-  logic [2:0]             head_lane;
-  logic [4:0]             head_entry;
-  logic                   head_drop;
-  logic                   head_send;
-  logic                   pop;
-  logic [NUM_LANES-1:0][1:0] staging;
+  // The oldest beat whose lane can take it leaves first, so a lane with both
+  // staging slots busy holds up only its own beats. Beats of one lane still
+  // leave in order, because every beat of a lane waits on the same condition.
+  logic [QUEUE_DEPTH-1:0][260:0] entry;
+  logic [COUNT_WIDTH-1:0]        count;
+  logic [NUM_LANES-1:0]          lane_drop;
+  logic [NUM_LANES-1:0]          lane_open;
+  logic [QUEUE_DEPTH-1:0]        eligible;
+  logic [QUEUE_DEPTH-1:0]        pick;
+  logic [QUEUE_DEPTH-1:0]        shift;
+  logic [260:0]                  chosen;
+  logic [2:0]                    chosen_lane;
+  logic [4:0]                    chosen_entry;
+  logic                          chosen_drop;
+  logic                          push;
+  logic                          pop;
+  logic [NUM_LANES-1:0][1:0]     staging;
 
-  dcmp_fifo #(
-    .WIDTH (261),
-    .DEPTH (QUEUE_DEPTH)
-  ) u_queue (
-    .clk       (clk),
-    .rst_n     (rst_n),
-    .push      (beat_valid && !beat_desc),
-    .push_data ({beat_error, beat_last, beat_id[2:0], beat_data}),
-    .pop       (pop),
-    .head      (head),
-    .count     (queue_count)
-  );
+  always_comb begin
+    for (int l = 0; l < NUM_LANES; l++) begin
+      lane_drop[l] = slot_cancel[read_slot[l]];
+      lane_open[l] = lane_drop[l] || staging[l] != '0;
+    end
+    for (int i = 0; i < QUEUE_DEPTH; i++) begin
+      eligible[i] = COUNT_WIDTH'(i) < count && lane_open[entry[i][258:256]];
+    end
+  end
 
-  assign head_lane = head[258:256];
-  assign head_entry = read_entry[head_lane];
-  assign head_drop = slot_cancel[read_slot[head_lane]];
-  assign head_send = !head_drop && staging[head_lane] != '0;
-  assign pop = queue_count != '0 && (head_drop || head_send);
+  assign pick = eligible & ~(eligible - 1'b1);
+  assign pop = eligible != '0;
+  assign push = beat_valid && !beat_desc;
+
+  // entries at and above the one that leaves move down
+  always_comb begin
+    chosen = '0;
+    for (int i = 0; i < QUEUE_DEPTH; i++) begin
+      chosen = chosen | ({261{pick[i]}} & entry[i]);
+      shift[i] = pick[i] || (i > 0 && shift[i > 0 ? i - 1 : 0]);
+    end
+  end
+
+  assign chosen_lane = chosen[258:256];
+  assign chosen_entry = read_entry[chosen_lane];
+  assign chosen_drop = lane_drop[chosen_lane];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      count <= '0;
+    end else begin
+      count <= count + COUNT_WIDTH'(push) - COUNT_WIDTH'(pop);
+    end
+  end
+
+  // Each entry takes the new beat, its successor or itself, one AND-OR gate
+  // per bit. Entries beyond the count hold stale data that nothing reads.
+  for (genvar i = 0; i < QUEUE_DEPTH; i++) begin : g_entry
+    logic         fill;
+    logic         move;
+    logic         hold;
+    logic [260:0] next;
+
+    assign fill = push && count == COUNT_WIDTH'(pop ? i + 1 : i);
+    assign move = shift[i] && !fill;
+    assign hold = !shift[i] && !fill;
+
+    if (i == QUEUE_DEPTH - 1) begin : g_last
+      assign next = '0;
+    end else begin : g_inner
+      assign next = entry[i+1];
+    end
+
+    always_ff @(posedge clk) begin
+      entry[i] <= ({261{fill}} & {beat_error, beat_last, beat_id[2:0], beat_data})
+                  | ({261{move}} & next) | ({261{hold}} & entry[i]);
+    end
+  end
 
   always_comb begin
     burst_done = '0;
     drop_credit = '0;
-    if (pop && head[259]) begin
-      burst_done[head_lane] = 1'b1;
+    if (pop && chosen[259]) begin
+      burst_done[chosen_lane] = 1'b1;
     end
-    if (pop && head_drop) begin
-      drop_credit[head_lane] = 1'b1;
+    if (pop && chosen_drop) begin
+      drop_credit[chosen_lane] = 1'b1;
     end
   end
 
@@ -161,21 +209,21 @@ module dcmp_axi_rd #(
     if (!rst_n) begin
       popped <= 1'b0;
       src_valid <= '0;
-      src_data <= '0;
-      src_entry <= '0;
       read_err_valid <= 1'b0;
-      read_err_entry <= '0;
     end else begin
       popped <= pop;
       src_valid <= '0;
-      if (pop && head_send) begin
-        src_valid[head_lane] <= 1'b1;
+      if (pop && !chosen_drop) begin
+        src_valid[chosen_lane] <= 1'b1;
       end
-      src_data <= head[255:0];
-      src_entry <= head_entry;
-      read_err_valid <= pop && head[260];
-      read_err_entry <= head_entry;
+      read_err_valid <= pop && chosen[260];
     end
+  end
+
+  always_ff @(posedge clk) begin
+    src_data <= chosen[255:0];
+    src_entry <= chosen_entry;
+    read_err_entry <= chosen_entry;
   end
 
   // staging slots of each lane
@@ -189,7 +237,7 @@ module dcmp_axi_rd #(
     end else begin
       for (int l = 0; l < NUM_LANES; l++) begin
         staging[l] <= staging[l] + {1'b0, src_free[l]}
-                      - {1'b0, pop && head_send && head_lane == 3'(l)};
+                      - {1'b0, pop && !chosen_drop && chosen_lane == 3'(l)};
       end
     end
   end

@@ -160,7 +160,6 @@ module dcmp_axi_wr #(
     if (!rst_n) begin
       dropping <= 1'b0;
       aw_pending <= 1'b0;
-      axiw_awaddr <= '0;
     end else begin
       if (drop_now) begin
         dropping <= 1'b1;
@@ -169,9 +168,12 @@ module dcmp_axi_wr #(
       end
 
       aw_pending <= launch || (aw_pending && !axiw_awready);
-      if (launch) begin
-        axiw_awaddr <= {launch_addr, 6'd0};
-      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (launch) begin
+      axiw_awaddr <= {launch_addr, 6'd0};
     end
   end
 
@@ -200,12 +202,14 @@ module dcmp_axi_wr #(
     if (!rst_n) begin
       axiw_bready <= 1'b0;
       b_valid <= 1'b0;
-      b_error <= 1'b0;
     end else begin
       axiw_bready <= 1'b1;
       b_valid <= axiw_bvalid && axiw_bready;
-      b_error <= axiw_bresp[1];
     end
+  end
+
+  always_ff @(posedge clk) begin
+    b_error <= axiw_bresp[1];
   end
 
   dcmp_fifo #(
@@ -225,19 +229,19 @@ module dcmp_axi_wr #(
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       drop_valid <= 1'b0;
-      drop_entry <= '0;
       bresp_valid <= 1'b0;
-      bresp_entry <= '0;
-      bresp_error <= 1'b0;
       beat_sent <= 1'b0;
     end else begin
       drop_valid <= drop_now;
-      drop_entry <= launch_entry;
       bresp_valid <= b_valid;
-      bresp_entry <= b_entry;
-      bresp_error <= b_error;
       beat_sent <= axiw_wvalid && axiw_wready;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    drop_entry <= launch_entry;
+    bresp_entry <= b_entry;
+    bresp_error <= b_error;
   end
 
 endmodule

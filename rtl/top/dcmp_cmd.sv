@@ -15,6 +15,7 @@ module dcmp_cmd (
   output logic [7:0]       slot_cancel,
   output logic [7:0][15:0] slot_count,
   output logic [7:0][34:0] slot_table,
+  output logic             submit,
 
   input  logic             alloc_valid,
   input  logic [2:0]       alloc_slot,
@@ -44,17 +45,16 @@ module dcmp_cmd (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       in_valid <= 1'b0;
-      in_cancel <= 1'b0;
-      in_id <= '0;
-      in_count <= '0;
-      in_table <= '0;
     end else begin
       in_valid <= cmd_valid && cmd_ready;
-      in_cancel <= cmd_data[0];
-      in_id <= cmd_data[15:8];
-      in_count <= cmd_data[31:16];
-      in_table <= cmd_data[103:69];
     end
+  end
+
+  always_ff @(posedge clk) begin
+    in_cancel <= cmd_data[0];
+    in_id <= cmd_data[15:8];
+    in_count <= cmd_data[31:16];
+    in_table <= cmd_data[103:69];
   end
 
   // table
@@ -67,7 +67,6 @@ module dcmp_cmd (
   logic [2:0]       head;
   logic [2:0]       tail;
 
-  logic       submit;
   logic [7:0] cancel_hit;
   logic       head_done;
   logic       head_cancel_now;
@@ -100,14 +99,8 @@ module dcmp_cmd (
     if (!rst_n) begin
       slot_valid <= '0;
       slot_cancel <= '0;
-      slot_id <= '0;
-      slot_count <= '0;
-      slot_table <= '0;
       slot_live <= '0;
       slot_retired <= '0;
-      slot_good <= '0;
-      slot_first_bad <= '0;
-      slot_status <= '0;
       head <= '0;
       tail <= '0;
     end else begin
@@ -115,14 +108,8 @@ module dcmp_cmd (
         if (submit && tail == 3'(s)) begin
           slot_valid[s] <= 1'b1;
           slot_cancel[s] <= 1'b0;
-          slot_id[s] <= in_id;
-          slot_count[s] <= in_count;
-          slot_table[s] <= in_table;
           slot_live[s] <= '0;
           slot_retired[s] <= '0;
-          slot_good[s] <= '0;
-          slot_first_bad[s] <= 16'hffff;
-          slot_status[s] <= STATUS_OK;
         end else begin
           if (complete && head == 3'(s)) begin
             slot_valid[s] <= 1'b0;
@@ -136,15 +123,8 @@ module dcmp_cmd (
                           + ((alloc_valid && alloc_slot == 3'(s)) ? {2'b0, alloc_count} : 6'd0)
                           - {5'd0, retire_valid && retire_slot == 3'(s)};
 
-          // chunk accounting, by retire order
           if (retire_valid && retire_slot == 3'(s)) begin
             slot_retired[s] <= slot_retired[s] + 1'b1;
-            if (retire_status == STATUS_OK) begin
-              slot_good[s] <= slot_good[s] + 1'b1;
-            end else if (retire_status != STATUS_CANCELLED && slot_first_bad[s] == 16'hffff) begin
-              slot_first_bad[s] <= slot_retired[s];
-              slot_status[s] <= retire_status;
-            end
           end
         end
       end
@@ -155,6 +135,27 @@ module dcmp_cmd (
 
       if (complete) begin
         head <= head + 1'b1;
+      end
+    end
+  end
+
+  // request fields and the completion being built, by retire order
+  always_ff @(posedge clk) begin
+    for (int s = 0; s < 8; s++) begin
+      if (submit && tail == 3'(s)) begin
+        slot_id[s] <= in_id;
+        slot_count[s] <= in_count;
+        slot_table[s] <= in_table;
+        slot_good[s] <= '0;
+        slot_first_bad[s] <= 16'hffff;
+        slot_status[s] <= STATUS_OK;
+      end else if (retire_valid && retire_slot == 3'(s)) begin
+        if (retire_status == STATUS_OK) begin
+          slot_good[s] <= slot_good[s] + 1'b1;
+        end else if (retire_status != STATUS_CANCELLED && slot_first_bad[s] == 16'hffff) begin
+          slot_first_bad[s] <= slot_retired[s];
+          slot_status[s] <= retire_status;
+        end
       end
     end
   end

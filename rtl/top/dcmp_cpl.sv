@@ -39,9 +39,13 @@ module dcmp_cpl #(
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       cpl_valid <= 1'b0;
-      cpl_data <= '0;
     end else if (load) begin
       cpl_valid <= count != '0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (load) begin
       cpl_data <= head;
     end
   end

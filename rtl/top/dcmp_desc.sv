@@ -15,6 +15,7 @@ module dcmp_desc #(
   input  logic [7:0][15:0] slot_count,
   input  logic [7:0][34:0] slot_table,
   input  logic [5:0]       window_free,
+  input  logic             submit,
 
   output logic             ar_req,
   output logic [39:0]      ar_addr,
@@ -63,6 +64,7 @@ module dcmp_desc #(
   logic [2:0]  fetch_slot;
   logic [15:0] issued;
   logic [4:0]  outstanding;
+  logic [3:0]  unfetched;
 
   logic                   prop_valid;
   logic [2:0]             prop_slot;
@@ -92,7 +94,11 @@ module dcmp_desc #(
   assign ar_addr = {prop_addr, 5'd0};
   assign ar_len = {4'd0, prop_count - 4'd1};
   assign issue = ar_req && ar_grant;
-  assign advance = !issue && slot_valid[fetch_slot]
+
+  // With all eight slots taken, the slot after the last one fetched is the
+  // oldest request, whose table has been read already. A count of submitted
+  // requests not yet passed tells the two apart.
+  assign advance = !issue && unfetched != '0
                    && (slot_cancel[fetch_slot] || issued == slot_count[fetch_slot]);
 
   assign alloc_valid = issue;
@@ -103,10 +109,8 @@ module dcmp_desc #(
     if (!rst_n) begin
       fetch_slot <= '0;
       issued <= '0;
+      unfetched <= '0;
       prop_valid <= 1'b0;
-      prop_slot <= '0;
-      prop_count <= '0;
-      prop_addr <= '0;
     end else begin
       if (issue) begin
         issued <= issued + {12'd0, prop_count};
@@ -115,12 +119,17 @@ module dcmp_desc #(
         issued <= '0;
       end
 
-      prop_valid <= !issue && !advance && slot_valid[fetch_slot] && !slot_cancel[fetch_slot]
+      unfetched <= unfetched + {3'd0, submit} - {3'd0, advance};
+
+      prop_valid <= !issue && !advance && unfetched != '0 && !slot_cancel[fetch_slot]
                     && burst != '0;
-      prop_slot <= fetch_slot;
-      prop_count <= burst;
-      prop_addr <= next_addr;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    prop_slot <= fetch_slot;
+    prop_count <= burst;
+    prop_addr <= next_addr;
   end
 
   // parse
@@ -143,34 +152,27 @@ module dcmp_desc #(
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       parse_valid <= 1'b0;
-      parse_entry <= '0;
-      parse_src <= '0;
-      parse_dst <= '0;
-      parse_clen <= '0;
-      parse_dlen <= '0;
-      parse_dlen_m1 <= '0;
-      parse_crc <= '0;
-      parse_fence <= 1'b0;
-      parse_desc_err <= 1'b0;
-      parse_read_err <= 1'b0;
       fill_ptr <= '0;
     end else begin
       parse_valid <= beat_valid;
-      parse_entry <= fill_ptr;
-      parse_src <= beat_data[39:0];
-      parse_dst <= beat_data[103:70];
-      parse_clen <= beat_data[144:128];
-      parse_dlen <= beat_data[176:160];
-      parse_dlen_m1 <= dlen_m1[15:0];
-      parse_crc <= beat_data[223:192];
-      parse_fence <= beat_data[224];
-      parse_desc_err <= beat_data[69:64] != '0 || !length_ok(beat_data[159:128])
-                        || !length_ok(beat_data[191:160]);
-      parse_read_err <= beat_error;
       if (beat_valid) begin
         fill_ptr <= fill_ptr + 1'b1;
       end
     end
+  end
+
+  always_ff @(posedge clk) begin
+    parse_entry <= fill_ptr;
+    parse_src <= beat_data[39:0];
+    parse_dst <= beat_data[103:70];
+    parse_clen <= beat_data[144:128];
+    parse_dlen <= beat_data[176:160];
+    parse_dlen_m1 <= dlen_m1[15:0];
+    parse_crc <= beat_data[223:192];
+    parse_fence <= beat_data[224];
+    parse_desc_err <= beat_data[69:64] != '0 || !length_ok(beat_data[159:128])
+                      || !length_ok(beat_data[191:160]);
+    parse_read_err <= beat_error;
   end
 
   // A read error wins over a bad descriptor because the beat is garbage then.

@@ -126,7 +126,6 @@ module dcmp_dispatch #(
   logic [NUM_LANES-1:0][4:0]       old_out;
   logic [NUM_LANES-1:0][5:0]       credits;
   logic [NUM_LANES-1:0]            flush_busy;
-  logic [NUM_LANES-1:0][4:0]       flush_pending;
 
   logic [NUM_LANES-1:0]            eligible;
   logic [NUM_LANES-1:0]            idle;
@@ -167,18 +166,10 @@ module dcmp_dispatch #(
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       cand_valid <= 1'b0;
-      cand_src <= '0;
-      cand_clen <= '0;
-      cand_dlen <= '0;
-      cand_crc <= '0;
-      cand_fence <= 1'b0;
-      cand_entry <= '0;
-      cand_slot <= '0;
       lane_rotate <= '0;
     end else begin
       if (queue_pop) begin
         cand_valid <= 1'b1;
-        {cand_slot, cand_entry, cand_fence, cand_crc, cand_dlen, cand_clen, cand_src} <= queue_head;
       end else if (cand_take) begin
         cand_valid <= 1'b0;
       end
@@ -187,6 +178,12 @@ module dcmp_dispatch #(
         lane_rotate <= (encode(16'(pick)) == 4'(NUM_LANES - 1)) ? '0
                        : LANE_BITS'(encode(16'(pick)) + 4'd1);
       end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (queue_pop) begin
+      {cand_slot, cand_entry, cand_fence, cand_crc, cand_dlen, cand_clen, cand_src} <= queue_head;
     end
   end
 
@@ -209,13 +206,15 @@ module dcmp_dispatch #(
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       chunk_valid <= '0;
-      chunk_entry <= '0;
-      chunk_offset <= '0;
-      chunk_clen <= '0;
-      chunk_dlen <= '0;
-      chunk_crc <= '0;
     end else begin
       chunk_valid <= cand_dispatch ? pick : '0;
+    end
+  end
+
+  // The chunk bus loads only with a dispatch, so it does not toggle with
+  // every new candidate.
+  always_ff @(posedge clk) begin
+    if (cand_dispatch) begin
       chunk_entry <= cand_entry;
       chunk_offset <= cand_src[5:0];
       chunk_clen <= cand_clen;
@@ -398,52 +397,46 @@ module dcmp_dispatch #(
         lane_flush_set[l][flush_target[l]] = 1'b1;
       end
       if (flush_busy[l] && flush_ack[l]) begin
-        lane_flush_clear[l][flush_pending[l]] = 1'b1;
+        lane_flush_clear[l][flush_entry[l]] = 1'b1;
       end
     end
 
     always_ff @(posedge clk) begin
       if (!lane_rst_n) begin
         held_valid[l] <= '0;
-        held_entry[l] <= '0;
-        held_slot[l] <= '0;
         held_flushed[l] <= '0;
         cur_valid[l] <= 1'b0;
-        cur_entry[l] <= '0;
-        cur_slot[l] <= '0;
-        cur_addr[l] <= '0;
         cur_left[l] <= '0;
         cur_out[l] <= '0;
         old_valid[l] <= 1'b0;
-        old_entry[l] <= '0;
-        old_slot[l] <= '0;
         old_out[l] <= '0;
         credits[l] <= INPUT_CREDITS;
         flush_busy[l] <= 1'b0;
-        flush_pending[l] <= '0;
         flush_valid[l] <= 1'b0;
-        flush_entry[l] <= '0;
       end else begin
         held_valid[l] <= held_valid_next;
-        held_entry[l] <= held_entry_next;
-        held_slot[l] <= held_slot_next;
         held_flushed[l] <= held_flushed_next;
         cur_valid[l] <= cur_valid_next;
-        cur_entry[l] <= cur_entry_next;
-        cur_slot[l] <= cur_slot_next;
-        cur_addr[l] <= cur_addr_next;
         cur_left[l] <= cur_left_next;
         cur_out[l] <= cur_out_next;
         old_valid[l] <= old_valid_next;
-        old_entry[l] <= old_entry_next;
-        old_slot[l] <= old_slot_next;
         old_out[l] <= old_out_next;
         credits[l] <= credits[l] + {5'd0, src_credit[l]} + {5'd0, drop_credit[l]} - (issue[l] ? 6'd2 : 6'd0);
         flush_busy[l] <= flush_issue[l] || (flush_busy[l] && !flush_ack[l]);
-        if (flush_issue[l]) begin
-          flush_pending[l] <= flush_target[l];
-        end
         flush_valid[l] <= flush_issue[l];
+      end
+    end
+
+    // entries, slots and addresses follow their valid bits
+    always_ff @(posedge clk) begin
+      held_entry[l] <= held_entry_next;
+      held_slot[l] <= held_slot_next;
+      cur_entry[l] <= cur_entry_next;
+      cur_slot[l] <= cur_slot_next;
+      cur_addr[l] <= cur_addr_next;
+      old_entry[l] <= old_entry_next;
+      old_slot[l] <= old_slot_next;
+      if (flush_issue[l]) begin
         flush_entry[l] <= flush_target[l];
       end
     end

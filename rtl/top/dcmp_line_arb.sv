@@ -1,12 +1,12 @@
 // Line arbiter
-// The root at the spine centre counts the complete lines waiting in every
-// column queue and grants one whole line every other cycle, round robin, while
+// The root at the spine centre notes the complete line waiting in each landing
+// queue and grants one whole line every other cycle, round robin, while
 // the write master's input queue has room for it. Grants reach every column
 // with the same latency, so granted lines never meet at the merges and each
 // merge is a plain select.
 module dcmp_line_arb #(
   parameter int NUM_LANES = 8,
-  parameter int LINK_CREDITS = 8
+  parameter int LINK_CREDITS = 6
 ) (
   input  logic                        clk,
   input  logic                        rst_n,
@@ -49,12 +49,9 @@ module dcmp_line_arb #(
   // columns
   logic [3:0]        col_grant;
   logic [3:0]        col_grant_south;
-  logic [3:0]        col_grant_relay;
-  logic [3:0]        col_grant_south_relay;
   logic [3:0]        col_valid;
   logic [3:0][271:0] col_beat;
   logic [7:0]        ready_event;
-  logic [7:0]        ready_relay;
   logic [7:0]        first_event;
   logic [7:0][4:0]   first_event_entry;
   logic [7:0]        queue_empty;
@@ -77,16 +74,6 @@ module dcmp_line_arb #(
     assign valid[1] = HAS_SOUTH ? line_valid[SOUTH] : 1'b0;
     assign beat[1] = HAS_SOUTH ? line_beat[SOUTH] : '0;
 
-    dcmp_pipe #(
-      .WIDTH  (2),
-      .STAGES (1)
-    ) u_grant_relay (
-      .clk   (clk),
-      .rst_n (rst_n),
-      .d     ({col_grant_south[c], col_grant[c]}),
-      .q     ({col_grant_south_relay[c], col_grant_relay[c]})
-    );
-
     dcmp_line_col #(
       .HAS_SOUTH (HAS_SOUTH)
     ) u_col (
@@ -96,8 +83,8 @@ module dcmp_line_arb #(
       .line_valid  (valid),
       .line_beat   (beat),
       .line_credit (col_credit),
-      .grant_valid (col_grant_relay[c]),
-      .grant_south (col_grant_south_relay[c]),
+      .grant_valid (col_grant[c]),
+      .grant_south (col_grant_south[c]),
       .out_valid   (col_valid[c]),
       .out_beat    (col_beat[c]),
       .ready_event (col_ready),
@@ -121,32 +108,8 @@ module dcmp_line_arb #(
   assign line_credit = credit[NUM_LANES-1:0];
   assign lines_idle = &queue_empty;
 
-  // events to the centre
-  dcmp_pipe #(
-    .WIDTH  (8),
-    .STAGES (1)
-  ) u_ready_relay (
-    .clk   (clk),
-    .rst_n (rst_n),
-    .d     (ready_event),
-    .q     (ready_relay)
-  );
-
-  logic [7:0]      first_relay;
-  logic [7:0][4:0] first_entry_relay;
-
-  dcmp_pipe #(
-    .WIDTH  (48),
-    .STAGES (1)
-  ) u_first_relay (
-    .clk   (clk),
-    .rst_n (rst_n),
-    .d     ({first_event_entry, first_event}),
-    .q     ({first_entry_relay, first_relay})
-  );
-
-  assign first_valid = first_relay[NUM_LANES-1:0];
-  assign first_entry = first_entry_relay[NUM_LANES-1:0];
+  assign first_valid = first_event[NUM_LANES-1:0];
+  assign first_entry = first_event_entry[NUM_LANES-1:0];
 
   // merges at columns 1 and 2, then the root
   logic         west_valid;
@@ -157,23 +120,26 @@ module dcmp_line_arb #(
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       west_valid <= 1'b0;
-      west_beat <= '0;
       east_valid <= 1'b0;
-      east_beat <= '0;
-      link_valid <= 1'b0;
-      link_beat <= '0;
     end else begin
       west_valid <= col_valid[0] || col_valid[1];
-      west_beat <= col_valid[0] ? col_beat[0] : col_beat[1];
       east_valid <= col_valid[2] || col_valid[3];
-      east_beat <= col_valid[3] ? col_beat[3] : col_beat[2];
-      link_valid <= west_valid || east_valid;
-      link_beat <= west_valid ? west_beat : east_beat;
     end
   end
 
+  always_ff @(posedge clk) begin
+    west_beat <= col_valid[0] ? col_beat[0] : col_beat[1];
+    east_beat <= col_valid[3] ? col_beat[3] : col_beat[2];
+  end
+
+  // The root select goes up to the write master's queue unregistered. The
+  // distance to the north edge fits in the cycle, and a register here would
+  // lengthen the credit loop and the queue behind it by one beat.
+  assign link_valid = west_valid || east_valid;
+  assign link_beat = west_valid ? west_beat : east_beat;
+
   // root grant
-  logic [NUM_LANES-1:0][1:0] waiting;
+  logic [NUM_LANES-1:0]      waiting;
   logic [CREDIT_BITS-1:0]    credits;
   logic                      granted;
   logic [LANE_BITS-1:0]      rotate;
@@ -185,12 +151,7 @@ module dcmp_line_arb #(
   assign lane_rst_n = rst_n && !lane_clear;
   assign can_grant = credits >= CREDIT_BITS'(2) && !granted;
 
-  always_comb begin
-    want = '0;
-    for (int l = 0; l < NUM_LANES; l++) begin
-      want[l] = waiting[l] != '0;
-    end
-  end
+  assign want = 8'(waiting);
 
   assign grant = can_grant ? rotate_pick(want, 32'(rotate), NUM_LANES) : '0;
 
@@ -200,7 +161,7 @@ module dcmp_line_arb #(
       rotate <= '0;
     end else begin
       for (int l = 0; l < NUM_LANES; l++) begin
-        waiting[l] <= waiting[l] + {1'b0, ready_relay[l]} - {1'b0, grant[l]};
+        waiting[l] <= ready_event[l] || (waiting[l] && !grant[l]);
         if (grant[l]) begin
           rotate <= (l == NUM_LANES - 1) ? '0 : LANE_BITS'(l + 1);
         end

@@ -1,6 +1,6 @@
 // Column stage of the line path
-// Each lane of the column lands its beats in its own four-beat queue, which
-// backs the lane's four line credits. A grant from the root names one of the
+// Each lane of the column lands its beats in its own two-beat queue, which
+// backs the lane's two line credits. A grant from the root names one of the
 // two lanes, and both beats of that lane's oldest line leave in this and the
 // next cycle, straight from the queue to the merge register. The credit goes
 // back to the lane as each beat leaves.
@@ -42,11 +42,11 @@ module dcmp_line_col #(
 
   for (genvar l = 0; l < 2; l++) begin : g_lane
     if (l < LANES) begin : g_queue
-      logic [2:0] count;
+      logic [1:0] count;
 
       dcmp_fifo #(
         .WIDTH (272),
-        .DEPTH (4)
+        .DEPTH (2)
       ) u_queue (
         .clk       (clk),
         .rst_n     (lane_rst_n),
@@ -71,7 +71,6 @@ module dcmp_line_col #(
       line_credit <= '0;
       ready_event <= '0;
       first_event <= '0;
-      first_entry <= '0;
     end else begin
       second <= grant_valid;
       second_south <= grant_south;
@@ -80,8 +79,13 @@ module dcmp_line_col #(
       for (int l = 0; l < 2; l++) begin
         ready_event[l] <= line_valid[l] && line_beat[l][271];
         first_event[l] <= line_valid[l] && !line_beat[l][271];
-        first_entry[l] <= line_beat[l][260:256];
       end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int l = 0; l < 2; l++) begin
+      first_entry[l] <= line_beat[l][260:256];
     end
   end
 

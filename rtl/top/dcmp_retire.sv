@@ -23,13 +23,14 @@ module dcmp_retire (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       event_valid <= 1'b0;
-      event_slot <= '0;
-      event_status <= '0;
     end else begin
       event_valid <= retire;
-      event_slot <= entry_slot[head];
-      event_status <= entry_status[head];
     end
+  end
+
+  always_ff @(posedge clk) begin
+    event_slot <= entry_slot[head];
+    event_status <= entry_status[head];
   end
 
 endmodule

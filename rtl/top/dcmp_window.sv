@@ -102,13 +102,11 @@ module dcmp_window #(
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       live <= '0;
-      entry_slot <= '0;
       entry_cancel <= '0;
       entry_finished <= '0;
       reading <= '0;
       flush_wait <= '0;
       lines <= '0;
-      lane_status <= '0;
       desc_err <= '0;
       read_err <= '0;
       write_err <= '0;
@@ -116,13 +114,11 @@ module dcmp_window #(
       for (int w = 0; w < 32; w++) begin
         if (alloc_hit[w]) begin
           live[w] <= 1'b1;
-          entry_slot[w] <= alloc_slot;
           entry_cancel[w] <= slot_cancel[alloc_slot];
           entry_finished[w] <= 1'b0;
           reading[w] <= 1'b0;
           flush_wait[w] <= 1'b0;
           lines[w] <= '0;
-          lane_status[w] <= '0;
           desc_err[w] <= 1'b0;
           read_err[w] <= 1'b0;
           write_err[w] <= 1'b0;
@@ -144,10 +140,6 @@ module dcmp_window #(
             read_err[w] <= 1'b1;
           end
 
-          if (done_hit[w]) begin
-            lane_status[w] <= done_code[w];
-          end
-
           if (bresp_valid && bresp_entry == 5'(w) && bresp_error) begin
             write_err[w] <= 1'b1;
           end
@@ -159,6 +151,18 @@ module dcmp_window #(
                       - {5'd0, drop_valid && drop_entry == 5'(w)}
                       - {5'd0, bresp_valid && bresp_entry == 5'(w)};
         end
+      end
+    end
+  end
+
+  // request slot and lane result, read only while the entry is live
+  always_ff @(posedge clk) begin
+    for (int w = 0; w < 32; w++) begin
+      if (alloc_hit[w]) begin
+        entry_slot[w] <= alloc_slot;
+        lane_status[w] <= '0;
+      end else if (done_hit[w]) begin
+        lane_status[w] <= done_code[w];
       end
     end
   end

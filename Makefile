@@ -4,8 +4,8 @@ SHELL := /bin/bash
 PYTHON ?= python3
 JOBS ?= 4
 
-.PHONY: all cases test-model bench bench-lane bench-top early-lane early-top \
-        floorplan-check ci signoff clean
+.PHONY: all cases test-model bench bench-lane bench-top ci ci-bench-top \
+        ci-bench-lane clean
 
 all: ci
 
@@ -28,15 +28,17 @@ bench-lane:
 
 bench: bench-top bench-lane
 
-# Constraints and taps before routing
-early-lane: lane-place
-	signoff run signoff/dcmp_lane.toml -j $(JOBS) --early build/flow/dcmp_lane/results/asap7/dcmp_lane/base/3_place.odb
+# What CI runs at each level: checks that need only the sources
+CI_CHECKS = lock,design,bench,mutants
 
-early-top: top-synth
-	signoff run signoff/dcmp.toml -j $(JOBS) --early build/flow/dcmp/results/asap7/dcmp/base/1_synth.v
+ci-bench-top:
+	signoff run signoff/dcmp.toml -j 4 --only $(CI_CHECKS) --out build/signoff/dcmp.ci
 
-floorplan-check: lane-place
-	openroad -python -exit flow/scripts/check_floorplan.py
+ci-bench-lane:
+	signoff run signoff/dcmp_lane.toml -j 4 --only $(CI_CHECKS) --out build/signoff/dcmp_lane.ci
+
+ci:
+	bash .ci/run
 
 clean:
 	rm -rf build/*

@@ -130,8 +130,8 @@ Write path
 ~~~~~~~~~~
 
 Each lane's line beats pass their clamps and land in the spine at the lane's
-column arbiter, which holds four beats for each lane behind the lane's line
-credits. The column arbiter picks whole lines and alternates between the lane
+column arbiter, which holds two beats (one line) for each lane behind the
+lane's two line credits. The column arbiter picks whole lines and alternates between the lane
 above and the lane below. Columns 0 and 1 merge at column 1 and columns 2 and 3
 at column 2, leaving one line bus along each half of the spine. The root merge
 at the spine centre alternates between the two halves and sends lines up to
@@ -304,9 +304,9 @@ dispatcher, both AXI paths with their credit counters, retire, completion
 queue, counters, the clk side of both register handshakes and the power
 sequencer. The sequencer's reset state asserts lane reset with the lane clocks
 running. The lanes are thus reset with the top while VDDL is on, and the credit
-counters on both sides of the lane boundary restart together at 34, 2 and 4.
-The clk side's copy of ``CTRL`` resets to the register's reset value and is
-overwritten by the next handshake. The register file and the register port
+counters on both sides of the lane boundary restart together at 34, 2 and 2.
+The clk side's copy of ``CTRL`` is cleared, so nothing is dispatched until the
+next handshake has delivered the register's value. The register file and the register port
 carry on.
 
 ``cfg_rst_n`` resets the register file and the cfg_clk side of both

@@ -37,7 +37,7 @@ add_power_state PD_TOP -state LANES_OFF {-logic_expr {SS_TOP == ON && SS_LANE ==
 # The clamps are AND gates instantiated in the RTL (dcmp_clamp), on VDD, with
 # an active-low enable from the power sequencer; this rule describes them.
 set_isolation ISO_LANE_OUT -domain PD_LANE -applies_to outputs -clamp_value 0 -isolation_supply_set SS_TOP -location parent
-set_isolation_control ISO_LANE_OUT -domain PD_LANE -isolation_signal u_pwr/clamp_en -isolation_sense high
+set_isolation_control ISO_LANE_OUT -domain PD_LANE -isolation_signal u_pwr/clamp_pass -isolation_sense low
 
 # Both rails are 0.7 V, so no level shifters
 set_level_shifter LS_NONE -domain PD_LANE -applies_to both -rule both -no_shift

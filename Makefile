@@ -29,7 +29,7 @@ bench-lane:
 bench: bench-top bench-lane
 
 # What CI runs at each level: checks that need only the sources
-CI_CHECKS = lock,design,bench,mutants
+CI_CHECKS = lock,design,bench,coverage,mutants
 
 ci-bench-top:
 	signoff run signoff/dcmp.toml -j 4 --only $(CI_CHECKS) --out build/signoff/dcmp.ci

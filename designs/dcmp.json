@@ -72,7 +72,7 @@
   },
   "spec": "doc/plan.rst",
   "model": "model/dcmp_model.py",
-  "macros": ["fakeram_256x128", "fakeram7_128x64", "fakeram7_64x256"],
+  "macros": ["fakeram_256x128", "fakeram7_128x64", "fakeram7_64x256", "dcmp_lane"],
   "platform": "asap7",
   "flow": {"config": "flow/dcmp/config.mk", "sdc": ["constraints/dcmp/func.sdc"]},
   "goal": {"figure": "bench_write_beats_per_kcycle", "claimed": null},

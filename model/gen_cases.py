@@ -38,11 +38,18 @@ def background():
 
 
 class Wait:
-    def __init__(self, gap=0, after_cpl=0, after_beats=0, event=0):
+    """When the bench sends a command, counted from the previous command.
+
+    after_descriptor waits for the next descriptor beat to reach the port,
+    then gap more cycles.
+    """
+
+    def __init__(self, gap=0, after_cpl=0, after_beats=0, event=0, after_descriptor=False):
         self.gap = gap
         self.after_cpl = after_cpl
         self.after_beats = after_beats
         self.event = event
+        self.after_descriptor = after_descriptor
 
 
 class Case:
@@ -213,7 +220,7 @@ class Case:
         command_lines = []
         for number, (command, wait, filler) in enumerate(zip(self.commands, self.waits, self.fillers)):
             record = (model.command_word(command, filler) | wait.gap << 128 | wait.after_cpl << 144
-                      | wait.after_beats << 160 | wait.event << 192)
+                      | wait.after_beats << 160 | wait.event << 192 | int(wait.after_descriptor) << 200)
             command_lines.append((number, "%064x" % record))
         write_hex(folder / "cmds.hex", command_lines)
 
@@ -350,6 +357,48 @@ def case_cancel():
         case.cancel(0x40 + pair, completed=done, early=True)
         case.submit(0x50 + pair, [plain_chunk(case, 1024)])
         done += 2
+
+    # a second cancel of the ID while the flushes of the first are in flight
+    for gap in range(6):
+        case.submit(0x60 + gap, [plain_chunk(case, 4096) for _ in range(6)], wait=Wait(after_cpl=done))
+        case.cancel(0x60 + gap, completed=done, wait=Wait(after_beats=24))
+        case.cancel(0x60 + gap, completed=done, wait=Wait(gap=gap))
+        done += 1
+
+    # the same with a new submit of the ID between the two cancels, which marks both
+    case.submit(0x66, [plain_chunk(case, 4096) for _ in range(6)], wait=Wait(after_cpl=done))
+    case.cancel(0x66, completed=done, wait=Wait(after_beats=24))
+    case.submit(0x66, [plain_chunk(case, 1024) for _ in range(3)])
+    case.cancel(0x66, completed=done, wait=Wait(gap=1))
+    done += 2
+
+    # A cancel swept over the cycles around the dispatch of its request's three
+    # chunks, counted from their first descriptor beat at the port. Some steps
+    # land in the dispatch cycle itself. The request behind each one must run
+    # clean on the entries and lanes that the cancelled chunks leave behind.
+    for gap in range(24):
+        case.submit(0x80 + gap, [plain_chunk(case, 2048) for _ in range(3)], wait=Wait(after_cpl=done))
+        case.cancel(0x80 + gap, completed=done, wait=Wait(gap=gap, after_descriptor=True))
+        case.submit(0xA0 + gap, [plain_chunk(case, 1024) for _ in range(2)])
+        done += 2
+
+    # each lane's queued chunk cancelled while the chunk ahead of it still runs
+    runs = [synthetic(case.rng, 8192, literals=(1, 4), matches=(100, 200)) for _ in range(8)]
+    case.submit(0x0A, [case.chunk(data) for data in runs], wait=Wait(after_cpl=done))
+    case.submit(0x0B, [plain_chunk(case, 2048) for _ in range(8)])
+    case.cancel(0x0B, completed=done, wait=Wait(after_beats=400))
+    done += 2
+
+    # Cancels swept over the early end of chunks that stop with a format error,
+    # so that in some steps a lane reports done while its flush is on the way.
+    literals = case.rng.randbytes(10)
+    for step in range(48):
+        broken = [case.chunk(None, raw_sequence(literals, 0, 4) + case.rng.randbytes(300), dlen=1000)
+                  for _ in range(3)]
+        case.submit(0xC0 + step, broken, wait=Wait(after_cpl=done))
+        case.cancel(0xC0 + step, completed=done, wait=Wait(gap=24 + step, after_descriptor=True))
+        case.submit(0x10 + step, [plain_chunk(case, 512)])
+        done += 2
     return case
 
 
@@ -462,6 +511,34 @@ def case_errors():
     data = synthetic(rng, 800)
     case.submit(0x6E, [good(), bad(raw_sequence(literals[:10], 0, 4) + b"\x10" + literals[:1], 15),
                        case.chunk(data, model.lz4_compress(data), crc=model.crc32c(data) ^ 0x100)])
+
+    # length extensions long enough to saturate the lane's length counters
+    saturate = b"\xff" * 600 + b"\x00"
+    case.submit(0x6F, [bad(b"\xf0" + saturate + literals, 1000),
+                       bad(raw_sequence(literals[:8], 4, 15, extension=saturate) + b"\x50" + literals[:5], 2000),
+                       good()])
+
+    # input ending right after a match, exactly at dlen and short of it
+    endings = []
+    for block in (raw_sequence(literals[:20], 10, 4), raw_sequence(literals[:33], 7, 15, extension=b"\x05")):
+        _, output = model.lz4_decode(block, 1000)
+        endings.append(case.chunk(output, block))
+        endings.append(bad(block, len(output) + 64))
+    case.submit(0x5E, endings + [good()])
+
+    # an offset of 0 at the start of a long block, with the chunk's data reads still in flight
+    early = []
+    for _ in range(8):
+        early.append(bad(raw_sequence(literals[:10], 0, 4) + rng.randbytes(4000), 8000))
+        early.append(good(1000))
+    case.submit(0x57, early)
+
+    # input ending inside a length extension, on the last byte of an input word, once on each lane
+    cut = [b"\xf0\x10", b"\xf0\xff\xff", raw_sequence(literals[:20], 5, 15) + b"\x07",
+           raw_sequence(literals[:20], 5, 15) + b"\xff"]
+    for number, block in enumerate(cut):
+        ends = [case.chunk(None, block, dlen=1000, offset=(-len(block)) % 8 + 8 * rng.randrange(8)) for _ in range(8)]
+        case.submit(0x58 + number, ends)
     return case
 
 

@@ -1,6 +1,78 @@
 include = "signoff/dcmp.limits.toml"
 design = "designs/dcmp.json"
 
+[files]
+synth = "build/flow/dcmp/results/asap7/dcmp/base/1_2_yosys.v"
+odb = "build/flow/dcmp/results/asap7/dcmp/base/6_final.odb"
+gds = "build/flow/dcmp/results/asap7/dcmp/base/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/dcmp/func.sdc"]
+
+[[mode]]
+name = "lanes_off"
+sdc = ["constraints/dcmp/lanes_off.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/dcmp/shift.sdc"]
+
+# Both clocks come from the stronger buffer.
+[[timing.port]]
+name = "*clk"
+modes = ["func", "lanes_off", "shift"]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+# Scan ports: a tenth of the period outside in the functional modes, because
+# a lane chain crosses up to 500 um of die, and half of it in shift.
+[[timing.port]]
+name = "scan_*"
+modes = ["func", "lanes_off"]
+input_pct = [0, 10]
+output_pct = [0, 10]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_pct = [0, 50]
+output_pct = [0, 50]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
+
+# In shift the functional ports keep their functional budgets, the least of
+# which is 430 ps.
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 0.430]
+output_ns = [0.0, 0.430]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
+
+# Resets and the power handshake are bounded by set_max_delay, so they take
+# only a driver and a load.
+[[timing.port]]
+name = "*"
+modes = ["func", "lanes_off"]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched by the flow after synthesis"
+
+[[macro]]
+name = "dcmp_lane"
+lef = "build/flow/dcmp_lane/views/dcmp_lane.lef"
+gds = "build/flow/dcmp_lane/results/asap7/dcmp_lane/base/6_final.gds"
+lib = { slow = "build/flow/dcmp_lane/views/dcmp_lane_slow.lib", fast = "build/flow/dcmp_lane/views/dcmp_lane_fast.lib", typical = "build/flow/dcmp_lane/views/dcmp_lane_typical.lib" }
+
 [[macro]]
 name = "fakeram_256x128"
 model = ["rtl/macros/fakeram_256x128.sv"]
@@ -12,3 +84,13 @@ model = ["rtl/macros/fakeram7_128x64.sv"]
 [[macro]]
 name = "fakeram7_64x256"
 model = ["rtl/macros/fakeram7_64x256.sv"]
+
+[[coverage.exclude]]
+module = "dcmp_pwr"
+text = ["default: begin"]
+reason = "the state register only ever holds the nine named states, and no input leads to another code"
+
+[[coverage.exclude]]
+module = "dcmp_dispatch"
+text = ["held_valid_next[1] && held_entry_next[1] == done_entry[l]"]
+reason = "a lane ends its chunks in the order it took them, flushed ones included, so every done matches the older chunk that the lane holds"

@@ -1,6 +1,36 @@
 include = "signoff/dcmp_lane.limits.toml"
 design = "designs/dcmp_lane.json"
 
+[files]
+synth = "build/flow/dcmp_lane/results/asap7/dcmp_lane/base/1_2_yosys.v"
+odb = "build/flow/dcmp_lane/results/asap7/dcmp_lane/base/6_final.odb"
+gds = "build/flow/dcmp_lane/results/asap7/dcmp_lane/base/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/dcmp_lane/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/dcmp_lane/shift.sdc"]
+
+# Lane port budgets, derived from the top's floorplan in the lane's port
+# constraints: inputs come from spine registers, outputs end on a clamp and a
+# spine register.
+[[timing.port]]
+name = "*"
+modes = ["func", "shift"]
+input_ns = [0.0, 0.570]
+output_ns = [0.0, 0.530]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched by the flow after synthesis"
+
 [[macro]]
 name = "fakeram_256x128"
 model = ["rtl/macros/fakeram_256x128.sv"]

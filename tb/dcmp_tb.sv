@@ -7,6 +7,7 @@ module dcmp_tb;
   localparam real CFG_PERIOD_NS = 4.0;
   localparam int CTRL_SETTLE_CYCLES = 80;
   localparam int DRAIN_CYCLES = 100;
+  localparam int RESET_CYCLES = 16;
 
   // ports of the block
   logic         clk = 0;
@@ -384,6 +385,27 @@ module dcmp_tb;
     w_hold = 0;
   endtask
 
+  task automatic run_stalls();
+    longint start;
+
+    // B held back until the write master stops at 32 open bursts
+    wait_beats(200);
+    b_hold = 1;
+    start = cycle;
+    while (bursts_open < 32) begin
+      @(negedge clk);
+      if (cycle > start + 5000) begin
+        fail($sformatf("only %0d write bursts opened while B was held", bursts_open));
+        break;
+      end
+    end
+    wait_cycles(300);
+    if (bursts_open != 32) begin
+      fail($sformatf("%0d write bursts open after 300 cycles at the limit", bursts_open));
+    end
+    b_hold = 0;
+  endtask
+
   task automatic run_power();
     longint base;
 
@@ -408,7 +430,7 @@ module dcmp_tb;
     u_pwr.set_request(1);
     u_pwr.wait_ack(1, 2000);
     wait_cycles(20);
-    pulse_reset(6);
+    pulse_reset(RESET_CYCLES);
     data_traffic_forbidden = 1;
     u_pwr.wait_ack(1, 40);
     events[2] = 1;
@@ -427,7 +449,7 @@ module dcmp_tb;
     if (pwr_off_ack) begin
       fail("pwr_off_ack rose before the started chunks could be written");
     end
-    pulse_reset(6);
+    pulse_reset(RESET_CYCLES);
     u_pwr.wait_ack(1, 40);
     wait_cycles(50);
     u_pwr.set_request(0);
@@ -439,16 +461,17 @@ module dcmp_tb;
   task automatic run_resets();
     logic [31:0] data;
 
-    // rst_n alone, with a command waiting for the first cycle it may go in
+    // rst_n alone, with a command waiting for the first cycle it may go in.
+    // The reset clears the clk-domain copy of CTRL, so lanes 4 to 7 stay
+    // unused until the handshake brings lane_mask 0F back.
+    u_reg.write(8'h04, 32'h0000_0F01);
     wait_beats(300);
-    pulse_reset(8, 1);
+    pulse_reset(RESET_CYCLES, 1);
+    lane_allowed = 8'h0F;
+    lane_check = 1;
     wait_completions(1);
 
     // cfg_rst_n alone while a request runs on lanes 0 to 3
-    u_reg.write(8'h04, 32'h0000_0F01);
-    wait_cycles(CTRL_SETTLE_CYCLES);
-    lane_allowed = 8'h0F;
-    lane_check = 1;
     events[2] = 1;
     wait_beats(150);
     lane_check = 0;
@@ -635,10 +658,18 @@ module dcmp_tb;
     end
   endtask
 
-  // watchdog
-  longint limit_cycles = 60000;
+  // Watchdog. A run also ends when no port has moved for QUIET_CYCLES, to
+  // keep a hung mutant from costing the whole limit.
+  localparam longint LIMIT_CYCLES = 100000;
+  localparam longint QUIET_CYCLES = 2000;
+  longint last_transfer = 0;
   always @(posedge clk) begin
-    if (cycle == limit_cycles) begin
+    if ((cmd_valid && cmd_ready) || (cpl_valid && cpl_ready) || (axir_arvalid && axir_arready)
+        || (axir_rvalid && axir_rready) || (axiw_awvalid && axiw_awready) || (axiw_wvalid && axiw_wready)
+        || (axiw_bvalid && axiw_bready) || reg_ack || !rst_n) begin
+      last_transfer = cycle;
+    end
+    if (cycle == LIMIT_CYCLES || cycle - last_transfer > QUIET_CYCLES) begin
       $display("watchdog at cycle %0d: %0d of %0d commands sent, %0d completions, %0d W beats",
                cycle, commands_issued, command_count, completions, w_beats);
       $display("BENCH FAIL");
@@ -665,6 +696,7 @@ module dcmp_tb;
     completions = 0;
     data_reads = 0;
     descriptor_reads = 0;
+    descriptor_beats_in = 0;
     lanes_seen = '0;
     lanes_writing = '0;
     steady_start_cycle = -1;
@@ -682,6 +714,8 @@ module dcmp_tb;
     r_freeze_cycles = 0;
     r_exokay_pct = 0;
     w_hold = 0;
+    b_hold = 0;
+    bursts_open = 0;
     for (int lane = 0; lane < LANES; lane++) begin
       lane_beats_outstanding[lane] = 0;
     end
@@ -712,7 +746,7 @@ module dcmp_tb;
     cfg_rst_n = 0;
     fork
       begin
-        repeat (10) @(posedge clk);
+        repeat (RESET_CYCLES) @(posedge clk);
         #(period_ns / 4.0);
         reset_release_cycle = cycle;
         rst_n = 1;
@@ -731,6 +765,7 @@ module dcmp_tb;
     // the run's own sequence, alongside the commands
     case (test_name)
       "cancel": run_cancel();
+      "stalls": run_stalls();
       "power": run_power();
       "resets": run_resets();
       "regs": run_regs();

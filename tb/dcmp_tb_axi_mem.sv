@@ -47,21 +47,34 @@ module dcmp_tb_axi_mem
   } write_beat_t;
 
   typedef struct {
+    logic [39:0] address;
+    longint      shown;
+  } write_address_t;
+
+  typedef struct {
     logic [1:0] response;
     longint     due;
   } write_response_t;
 
   read_burst_t     read_queue [16][$];
   write_beat_t     w_queue [$];
-  logic [39:0]     aw_queue [$];
+  write_address_t  aw_queue [$];
   write_response_t b_queue [$];
 
   longint read_order = 0;
   int     r_current = -1;
   bit     r_holding = 0;
   bit     b_holding = 0;
+  bit     ar_was_valid = 0;
+  longint ar_shown = 0;
+  bit     aw_was_valid = 0;
+  longint aw_shown = 0;
   bit     w_was_valid = 0;
   longint w_shown = 0;
+  bit     w_second = 0;
+  longint aw_total = 0;
+  longint w_first_total = 0;
+  longint b_total = 0;
 
   initial begin
     axir_arready = 0;
@@ -88,7 +101,14 @@ module dcmp_tb_axi_mem
     r_current = -1;
     r_holding = 0;
     b_holding = 0;
+    ar_was_valid = 0;
+    aw_was_valid = 0;
     w_was_valid = 0;
+    w_second = 0;
+    aw_total = 0;
+    w_first_total = 0;
+    b_total = 0;
+    bursts_open = 0;
     for (int lane = 0; lane < LANES; lane++) begin
       lane_beats_outstanding[lane] = 0;
     end
@@ -102,8 +122,16 @@ module dcmp_tb_axi_mem
     axiw_bvalid <= 0;
   endtask
 
+  // reads of a cancelled request must not start from the 11th cycle after the cancel
+  function automatic void check_cancelled_read(int request, logic [39:0] address, longint shown);
+    if (request_cancel_cycle[request] >= 0 && shown + 1 > request_cancel_cycle[request] + 10) begin
+      fail($sformatf("read 0x%010h of cancelled request %0d presented in cycle %0d, cancel accepted in cycle %0d",
+                     address, request, shown + 1, request_cancel_cycle[request]));
+    end
+  endfunction
+
   // read address checks and bookkeeping
-  task automatic accept_read(logic [39:0] address, int id, int length);
+  task automatic accept_read(logic [39:0] address, int id, int length, longint shown);
     read_burst_t burst;
     int chunk;
     int latency;
@@ -122,6 +150,7 @@ module dcmp_tb_axi_mem
         table_end = table_start + 40'(32 * int'(request_table[request][207:192]));
         if (request_accepted[request] && address >= table_start && address + 40'(32 * (length + 1)) <= table_end) begin
           found = 1;
+          check_cancelled_read(request, address, shown);
         end
       end
       if (!found) begin
@@ -141,6 +170,7 @@ module dcmp_tb_axi_mem
       end else if (!live_chunk(chunk)) begin
         fail($sformatf("data read 0x%010h of chunk %0d, whose request was dropped by reset", address, chunk));
       end else begin
+        check_cancelled_read(chunk_request[chunk], address, shown);
         if (chunk_reads[chunk] == 0) begin
           chunk_lane[chunk] = id;
           chunk_next_read[chunk] = chunk_src[chunk] & ~40'h3F;
@@ -192,11 +222,16 @@ module dcmp_tb_axi_mem
   endtask
 
   // one write burst with its address and two beats
-  task automatic accept_burst(logic [39:0] address, write_beat_t beats [2]);
+  task automatic accept_burst(write_address_t aw, write_beat_t beats [2]);
+    logic [39:0] address;
+    longint started;
     int line;
     int chunk;
     int kind;
     write_response_t response;
+
+    address = aw.address;
+    started = aw.shown < beats[0].shown ? aw.shown : beats[0].shown;
 
     kind = error_kind(address, 64, 1);
     response.response = kind == 3 ? 2'd2 : kind == 4 ? 2'd3 : 2'd0;
@@ -222,9 +257,9 @@ module dcmp_tb_axi_mem
       if (request_discarded[request]) begin
         fail($sformatf("write at 0x%010h of chunk %0d, whose request was dropped by reset", address, chunk));
       end
-      if (request_cancel_cycle[request] >= 0 && beats[0].shown + 1 > request_cancel_cycle[request] + 10) begin
-        fail($sformatf("write beat of cancelled chunk %0d shown in cycle %0d, cancel accepted in cycle %0d",
-                       chunk, beats[0].shown, request_cancel_cycle[request]));
+      if (request_cancel_cycle[request] >= 0 && started + 1 > request_cancel_cycle[request] + 10) begin
+        fail($sformatf("write burst 0x%010h of cancelled chunk %0d started in cycle %0d, cancel accepted in cycle %0d",
+                       address, chunk, started + 1, request_cancel_cycle[request]));
       end
       chunk_written[chunk]++;
       if (chunk_lane[chunk] >= 0) begin
@@ -342,11 +377,15 @@ module dcmp_tb_axi_mem
       bit w_ready;
 
       // read address
+      if (axir_arvalid && !ar_was_valid) begin
+        ar_shown = cycle;
+      end
       ar_ready = percent(ar_ready_pct);
       axir_arready <= ar_ready;
       if (ar_ready && axir_arvalid) begin
-        accept_read(axir_araddr, int'(axir_arid), int'(axir_arlen));
+        accept_read(axir_araddr, int'(axir_arid), int'(axir_arlen), ar_shown);
       end
+      ar_was_valid = axir_arvalid && !ar_ready;
 
       // read data
       if (!r_holding) begin
@@ -376,6 +415,7 @@ module dcmp_tb_axi_mem
         read_queue[id][0].beat++;
         if (id == DESC_ID) begin
           descriptor_beats_outstanding--;
+          descriptor_beats_in++;
         end else if (id < LANES) begin
           lane_beats_outstanding[id]--;
         end
@@ -387,15 +427,20 @@ module dcmp_tb_axi_mem
       end
 
       // write address and data
+      if (axiw_awvalid && !aw_was_valid) begin
+        aw_shown = cycle;
+      end
       aw_ready = percent(aw_ready_pct);
       axiw_awready <= aw_ready;
       if (aw_ready && axiw_awvalid) begin
-        aw_queue.push_back(axiw_awaddr);
+        write_address_t aw;
+        aw.address = axiw_awaddr;
+        aw.shown = aw_shown;
+        aw_queue.push_back(aw);
         writes_outstanding++;
-        if (writes_outstanding > 32) begin
-          fail($sformatf("%0d write bursts outstanding", writes_outstanding));
-        end
+        aw_total++;
       end
+      aw_was_valid = axiw_awvalid && !aw_ready;
       if (axiw_wvalid && !w_was_valid) begin
         w_shown = cycle;
       end
@@ -407,6 +452,10 @@ module dcmp_tb_axi_mem
         beat.strobe = axiw_wstrb;
         beat.shown = w_shown;
         w_queue.push_back(beat);
+        if (!w_second) begin
+          w_first_total++;
+        end
+        w_second = !w_second;
         w_beats++;
         w_beats_since_reset++;
         if (steady_start_cycle < 0 && lanes_writing == '1) begin
@@ -423,9 +472,15 @@ module dcmp_tb_axi_mem
         accept_burst(aw_queue.pop_front(), beats);
       end
 
+      // a burst is outstanding from its AW or first W beat until its B response
+      bursts_open = int'((aw_total > w_first_total ? aw_total : w_first_total) - b_total);
+      if (bursts_open > 32) begin
+        fail($sformatf("%0d write bursts outstanding", bursts_open));
+      end
+
       // write response
       if (!b_holding) begin
-        if (b_queue.size() > 0 && b_queue[0].due <= cycle) begin
+        if (!b_hold && b_queue.size() > 0 && b_queue[0].due <= cycle) begin
           axiw_bvalid <= 1;
           axiw_bid <= '0;
           axiw_bresp <= b_queue[0].response;
@@ -438,6 +493,7 @@ module dcmp_tb_axi_mem
         void'(b_queue.pop_front());
         b_holding = 0;
         b_responses++;
+        b_total++;
         writes_outstanding--;
       end
     end

@@ -15,6 +15,7 @@ module dcmp_tb_cmd_driver
 
   state_t state = WAIT_EVENTS;
   longint beat_base = 0;
+  longint descriptor_base = 0;
   int gap = 0;
   bit first_after_reset = 0;
   bit sent_since_release = 0;
@@ -57,6 +58,7 @@ module dcmp_tb_cmd_driver
                      when, reset_release_cycle + 9, reset_release_cycle));
     end
     first_after_reset = 0;
+    descriptor_base = descriptor_beats_in;
     commands_issued++;
   endfunction
 
@@ -74,7 +76,8 @@ module dcmp_tb_cmd_driver
       if (state == WAIT_EVENTS) begin
         int event_number;
         event_number = int'(record[199:192]);
-        if (completions >= longint'(record[159:144]) && (event_number == 0 || events[event_number])) begin
+        if (completions >= longint'(record[159:144]) && (event_number == 0 || events[event_number])
+            && (!record[200] || descriptor_beats_in > descriptor_base)) begin
           beat_base = w_beats;
           state = WAIT_BEATS;
         end

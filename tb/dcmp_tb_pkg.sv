@@ -77,12 +77,14 @@ package dcmp_tb_pkg;
   longint completions;
   longint data_reads;
   longint descriptor_reads;
+  longint descriptor_beats_in;
   longint reset_release_cycle;
   bit [LANES-1:0] lanes_seen;
   bit [LANES-1:0] lanes_writing;
   int lane_beats_outstanding [LANES];
   int descriptor_beats_outstanding;
   int writes_outstanding;
+  int bursts_open;
 
   // steady window
   longint steady_start_cycle;
@@ -116,6 +118,7 @@ package dcmp_tb_pkg;
   int b_latency_min;
   int b_latency_max;
   bit w_hold;
+  bit b_hold;
   int cpl_ready_pct;
 
   function automatic void fail(string message);

@@ -404,7 +404,7 @@ module dcmp #(
   logic [NUM_LANES-1:0]      burst_done;
   logic [NUM_LANES-1:0]      drop_credit;
   logic [NUM_LANES-1:0][4:0] read_entry;
-  logic [NUM_LANES-1:0][2:0] read_slot;
+  logic [NUM_LANES-1:0]      read_drop;
   logic [NUM_LANES-1:0]      chunk_valid;
   logic [4:0]                chunk_entry;
   logic [5:0]                chunk_offset;
@@ -413,7 +413,7 @@ module dcmp #(
   logic [31:0]               chunk_crc;
   logic [NUM_LANES-1:0]      flush_valid;
   logic [NUM_LANES-1:0][4:0] flush_entry;
-  logic                      ar_space;
+  logic                      ar_free;
   logic                      ar_push;
   logic [39:0]               ar_push_addr;
   logic [3:0]                ar_push_id;
@@ -451,7 +451,7 @@ module dcmp #(
     .burst_done     (burst_done),
     .drop_credit    (drop_credit),
     .read_entry     (read_entry),
-    .read_slot      (read_slot),
+    .read_drop      (read_drop),
     .chunk_valid    (chunk_valid),
     .chunk_entry    (chunk_entry),
     .chunk_offset   (chunk_offset),
@@ -464,7 +464,7 @@ module dcmp #(
     .desc_addr      (desc_addr),
     .desc_len       (desc_len),
     .desc_grant     (desc_grant),
-    .ar_space       (ar_space),
+    .ar_free        (ar_free),
     .ar_push        (ar_push),
     .ar_push_addr   (ar_push_addr),
     .ar_push_id     (ar_push_id),
@@ -496,13 +496,12 @@ module dcmp #(
     .ar_push_addr   (ar_push_addr),
     .ar_push_id     (ar_push_id),
     .ar_push_len    (ar_push_len),
-    .ar_space       (ar_space),
+    .ar_free        (ar_free),
     .desc_valid     (desc_beat_valid),
     .desc_data      (desc_beat_data),
     .desc_error     (desc_beat_error),
     .read_entry     (read_entry),
-    .read_slot      (read_slot),
-    .slot_cancel    (slot_cancel),
+    .read_drop      (read_drop),
     .src_free       (src_free),
     .burst_done     (burst_done),
     .drop_credit    (drop_credit),

@@ -30,15 +30,14 @@ module dcmp_axi_rd #(
   input  logic [39:0]               ar_push_addr,
   input  logic [3:0]                ar_push_id,
   input  logic [7:0]                ar_push_len,
-  output logic                      ar_space,
+  output logic                      ar_free,
 
   output logic                      desc_valid,
   output logic [255:0]              desc_data,
   output logic                      desc_error,
 
   input  logic [NUM_LANES-1:0][4:0] read_entry,
-  input  logic [NUM_LANES-1:0][2:0] read_slot,
-  input  logic [7:0]                slot_cancel,
+  input  logic [NUM_LANES-1:0]      read_drop,
   input  logic [NUM_LANES-1:0]      src_free,
   output logic [NUM_LANES-1:0]      burst_done,
   output logic [NUM_LANES-1:0]      drop_credit,
@@ -53,6 +52,8 @@ module dcmp_axi_rd #(
   localparam int COUNT_WIDTH = $clog2(QUEUE_DEPTH + 1);
 
   // AR port
+  // The dispatcher holds one credit for each place in this buffer, so its
+  // space output is not needed.
   dcmp_outbuf #(
     .WIDTH (52)
   ) u_ar (
@@ -60,11 +61,19 @@ module dcmp_axi_rd #(
     .rst_n     (rst_n),
     .in_valid  (ar_push),
     .in_data   ({ar_push_len, ar_push_id, ar_push_addr}),
-    .space     (ar_space),
+    .space     (),
     .out_valid (axir_arvalid),
     .out_data  ({axir_arlen, axir_arid, axir_araddr}),
     .out_ready (axir_arready)
   );
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ar_free <= 1'b0;
+    end else begin
+      ar_free <= axir_arvalid && axir_arready;
+    end
+  end
 
   assign axir_arsize = 3'd5;
   assign axir_arburst = 2'd1;
@@ -122,25 +131,32 @@ module dcmp_axi_rd #(
   // leave in order, because every beat of a lane waits on the same condition.
   logic [QUEUE_DEPTH-1:0][260:0] entry;
   logic [COUNT_WIDTH-1:0]        count;
-  logic [NUM_LANES-1:0]          lane_drop;
   logic [NUM_LANES-1:0]          lane_open;
+  logic [QUEUE_DEPTH-1:0][NUM_LANES-1:0] entry_lane;
+  logic [QUEUE_DEPTH-1:0]        entry_drop;
+  logic [QUEUE_DEPTH-1:0][4:0]   entry_target;
   logic [QUEUE_DEPTH-1:0]        eligible;
   logic [QUEUE_DEPTH-1:0]        pick;
   logic [QUEUE_DEPTH-1:0]        shift;
   logic [260:0]                  chosen;
-  logic [2:0]                    chosen_lane;
   logic [4:0]                    chosen_entry;
-  logic                          chosen_drop;
+  logic [NUM_LANES-1:0]          lane_pick;
+  logic [NUM_LANES-1:0]          lane_last;
+  logic [NUM_LANES-1:0]          lane_dropped;
   logic                          push;
   logic                          pop;
   logic [NUM_LANES-1:0][1:0]     staging;
 
+  // Each entry looks up its own lane's state, so the pick selects finished
+  // per-entry values instead of looking up the chosen lane after it.
   always_comb begin
     for (int l = 0; l < NUM_LANES; l++) begin
-      lane_drop[l] = slot_cancel[read_slot[l]];
-      lane_open[l] = lane_drop[l] || staging[l] != '0;
+      lane_open[l] = read_drop[l] || staging[l] != '0;
     end
     for (int i = 0; i < QUEUE_DEPTH; i++) begin
+      entry_lane[i] = NUM_LANES'(1) << entry[i][258:256];
+      entry_drop[i] = read_drop[entry[i][258:256]];
+      entry_target[i] = read_entry[entry[i][258:256]];
       eligible[i] = COUNT_WIDTH'(i) < count && lane_open[entry[i][258:256]];
     end
   end
@@ -151,16 +167,21 @@ module dcmp_axi_rd #(
 
   // entries at and above the one that leaves move down
   always_comb begin
+    shift = '0;
     chosen = '0;
+    chosen_entry = '0;
+    lane_pick = '0;
+    lane_last = '0;
+    lane_dropped = '0;
     for (int i = 0; i < QUEUE_DEPTH; i++) begin
       chosen = chosen | ({261{pick[i]}} & entry[i]);
-      shift[i] = pick[i] || (i > 0 && shift[i > 0 ? i - 1 : 0]);
+      chosen_entry = chosen_entry | ({5{pick[i]}} & entry_target[i]);
+      lane_pick = lane_pick | ({NUM_LANES{pick[i] && !entry_drop[i]}} & entry_lane[i]);
+      lane_last = lane_last | ({NUM_LANES{pick[i] && entry[i][259]}} & entry_lane[i]);
+      lane_dropped = lane_dropped | ({NUM_LANES{pick[i] && entry_drop[i]}} & entry_lane[i]);
+      shift[i] = eligible[i] || (i > 0 && shift[i > 0 ? i - 1 : 0]);
     end
   end
-
-  assign chosen_lane = chosen[258:256];
-  assign chosen_entry = read_entry[chosen_lane];
-  assign chosen_drop = lane_drop[chosen_lane];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -173,13 +194,18 @@ module dcmp_axi_rd #(
   // Each entry takes the new beat, its successor or itself, one AND-OR gate
   // per bit. Entries beyond the count hold stale data that nothing reads.
   for (genvar i = 0; i < QUEUE_DEPTH; i++) begin : g_entry
+    logic         fill_popped;
+    logic         fill_kept;
     logic         fill;
     logic         move;
     logic         hold;
     logic [260:0] next;
 
-    assign fill = push && count == COUNT_WIDTH'(pop ? i + 1 : i);
-    assign move = shift[i] && !fill;
+    // both write positions are decoded ahead of the late pop
+    assign fill_popped = push && count == COUNT_WIDTH'(i + 1);
+    assign fill_kept = push && count == COUNT_WIDTH'(i);
+    assign fill = pop ? fill_popped : fill_kept;
+    assign move = shift[i] && !fill_popped;
     assign hold = !shift[i] && !fill;
 
     if (i == QUEUE_DEPTH - 1) begin : g_last
@@ -194,28 +220,20 @@ module dcmp_axi_rd #(
     end
   end
 
-  always_comb begin
-    burst_done = '0;
-    drop_credit = '0;
-    if (pop && chosen[259]) begin
-      burst_done[chosen_lane] = 1'b1;
-    end
-    if (pop && chosen_drop) begin
-      drop_credit[chosen_lane] = 1'b1;
-    end
-  end
-
+  // Burst ends and dropped credits go back registered. The dispatcher
+  // allows for the burst end that is still on its way when it tags a beat.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      burst_done <= '0;
+      drop_credit <= '0;
       popped <= 1'b0;
       src_valid <= '0;
       read_err_valid <= 1'b0;
     end else begin
+      burst_done <= lane_last;
+      drop_credit <= lane_dropped;
       popped <= pop;
-      src_valid <= '0;
-      if (pop && !chosen_drop) begin
-        src_valid[chosen_lane] <= 1'b1;
-      end
+      src_valid <= lane_pick;
       read_err_valid <= pop && chosen[260];
     end
   end
@@ -236,8 +254,7 @@ module dcmp_axi_rd #(
       staging <= {NUM_LANES{2'd2}};
     end else begin
       for (int l = 0; l < NUM_LANES; l++) begin
-        staging[l] <= staging[l] + {1'b0, src_free[l]}
-                      - {1'b0, pop && !chosen_drop && chosen_lane == 3'(l)};
+        staging[l] <= staging[l] + {1'b0, src_free[l]} - {1'b0, lane_pick[l]};
       end
     end
   end

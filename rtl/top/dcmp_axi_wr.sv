@@ -73,59 +73,73 @@ module dcmp_axi_wr #(
   assign lookup_entry = queue_head[260:256];
 
   // launch stage, loaded from the queue head with its chunk's destination
+  // The looked-up destination and length only pass two compares before the
+  // launch register. The address sum and the strobes are formed after it.
   logic         launch_valid;
   logic [255:0] launch_data;
   logic         launch_last;
   logic [4:0]   launch_entry;
-  logic [33:0]  launch_addr;
-  logic [31:0]  launch_strb;
+  logic [33:0]  launch_dst;
+  logic [9:0]   launch_index;
+  logic         launch_below;
   logic         launch_beyond;
+  logic [5:0]   launch_tail;
+  logic         launch_cancel;
   logic         launch_free;
 
   assign queue_pop = queue_count != '0 && launch_free;
 
-  // address and strobes
   logic [9:0]  head_index;
   logic        head_last;
+  logic [4:0]  head_entry;
   logic [9:0]  last_line;
-  logic [5:0]  tail_bytes;
-  logic [31:0] tail_mask;
-  logic [31:0] strb;
 
   assign head_index = queue_head[270:261];
   assign head_last = queue_head[271];
+  assign head_entry = queue_head[260:256];
   assign last_line = lookup_dlen_m1[15:6];
-  assign tail_bytes = lookup_dlen_m1[5:0];
-
-  always_comb begin
-    for (int j = 0; j < 32; j++) begin
-      tail_mask[j] = 5'(j) <= tail_bytes[4:0];
-    end
-    if (head_index < last_line) begin
-      strb = '1;
-    end else if (!head_last) begin
-      strb = tail_bytes[5] ? '1 : tail_mask;
-    end else begin
-      strb = tail_bytes[5] ? tail_mask : '0;
-    end
-  end
 
   // the wide launch register has its reset folded into the load selects
   logic         take;
   logic         hold;
-  logic [329:0] launch_next;
-  logic [329:0] launch_reg;
+  logic [314:0] launch_next;
+  logic [314:0] launch_reg;
 
   assign take = rst_n && launch_free;
   assign hold = rst_n && !launch_free;
-  assign launch_next = {queue_pop, queue_head[255:0], head_last, queue_head[260:256],
-                        lookup_dst + {24'd0, head_index}, strb, head_index > last_line};
+  assign launch_next = {queue_pop, queue_head[255:0], head_last, head_entry, lookup_dst, head_index,
+                        head_index < last_line, head_index > last_line, lookup_dlen_m1[5:0]};
 
   always_ff @(posedge clk) begin
-    launch_reg <= ({330{take}} & launch_next) | ({330{hold}} & launch_reg);
+    launch_reg <= ({315{take}} & launch_next) | ({315{hold}} & launch_reg);
   end
 
-  assign {launch_valid, launch_data, launch_last, launch_entry, launch_addr, launch_strb, launch_beyond} = launch_reg;
+  assign {launch_valid, launch_data, launch_last, launch_entry, launch_dst, launch_index,
+          launch_below, launch_beyond, launch_tail} = launch_reg;
+
+  // The cancel bit of the launch stage's entry is registered too, which adds
+  // one cycle to the cancel pipeline and keeps the 32-way lookup out of the
+  // launch decision.
+  always_ff @(posedge clk) begin
+    launch_cancel <= launch_free ? entry_cancel[head_entry] : entry_cancel[launch_entry];
+  end
+
+  // strobes
+  logic [31:0] tail_mask;
+  logic [31:0] strb;
+
+  always_comb begin
+    for (int j = 0; j < 32; j++) begin
+      tail_mask[j] = 5'(j) <= launch_tail[4:0];
+    end
+    if (launch_below) begin
+      strb = '1;
+    end else if (!launch_last) begin
+      strb = launch_tail[5] ? '1 : tail_mask;
+    end else begin
+      strb = launch_tail[5] ? tail_mask : '0;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -140,17 +154,18 @@ module dcmp_axi_wr #(
   logic                   aw_pending;
   logic                   dropping;
   logic [5:0]             bursts_open;
+  logic                   bursts_full;
   logic                   drop_now;
   logic                   launch;
   logic                   second;
   logic                   skip;
   logic                   w_push;
 
-  // The cancel bit is read here, at the last moment, so a cancel stops lines
+  // The cancel bit is read at the launch stage, so a cancel also stops lines
   // that are already queued in the write master.
-  assign drop_now = launch_valid && !launch_last && (entry_cancel[launch_entry] || launch_beyond);
+  assign drop_now = launch_valid && !launch_last && (launch_cancel || launch_beyond);
   assign launch = launch_valid && !launch_last && !drop_now && w_space && !aw_pending
-                  && bursts_open != 6'd32;
+                  && !bursts_full;
   assign second = launch_valid && launch_last && !dropping && w_space;
   assign skip = launch_valid && launch_last && dropping;
   assign w_push = launch || second;
@@ -171,9 +186,16 @@ module dcmp_axi_wr #(
     end
   end
 
+  // AWADDR as a carry select, the line index only reaching into bit 10
+  logic [10:0] line_low;
+  logic [23:0] line_high;
+
+  assign line_low = {1'b0, launch_dst[9:0]} + {1'b0, launch_index};
+  assign line_high = launch_dst[33:10] + 24'd1;
+
   always_ff @(posedge clk) begin
     if (launch) begin
-      axiw_awaddr <= {launch_addr, 6'd0};
+      axiw_awaddr <= {line_low[10] ? line_high : launch_dst[33:10], line_low[9:0], 6'd0};
     end
   end
 
@@ -186,7 +208,7 @@ module dcmp_axi_wr #(
     .clk       (clk),
     .rst_n     (rst_n),
     .in_valid  (w_push),
-    .in_data   ({launch_last, launch_strb, launch_data}),
+    .in_data   ({launch_last, strb, launch_data}),
     .space     (w_space),
     .out_valid (axiw_wvalid),
     .out_data  ({axiw_wlast, axiw_wstrb, axiw_wdata}),
@@ -224,6 +246,16 @@ module dcmp_axi_wr #(
     .head      (b_entry),
     .count     (bursts_open)
   );
+
+  // outstanding limit, registered from the next count
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      bursts_full <= 1'b0;
+    end else begin
+      bursts_full <= launch ? bursts_open - {5'd0, b_valid} == 6'd31
+                            : bursts_open - {5'd0, b_valid} == 6'd32;
+    end
+  end
 
   // events to the window
   always_ff @(posedge clk) begin

@@ -68,6 +68,11 @@ module dcmp_cmd (
   logic [2:0]       tail;
 
   logic [7:0] cancel_hit;
+  logic [7:0] cancel_seen;
+  logic [7:0] slot_done;
+  logic [7:0] alloc_hit;
+  logic [7:0] retire_hit;
+  logic [7:0] filling;
   logic       head_done;
   logic       head_cancel_now;
   logic       complete;
@@ -77,13 +82,30 @@ module dcmp_cmd (
   always_comb begin
     for (int s = 0; s < 8; s++) begin
       cancel_hit[s] = in_valid && in_cancel && slot_valid[s] && slot_id[s] == in_id;
+      alloc_hit[s] = alloc_valid && alloc_slot == 3'(s);
+      retire_hit[s] = retire_valid && retire_slot == 3'(s);
+      filling[s] = submit && tail == 3'(s);
     end
   end
 
-  // A cancelled request waits for its last window entry, including those
-  // whose descriptor is still in flight, because those were allocated at issue.
-  assign head_done = slot_valid[head] && (slot_cancel[head] ? slot_live[head] == '0
-                                                            : slot_retired[head] == slot_count[head]);
+  // Completion reads a done bit registered a cycle earlier. A cancelled
+  // request only counts as done once its cancel bit has been set for a full
+  // cycle, because the descriptor fetch may still allocate for it in the first
+  // cycle, and its live count is complete only after that.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      cancel_seen <= '0;
+      slot_done <= '0;
+    end else begin
+      for (int s = 0; s < 8; s++) begin
+        cancel_seen[s] <= slot_cancel[s] && !filling[s];
+        slot_done[s] <= !filling[s] && (cancel_seen[s] ? slot_live[s] == '0
+                                                         : slot_retired[s] == slot_count[s]);
+      end
+    end
+  end
+
+  assign head_done = slot_valid[head] && slot_done[head];
   assign complete = head_done && cpl_space;
   assign head_cancel_now = slot_cancel[head] || cancel_hit[head];
 
@@ -105,7 +127,7 @@ module dcmp_cmd (
       tail <= '0;
     end else begin
       for (int s = 0; s < 8; s++) begin
-        if (submit && tail == 3'(s)) begin
+        if (filling[s]) begin
           slot_valid[s] <= 1'b1;
           slot_cancel[s] <= 1'b0;
           slot_live[s] <= '0;
@@ -119,11 +141,11 @@ module dcmp_cmd (
             slot_cancel[s] <= 1'b1;
           end
 
-          slot_live[s] <= slot_live[s]
-                          + ((alloc_valid && alloc_slot == 3'(s)) ? {2'b0, alloc_count} : 6'd0)
-                          - {5'd0, retire_valid && retire_slot == 3'(s)};
+          // the allocation arrives late, so both sums are formed ahead of it
+          slot_live[s] <= alloc_hit[s] ? slot_live[s] + {2'b0, alloc_count} - {5'd0, retire_hit[s]}
+                                       : slot_live[s] - {5'd0, retire_hit[s]};
 
-          if (retire_valid && retire_slot == 3'(s)) begin
+          if (retire_hit[s]) begin
             slot_retired[s] <= slot_retired[s] + 1'b1;
           end
         end
@@ -142,14 +164,14 @@ module dcmp_cmd (
   // request fields and the completion being built, by retire order
   always_ff @(posedge clk) begin
     for (int s = 0; s < 8; s++) begin
-      if (submit && tail == 3'(s)) begin
+      if (filling[s]) begin
         slot_id[s] <= in_id;
         slot_count[s] <= in_count;
         slot_table[s] <= in_table;
         slot_good[s] <= '0;
         slot_first_bad[s] <= 16'hffff;
         slot_status[s] <= STATUS_OK;
-      end else if (retire_valid && retire_slot == 3'(s)) begin
+      end else if (retire_hit[s]) begin
         if (retire_status == STATUS_OK) begin
           slot_good[s] <= slot_good[s] + 1'b1;
         end else if (retire_status != STATUS_CANCELLED && slot_first_bad[s] == 16'hffff) begin

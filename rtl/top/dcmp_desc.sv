@@ -61,10 +61,20 @@ module dcmp_desc #(
   endfunction
 
   // fetch position
+  // The next table address and the descriptors left of the request being
+  // fetched are kept in registers, loaded once the request's slot is filled
+  // and stepped on each issue, so no slot lookup or wide sum sits in front of
+  // the proposal.
   logic [2:0]  fetch_slot;
-  logic [15:0] issued;
+  logic        fetch_fresh;
+  logic [34:0] fetch_addr;
+  logic [15:0] fetch_left;
   logic [4:0]  outstanding;
   logic [3:0]  unfetched;
+  logic        fetch_open;
+  logic        load;
+  logic        advance;
+  logic        issue;
 
   logic                   prop_valid;
   logic [2:0]             prop_slot;
@@ -72,25 +82,20 @@ module dcmp_desc #(
   logic [34:0]            prop_addr;
   logic [COUNT_WIDTH-1:0] queue_count;
 
-  logic [15:0] remaining;
-  logic [34:0] next_addr;
   logic [7:0]  to_boundary;
   logic [5:0]  queue_room;
   logic [3:0]  burst;
-  logic        issue;
-  logic        advance;
 
-  assign remaining = slot_count[fetch_slot] - issued;
-  assign next_addr = slot_table[fetch_slot] + {19'd0, issued};
-  assign to_boundary = 8'd128 - {1'b0, next_addr[6:0]};
+  assign fetch_open = slot_valid[fetch_slot] && !slot_cancel[fetch_slot];
+  assign to_boundary = 8'd128 - {1'b0, fetch_addr[6:0]};
   assign queue_room = 6'(QUEUE_DEPTH) - 6'(queue_count) - {1'b0, outstanding};
-  assign burst = min4(min4(cap8({1'b0, remaining}), cap8({9'd0, to_boundary})),
+  assign burst = min4(min4(cap8({1'b0, fetch_left}), cap8({9'd0, to_boundary})),
                       min4(cap8({11'd0, window_free}), cap8({11'd0, queue_room})));
 
-  // The proposal is a cycle old, so it is withheld for the cycle after any
-  // issue or move to the next request. The cancel bit is the live one, so a
-  // request never completes in the cycle its last entry is allocated.
-  assign ar_req = prop_valid && slot_valid[prop_slot] && !slot_cancel[prop_slot];
+  // The request is a flop, so a cancel seen in this cycle may still let one
+  // proposed read go out. Its entries are marked at allocation, and the
+  // request table holds the completion of a cancelled request back a cycle.
+  assign ar_req = prop_valid;
   assign ar_addr = {prop_addr, 5'd0};
   assign ar_len = {4'd0, prop_count - 4'd1};
   assign issue = ar_req && ar_grant;
@@ -98,38 +103,55 @@ module dcmp_desc #(
   // With all eight slots taken, the slot after the last one fetched is the
   // oldest request, whose table has been read already. A count of submitted
   // requests not yet passed tells the two apart.
-  assign advance = !issue && unfetched != '0
-                   && (slot_cancel[fetch_slot] || issued == slot_count[fetch_slot]);
+  assign load = fetch_fresh && unfetched != '0;
+  assign advance = !issue && !fetch_fresh && unfetched != '0
+                   && (slot_cancel[fetch_slot] || fetch_left == '0);
 
   assign alloc_valid = issue;
   assign alloc_slot = prop_slot;
   assign alloc_count = prop_count;
 
+  // A proposal is a cycle old, so it is withheld for the cycle after any
+  // issue, load or move to the next request.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       fetch_slot <= '0;
-      issued <= '0;
+      fetch_fresh <= 1'b1;
       unfetched <= '0;
       prop_valid <= 1'b0;
     end else begin
-      if (issue) begin
-        issued <= issued + {12'd0, prop_count};
-      end else if (advance) begin
+      if (advance) begin
         fetch_slot <= fetch_slot + 1'b1;
-        issued <= '0;
       end
-
+      fetch_fresh <= advance || (fetch_fresh && unfetched == '0);
       unfetched <= unfetched + {3'd0, submit} - {3'd0, advance};
-
-      prop_valid <= !issue && !advance && unfetched != '0 && !slot_cancel[fetch_slot]
+      prop_valid <= !issue && !advance && !fetch_fresh && unfetched != '0 && fetch_open
                     && burst != '0;
+    end
+  end
+
+  // A burst ends at a 4 KB boundary at most, so the upper address bits only
+  // step by one, which is selected rather than added.
+  logic [7:0]  step_low;
+  logic [27:0] step_high;
+
+  assign step_low = {1'b0, fetch_addr[6:0]} + {4'd0, prop_count};
+  assign step_high = fetch_addr[34:7] + 28'd1;
+
+  always_ff @(posedge clk) begin
+    if (load) begin
+      fetch_addr <= slot_table[fetch_slot];
+      fetch_left <= slot_count[fetch_slot];
+    end else if (issue) begin
+      fetch_addr <= {step_low[7] ? step_high : fetch_addr[34:7], step_low[6:0]};
+      fetch_left <= fetch_left - {12'd0, prop_count};
     end
   end
 
   always_ff @(posedge clk) begin
     prop_slot <= fetch_slot;
     prop_count <= burst;
-    prop_addr <= next_addr;
+    prop_addr <= fetch_addr;
   end
 
   // parse

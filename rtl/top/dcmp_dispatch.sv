@@ -4,7 +4,10 @@
 // Each lane then reads its chunk in two-beat bursts while it has input credits,
 // and the bursts of all lanes and the descriptor fetch share the AR port in
 // rotation. A cancelled chunk still queued is dropped here, and one that a lane
-// holds gets a flush. Cancels are looked up by request slot.
+// holds gets a flush. Cancels are looked up by request slot and kept in
+// registered copies next to the chunks they mark, and the lane choice and the
+// read requests are registered a cycle ahead, so each decision starts from
+// flops.
 module dcmp_dispatch #(
   parameter int NUM_LANES = 8
 ) (
@@ -37,7 +40,7 @@ module dcmp_dispatch #(
   input  logic [NUM_LANES-1:0]       burst_done,
   input  logic [NUM_LANES-1:0]       drop_credit,
   output logic [NUM_LANES-1:0][4:0]  read_entry,
-  output logic [NUM_LANES-1:0][2:0]  read_slot,
+  output logic [NUM_LANES-1:0]       read_drop,
 
   output logic [NUM_LANES-1:0]       chunk_valid,
   output logic [4:0]                 chunk_entry,
@@ -53,7 +56,7 @@ module dcmp_dispatch #(
   input  logic [7:0]                 desc_len,
   output logic                       desc_grant,
 
-  input  logic                       ar_space,
+  input  logic                       ar_free,
   output logic                       ar_push,
   output logic [39:0]                ar_push_addr,
   output logic [3:0]                 ar_push_id,
@@ -62,26 +65,28 @@ module dcmp_dispatch #(
   output logic                       lanes_idle
 );
 
-  localparam int LANE_BITS = $clog2(NUM_LANES);
   localparam int READERS = NUM_LANES + 1;
-  localparam int READER_BITS = $clog2(READERS);
   localparam logic [5:0] INPUT_CREDITS = 6'd34;
 
-  function automatic logic [15:0] rotate_pick(input logic [15:0] request, input int unsigned start,
-                                              input int unsigned size);
-    logic [15:0]  grant;
-    int unsigned  index;
-    grant = '0;
-    for (int unsigned k = 0; k < 16; k++) begin
-      index = start + k;
-      if (index >= size) begin
-        index = index - size;
-      end
-      if (k < size && grant == '0 && request[index[3:0]]) begin
-        grant[index[3:0]] = 1'b1;
-      end
+  // Round robin over a registered mask of the requesters after the last
+  // grant, so no index arithmetic sits in the request path.
+  function automatic logic [15:0] first_one(input logic [15:0] request);
+    return request & ~(request - 16'd1);
+  endfunction
+
+  function automatic logic [15:0] rotate_pick(input logic [15:0] request, input logic [15:0] after);
+    logic [15:0] masked;
+    masked = request & after;
+    return (masked != '0) ? first_one(masked) : first_one(request);
+  endfunction
+
+  function automatic logic [15:0] above(input logic [15:0] onehot);
+    logic [15:0] mask;
+    mask = '0;
+    for (int k = 1; k < 16; k++) begin
+      mask[k] = mask[k-1] | onehot[k-1];
     end
-    return grant;
+    return mask;
   endfunction
 
   function automatic logic [3:0] encode(input logic [15:0] onehot);
@@ -95,8 +100,23 @@ module dcmp_dispatch #(
     return index;
   endfunction
 
+  // registered control
+  logic       enable;
+  logic [7:0] lane_mask;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      enable <= 1'b0;
+      lane_mask <= '0;
+    end else begin
+      enable <= ctrl_enable;
+      lane_mask <= ctrl_lane_mask;
+    end
+  end
+
   // candidate chunk
   logic        cand_valid;
+  logic        cand_cancel;
   logic [39:0] cand_src;
   logic [16:0] cand_clen;
   logic [16:0] cand_dlen;
@@ -105,6 +125,7 @@ module dcmp_dispatch #(
   logic [4:0]  cand_entry;
   logic [2:0]  cand_slot;
 
+  logic cand_cancel_now;
   logic cand_drop;
   logic cand_dispatch;
   logic cand_take;
@@ -113,25 +134,31 @@ module dcmp_dispatch #(
   logic [NUM_LANES-1:0][1:0]       held_valid;
   logic [NUM_LANES-1:0][1:0][4:0]  held_entry;
   logic [NUM_LANES-1:0][1:0][2:0]  held_slot;
+  logic [NUM_LANES-1:0][1:0]       held_cancel;
   logic [NUM_LANES-1:0][1:0]       held_flushed;
   logic [NUM_LANES-1:0]            cur_valid;
   logic [NUM_LANES-1:0][4:0]       cur_entry;
   logic [NUM_LANES-1:0][2:0]       cur_slot;
+  logic [NUM_LANES-1:0]            cur_cancel;
   logic [NUM_LANES-1:0][33:0]      cur_addr;
   logic [NUM_LANES-1:0][10:0]      cur_left;
   logic [NUM_LANES-1:0][4:0]       cur_out;
   logic [NUM_LANES-1:0]            old_valid;
   logic [NUM_LANES-1:0][4:0]       old_entry;
   logic [NUM_LANES-1:0][2:0]       old_slot;
+  logic [NUM_LANES-1:0]            old_cancel;
   logic [NUM_LANES-1:0][4:0]       old_out;
+  logic [NUM_LANES-1:0]            old_last;
   logic [NUM_LANES-1:0][5:0]       credits;
   logic [NUM_LANES-1:0]            flush_busy;
+  logic [NUM_LANES-1:0]            read_ready;
 
   logic [NUM_LANES-1:0]            eligible;
   logic [NUM_LANES-1:0]            idle;
+  logic [NUM_LANES-1:0]            eligible_now;
   logic [NUM_LANES-1:0]            pick;
-  logic [LANE_BITS-1:0]            lane_rotate;
-  logic [NUM_LANES-1:0]            read_req;
+  logic [NUM_LANES-1:0]            lane_after;
+  logic [NUM_LANES-1:0]            take;
   logic [NUM_LANES-1:0]            issue;
   logic [NUM_LANES-1:0]            flush_issue;
   logic [NUM_LANES-1:0][4:0]       flush_target;
@@ -141,32 +168,30 @@ module dcmp_dispatch #(
   logic [NUM_LANES-1:0][31:0]      lane_flush_clear;
 
   // dispatch decision
+  // The lane choice reads eligible and idle bits registered in the cycle
+  // before. Without a dispatch to it a lane only gains eligibility, so the
+  // registered bits are safe, and a lane that takes a chunk drops out of them
+  // for one cycle.
   logic [NUM_LANES-1:0] idle_pick;
   logic [NUM_LANES-1:0] any_pick;
 
-  always_comb begin
-    for (int l = 0; l < NUM_LANES; l++) begin
-      eligible[l] = ctrl_lane_mask[l] && !held_valid[l][1] && cur_left[l] == '0
-                    && (!cur_valid[l] || cur_out[l] == '0 || !old_valid[l]);
-      idle[l] = eligible[l] && !held_valid[l][0];
-    end
-  end
-
-  assign idle_pick = NUM_LANES'(rotate_pick(16'(idle), 32'(lane_rotate), NUM_LANES));
-  assign any_pick = NUM_LANES'(rotate_pick(16'(eligible), 32'(lane_rotate), NUM_LANES));
+  assign idle_pick = NUM_LANES'(rotate_pick(16'(idle), 16'(lane_after)));
+  assign any_pick = NUM_LANES'(rotate_pick(16'(eligible), 16'(lane_after)));
   assign pick = (idle != '0) ? idle_pick : any_pick;
 
-  assign cand_drop = cand_valid && slot_cancel[cand_slot];
-  assign cand_dispatch = cand_valid && !slot_cancel[cand_slot]
+  assign cand_drop = cand_valid && cand_cancel;
+  assign cand_dispatch = cand_valid && !cand_cancel
                          && (!cand_fence || window_head == cand_entry)
-                         && ctrl_enable && lanes_run && eligible != '0;
+                         && enable && lanes_run && eligible != '0;
   assign cand_take = cand_drop || cand_dispatch;
   assign queue_pop = queue_valid && (!cand_valid || cand_take);
+  assign take = cand_dispatch ? pick : '0;
+  assign cand_cancel_now = cand_cancel || slot_cancel[cand_slot];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       cand_valid <= 1'b0;
-      lane_rotate <= '0;
+      lane_after <= '0;
     end else begin
       if (queue_pop) begin
         cand_valid <= 1'b1;
@@ -175,15 +200,19 @@ module dcmp_dispatch #(
       end
 
       if (cand_dispatch) begin
-        lane_rotate <= (encode(16'(pick)) == 4'(NUM_LANES - 1)) ? '0
-                       : LANE_BITS'(encode(16'(pick)) + 4'd1);
+        lane_after <= NUM_LANES'(above(16'(pick)));
       end
     end
   end
 
+  // The candidate's cancel bit follows its slot a cycle late. A chunk started
+  // in that cycle carries the bit to its lane slot and is flushed from there.
   always_ff @(posedge clk) begin
     if (queue_pop) begin
       {cand_slot, cand_entry, cand_fence, cand_crc, cand_dlen, cand_clen, cand_src} <= queue_head;
+      cand_cancel <= slot_cancel[queue_head[114:112]];
+    end else begin
+      cand_cancel <= cand_cancel_now;
     end
   end
 
@@ -207,7 +236,7 @@ module dcmp_dispatch #(
     if (!rst_n) begin
       chunk_valid <= '0;
     end else begin
-      chunk_valid <= cand_dispatch ? pick : '0;
+      chunk_valid <= take;
     end
   end
 
@@ -224,27 +253,49 @@ module dcmp_dispatch #(
   end
 
   // read arbitration
-  logic [15:0]            reader_req;
-  logic [15:0]            reader_grant;
-  logic [READER_BITS-1:0] reader_rotate;
-  logic [3:0]             granted;
+  // The AR request is registered here and the read master returns a credit
+  // for each request that leaves its port. Two credits cover the three-cycle
+  // loop at the rate the R bus can use.
+  logic [15:0]          reader_req;
+  logic [15:0]          reader_grant;
+  logic [READERS-1:0]   reader_after;
+  logic [1:0]           ar_credits;
+  logic                 ar_ok;
+  logic                 ar_grant;
+  logic [33:0]          lane_addr;
 
-  assign reader_req = 16'({desc_req, read_req});
-  assign reader_grant = ar_space ? rotate_pick(reader_req, 32'(reader_rotate), READERS) : '0;
-  assign granted = encode(reader_grant);
+  assign ar_ok = ar_credits != '0 || ar_free;
+  assign reader_req = 16'({desc_req, read_ready});
+  assign reader_grant = ar_ok ? rotate_pick(reader_req, 16'(reader_after)) : '0;
   assign desc_grant = reader_grant[NUM_LANES];
   assign issue = reader_grant[NUM_LANES-1:0];
-  assign ar_push = reader_grant != '0;
-  assign ar_push_addr = desc_grant ? desc_addr : {cur_addr[granted[LANE_BITS-1:0]], 6'd0};
-  assign ar_push_id = desc_grant ? 4'd8 : granted;
-  assign ar_push_len = desc_grant ? desc_len : 8'd1;
+  assign ar_grant = reader_grant != '0;
+
+  always_comb begin
+    lane_addr = '0;
+    for (int l = 0; l < NUM_LANES; l++) begin
+      lane_addr = lane_addr | ({34{issue[l]}} & cur_addr[l]);
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      reader_rotate <= '0;
-    end else if (ar_push) begin
-      reader_rotate <= (granted == 4'(READERS - 1)) ? '0 : READER_BITS'(granted + 4'd1);
+      reader_after <= '0;
+      ar_credits <= 2'd2;
+      ar_push <= 1'b0;
+    end else begin
+      if (ar_grant) begin
+        reader_after <= READERS'(above(reader_grant));
+      end
+      ar_credits <= ar_credits + {1'b0, ar_free} - {1'b0, ar_grant};
+      ar_push <= ar_grant;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    ar_push_addr <= desc_grant ? desc_addr : {lane_addr, 6'd0};
+    ar_push_id <= encode(reader_grant);
+    ar_push_len <= desc_grant ? desc_len : 8'd1;
   end
 
   // per lane
@@ -255,35 +306,51 @@ module dcmp_dispatch #(
   for (genvar l = 0; l < NUM_LANES; l++) begin : g_lane
     logic [1:0] want_flush;
     logic       flush_slot;
-    logic       take;
+    logic [1:0] held_cancel_now;
+    logic       cur_cancel_now;
+    logic       old_cancel_now;
+    logic       old_ending;
+    logic       read_old;
 
     logic [1:0]      held_valid_next;
     logic [1:0][4:0] held_entry_next;
     logic [1:0][2:0] held_slot_next;
+    logic [1:0]      held_cancel_next;
     logic [1:0]      held_flushed_next;
     logic            cur_valid_next;
     logic [4:0]      cur_entry_next;
     logic [2:0]      cur_slot_next;
+    logic            cur_cancel_next;
     logic [33:0]     cur_addr_next;
     logic [10:0]     cur_left_next;
     logic [4:0]      cur_out_next;
     logic            old_valid_next;
     logic [4:0]      old_entry_next;
     logic [2:0]      old_slot_next;
+    logic            old_cancel_next;
     logic [4:0]      old_out_next;
     logic            old_done;
     logic            cur_done;
+    logic [5:0]      credits_in;
+    logic            left_next;
+    logic            credits_next;
 
-    assign take = cand_dispatch && pick[l];
-    assign read_req[l] = lanes_on && cur_left[l] != '0 && !slot_cancel[cur_slot[l]] && credits[l] >= 6'd2;
+    assign held_cancel_now[0] = held_cancel[l][0] || slot_cancel[held_slot[l][0]];
+    assign held_cancel_now[1] = held_cancel[l][1] || slot_cancel[held_slot[l][1]];
+    assign cur_cancel_now = cur_cancel[l] || slot_cancel[cur_slot[l]];
+    assign old_cancel_now = old_cancel[l] || slot_cancel[old_slot[l]];
 
-    // bursts return in issue order, so the previous chunk's come first
-    assign read_entry[l] = old_valid[l] ? old_entry[l] : cur_entry[l];
-    assign read_slot[l] = old_valid[l] ? old_slot[l] : cur_slot[l];
+    // Bursts return in issue order, so the previous chunk's come first. The
+    // burst ends arrive a cycle late, and a lane whose previous chunk has
+    // just had its last burst end already reads for the current one.
+    assign old_ending = burst_done[l] && old_last[l];
+    assign read_old = old_valid[l] && !old_ending;
+    assign read_entry[l] = read_old ? old_entry[l] : cur_entry[l];
+    assign read_drop[l] = read_old ? old_cancel[l] : cur_cancel[l];
 
     // flush one cancelled chunk at a time
-    assign want_flush[0] = held_valid[l][0] && !held_flushed[l][0] && slot_cancel[held_slot[l][0]];
-    assign want_flush[1] = held_valid[l][1] && !held_flushed[l][1] && slot_cancel[held_slot[l][1]];
+    assign want_flush[0] = held_valid[l][0] && !held_flushed[l][0] && held_cancel[l][0];
+    assign want_flush[1] = held_valid[l][1] && !held_flushed[l][1] && held_cancel[l][1];
     assign flush_slot = !want_flush[0];
     assign flush_issue[l] = lanes_on && !flush_busy[l] && want_flush != '0;
     assign flush_target[l] = held_entry[l][flush_slot];
@@ -292,6 +359,7 @@ module dcmp_dispatch #(
       held_valid_next = held_valid[l];
       held_entry_next = held_entry[l];
       held_slot_next = held_slot[l];
+      held_cancel_next = held_cancel_now;
       held_flushed_next = held_flushed[l];
 
       if (flush_issue[l]) begin
@@ -303,6 +371,7 @@ module dcmp_dispatch #(
           held_valid_next[0] = held_valid_next[1];
           held_entry_next[0] = held_entry_next[1];
           held_slot_next[0] = held_slot_next[1];
+          held_cancel_next[0] = held_cancel_next[1];
           held_flushed_next[0] = held_flushed_next[1];
           held_valid_next[1] = 1'b0;
           held_flushed_next[1] = 1'b0;
@@ -312,16 +381,18 @@ module dcmp_dispatch #(
         end
       end
 
-      if (take) begin
+      if (take[l]) begin
         if (!held_valid_next[0]) begin
           held_valid_next[0] = 1'b1;
           held_entry_next[0] = cand_entry;
           held_slot_next[0] = cand_slot;
+          held_cancel_next[0] = cand_cancel_now;
           held_flushed_next[0] = 1'b0;
         end else begin
           held_valid_next[1] = 1'b1;
           held_entry_next[1] = cand_entry;
           held_slot_next[1] = cand_slot;
+          held_cancel_next[1] = cand_cancel_now;
           held_flushed_next[1] = 1'b0;
         end
       end
@@ -331,12 +402,14 @@ module dcmp_dispatch #(
       cur_valid_next = cur_valid[l];
       cur_entry_next = cur_entry[l];
       cur_slot_next = cur_slot[l];
+      cur_cancel_next = cur_cancel_now;
       cur_addr_next = cur_addr[l];
       cur_left_next = cur_left[l];
       cur_out_next = cur_out[l];
       old_valid_next = old_valid[l];
       old_entry_next = old_entry[l];
       old_slot_next = old_slot[l];
+      old_cancel_next = old_cancel_now;
       old_out_next = old_out[l];
 
       if (issue[l]) begin
@@ -353,7 +426,7 @@ module dcmp_dispatch #(
         end
       end
 
-      if (slot_cancel[cur_slot[l]]) begin
+      if (cur_cancel[l]) begin
         cur_left_next = '0;
       end
 
@@ -367,21 +440,29 @@ module dcmp_dispatch #(
         cur_valid_next = 1'b0;
       end
 
-      if (take) begin
+      if (take[l]) begin
         if (cur_valid_next) begin
           old_valid_next = 1'b1;
           old_entry_next = cur_entry_next;
           old_slot_next = cur_slot_next;
+          old_cancel_next = cur_cancel_next;
           old_out_next = cur_out_next;
         end
         cur_valid_next = 1'b1;
         cur_entry_next = cand_entry;
         cur_slot_next = cand_slot;
+        cur_cancel_next = cand_cancel_now;
         cur_addr_next = cand_src[39:6];
         cur_left_next = burst_bytes[16:6];
         cur_out_next = '0;
       end
     end
+
+    // The read request for the next cycle is formed from the candidate next
+    // states, with the late grant and dispatch choosing among them at the end.
+    assign credits_in = credits[l] + {5'd0, src_credit[l]} + {5'd0, drop_credit[l]};
+    assign left_next = take[l] || (!cur_cancel[l] && (issue[l] ? cur_left[l] > 11'd1 : cur_left[l] != '0));
+    assign credits_next = issue[l] ? credits_in >= 6'd4 : credits_in >= 6'd2;
 
     always_comb begin
       lane_reading_clear[l] = '0;
@@ -401,6 +482,9 @@ module dcmp_dispatch #(
       end
     end
 
+    assign eligible_now[l] = lane_mask[l] && !held_valid[l][1] && cur_left[l] == '0
+                             && (!cur_valid[l] || cur_out[l] == '0 || !old_valid[l]);
+
     always_ff @(posedge clk) begin
       if (!lane_rst_n) begin
         held_valid[l] <= '0;
@@ -410,9 +494,13 @@ module dcmp_dispatch #(
         cur_out[l] <= '0;
         old_valid[l] <= 1'b0;
         old_out[l] <= '0;
+        old_last[l] <= 1'b0;
         credits[l] <= INPUT_CREDITS;
         flush_busy[l] <= 1'b0;
         flush_valid[l] <= 1'b0;
+        read_ready[l] <= 1'b0;
+        eligible[l] <= 1'b0;
+        idle[l] <= 1'b0;
       end else begin
         held_valid[l] <= held_valid_next;
         held_flushed[l] <= held_flushed_next;
@@ -421,21 +509,28 @@ module dcmp_dispatch #(
         cur_out[l] <= cur_out_next;
         old_valid[l] <= old_valid_next;
         old_out[l] <= old_out_next;
-        credits[l] <= credits[l] + {5'd0, src_credit[l]} + {5'd0, drop_credit[l]} - (issue[l] ? 6'd2 : 6'd0);
+        old_last[l] <= old_out_next == 5'd1;
+        credits[l] <= credits_in - (issue[l] ? 6'd2 : 6'd0);
         flush_busy[l] <= flush_issue[l] || (flush_busy[l] && !flush_ack[l]);
         flush_valid[l] <= flush_issue[l];
+        read_ready[l] <= lanes_on && left_next && !cur_cancel_next && credits_next;
+        eligible[l] <= eligible_now[l] && !take[l];
+        idle[l] <= eligible_now[l] && !held_valid[l][0] && !take[l];
       end
     end
 
-    // entries, slots and addresses follow their valid bits
+    // entries, slots, cancel copies and addresses follow their valid bits
     always_ff @(posedge clk) begin
       held_entry[l] <= held_entry_next;
       held_slot[l] <= held_slot_next;
+      held_cancel[l] <= held_cancel_next;
       cur_entry[l] <= cur_entry_next;
       cur_slot[l] <= cur_slot_next;
+      cur_cancel[l] <= cur_cancel_next;
       cur_addr[l] <= cur_addr_next;
       old_entry[l] <= old_entry_next;
       old_slot[l] <= old_slot_next;
+      old_cancel[l] <= old_cancel_next;
       if (flush_issue[l]) begin
         flush_entry[l] <= flush_target[l];
       end

@@ -27,17 +27,21 @@ module dcmp_fifo #(
     end
   end
 
+  // The write position is decoded for both outcomes of the pop, which
+  // usually arrives late, and the pop only chooses between them.
   for (genvar i = 0; i < DEPTH; i++) begin : g_entry
-    logic             fill;
+    logic             fill_popped;
+    logic             fill_kept;
     logic             take_in;
     logic             take_next;
     logic             hold;
     logic [WIDTH-1:0] next;
 
-    assign fill = push && count == COUNT_WIDTH'(pop ? i + 1 : i);
-    assign take_in = rst_n && fill;
-    assign take_next = rst_n && pop && !fill;
-    assign hold = rst_n && !pop && !fill;
+    assign fill_popped = push && count == COUNT_WIDTH'(i + 1);
+    assign fill_kept = push && count == COUNT_WIDTH'(i);
+    assign take_in = rst_n && (pop ? fill_popped : fill_kept);
+    assign take_next = rst_n && pop && !fill_popped;
+    assign hold = rst_n && !pop && !fill_kept;
 
     if (i == DEPTH - 1) begin : g_last
       assign next = '0;

@@ -208,10 +208,16 @@ module dcmp_window #(
     end
   end
 
-  // pointers
-  logic [5:0] occupancy_next;
+  // pointers, with the sums formed ahead of the late allocation
+  logic [5:0] occupancy_kept;
+  logic [5:0] occupancy_grown;
+  logic [5:0] free_kept;
+  logic [5:0] free_shrunk;
 
-  assign occupancy_next = occupancy + (alloc_valid ? {2'b0, alloc_count} : 6'd0) - {5'd0, retire};
+  assign occupancy_kept = occupancy - {5'd0, retire};
+  assign occupancy_grown = occupancy + {2'b0, alloc_count} - {5'd0, retire};
+  assign free_kept = free + {5'd0, retire};
+  assign free_shrunk = free - {2'b0, alloc_count} + {5'd0, retire};
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -226,8 +232,8 @@ module dcmp_window #(
       if (alloc_valid) begin
         tail <= tail + {1'b0, alloc_count};
       end
-      occupancy <= occupancy_next;
-      free <= 6'd32 - occupancy_next;
+      occupancy <= alloc_valid ? occupancy_grown : occupancy_kept;
+      free <= alloc_valid ? free_shrunk : free_kept;
     end
   end
 

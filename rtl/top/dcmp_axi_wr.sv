@@ -73,14 +73,15 @@ module dcmp_axi_wr #(
   assign lookup_entry = queue_head[260:256];
 
   // launch stage, loaded from the queue head with its chunk's destination
-  // The looked-up destination and length only pass two compares before the
-  // launch register. The address sum and the strobes are formed after it.
+  // The looked-up destination and length pass two compares and the low
+  // address sum before the launch register. The upper address and the strobes
+  // are formed after it.
   logic         launch_valid;
   logic [255:0] launch_data;
   logic         launch_last;
   logic [4:0]   launch_entry;
   logic [33:0]  launch_dst;
-  logic [9:0]   launch_index;
+  logic [10:0]  launch_low;
   logic         launch_below;
   logic         launch_beyond;
   logic [5:0]   launch_tail;
@@ -93,28 +94,30 @@ module dcmp_axi_wr #(
   logic        head_last;
   logic [4:0]  head_entry;
   logic [9:0]  last_line;
+  logic [10:0] head_low;
 
   assign head_index = queue_head[270:261];
   assign head_last = queue_head[271];
   assign head_entry = queue_head[260:256];
   assign last_line = lookup_dlen_m1[15:6];
+  assign head_low = {1'b0, lookup_dst[9:0]} + {1'b0, head_index};
 
   // the wide launch register has its reset folded into the load selects
   logic         take;
   logic         hold;
-  logic [314:0] launch_next;
-  logic [314:0] launch_reg;
+  logic [315:0] launch_next;
+  logic [315:0] launch_reg;
 
   assign take = rst_n && launch_free;
   assign hold = rst_n && !launch_free;
-  assign launch_next = {queue_pop, queue_head[255:0], head_last, head_entry, lookup_dst, head_index,
+  assign launch_next = {queue_pop, queue_head[255:0], head_last, head_entry, lookup_dst, head_low,
                         head_index < last_line, head_index > last_line, lookup_dlen_m1[5:0]};
 
   always_ff @(posedge clk) begin
-    launch_reg <= ({315{take}} & launch_next) | ({315{hold}} & launch_reg);
+    launch_reg <= ({316{take}} & launch_next) | ({316{hold}} & launch_reg);
   end
 
-  assign {launch_valid, launch_data, launch_last, launch_entry, launch_dst, launch_index,
+  assign {launch_valid, launch_data, launch_last, launch_entry, launch_dst, launch_low,
           launch_below, launch_beyond, launch_tail} = launch_reg;
 
   // The cancel bit of the launch stage's entry is registered too, which adds
@@ -186,16 +189,16 @@ module dcmp_axi_wr #(
     end
   end
 
-  // AWADDR as a carry select, the line index only reaching into bit 10
-  logic [10:0] line_low;
+  // AWADDR as a carry select on the registered low sum. The register follows
+  // the launch stage whenever no AW is pending, which is also the case in any
+  // cycle that launches, so its enable stays off the launch decision.
   logic [23:0] line_high;
 
-  assign line_low = {1'b0, launch_dst[9:0]} + {1'b0, launch_index};
   assign line_high = launch_dst[33:10] + 24'd1;
 
   always_ff @(posedge clk) begin
-    if (launch) begin
-      axiw_awaddr <= {line_low[10] ? line_high : launch_dst[33:10], line_low[9:0], 6'd0};
+    if (!aw_pending) begin
+      axiw_awaddr <= {launch_low[10] ? line_high : launch_dst[33:10], launch_low[9:0], 6'd0};
     end
   end
 

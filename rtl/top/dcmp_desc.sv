@@ -48,12 +48,20 @@ module dcmp_desc #(
   localparam logic [2:0] STATUS_READ_ERR = 3'd5;
   localparam int COUNT_WIDTH = $clog2(QUEUE_DEPTH + 1);
 
-  function automatic logic [3:0] cap8(input logic [16:0] value);
-    return (value > 17'd8) ? 4'd8 : value[3:0];
+  // A burst limit as a thermometer, bit k set when the limit is above k
+  function automatic logic [7:0] above_each(input logic [15:0] value);
+    logic [7:0] code;
+    for (int k = 0; k < 8; k++) begin
+      code[k] = value > 16'(k);
+    end
+    return code;
   endfunction
 
-  function automatic logic [3:0] min4(input logic [3:0] a, input logic [3:0] b);
-    return (a < b) ? a : b;
+  function automatic logic [3:0] thermometer_count(input logic [7:0] code);
+    return {code[7],
+            code[3] && !code[7],
+            (code[1] && !code[3]) || (code[5] && !code[7]),
+            (code[0] && !code[1]) || (code[2] && !code[3]) || (code[4] && !code[5]) || (code[6] && !code[7])};
   endfunction
 
   function automatic logic length_ok(input logic [31:0] value);
@@ -82,15 +90,32 @@ module dcmp_desc #(
   logic [34:0]            prop_addr;
   logic [COUNT_WIDTH-1:0] queue_count;
 
-  logic [7:0]  to_boundary;
-  logic [5:0]  queue_room;
-  logic [3:0]  burst;
+  // The burst is the least of the descriptors left, the room to the 4 KB
+  // boundary, the free window entries and the descriptor queue's room. Each
+  // limit is compared with the eight burst sizes on its own and the results
+  // are ANDed, which avoids a chain of subtractions and minimum selects.
+  logic [5:0] queued;
+  logic [7:0] left_fits;
+  logic [7:0] boundary_fits;
+  logic [7:0] window_fits;
+  logic [7:0] queue_fits;
+  logic [7:0] fits;
+  logic [3:0] burst;
 
   assign fetch_open = slot_valid[fetch_slot] && !slot_cancel[fetch_slot];
-  assign to_boundary = 8'd128 - {1'b0, fetch_addr[6:0]};
-  assign queue_room = 6'(QUEUE_DEPTH) - 6'(queue_count) - {1'b0, outstanding};
-  assign burst = min4(min4(cap8({1'b0, fetch_left}), cap8({9'd0, to_boundary})),
-                      min4(cap8({11'd0, window_free}), cap8({11'd0, queue_room})));
+  assign queued = 6'(queue_count) + {1'b0, outstanding};
+
+  always_comb begin
+    for (int k = 0; k < 8; k++) begin
+      boundary_fits[k] = {1'b0, fetch_addr[6:0]} < 8'(128 - k);
+      queue_fits[k] = k < QUEUE_DEPTH && queued < 6'(QUEUE_DEPTH - k);
+    end
+  end
+
+  assign left_fits = above_each(fetch_left);
+  assign window_fits = above_each({10'd0, window_free});
+  assign fits = left_fits & boundary_fits & window_fits & queue_fits;
+  assign burst = thermometer_count(fits);
 
   // The request is a flop, so a cancel seen in this cycle may still let one
   // proposed read go out. Its entries are marked at allocation, and the
@@ -126,7 +151,7 @@ module dcmp_desc #(
       fetch_fresh <= advance || (fetch_fresh && unfetched == '0);
       unfetched <= unfetched + {3'd0, submit} - {3'd0, advance};
       prop_valid <= !issue && !advance && !fetch_fresh && unfetched != '0 && fetch_open
-                    && burst != '0;
+                    && fits[0];
     end
   end
 

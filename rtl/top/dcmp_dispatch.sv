@@ -398,65 +398,55 @@ module dcmp_dispatch #(
       end
     end
 
-    always_comb begin
-      cur_valid_next = cur_valid[l];
-      cur_entry_next = cur_entry[l];
-      cur_slot_next = cur_slot[l];
-      cur_cancel_next = cur_cancel_now;
-      cur_addr_next = cur_addr[l];
-      cur_left_next = cur_left[l];
-      cur_out_next = cur_out[l];
-      old_valid_next = old_valid[l];
-      old_entry_next = old_entry[l];
-      old_slot_next = old_slot[l];
-      old_cancel_next = old_cancel_now;
-      old_out_next = old_out[l];
+    // Every value that an issue changes is formed for both outcomes, and the
+    // late grant only selects. An issue leaves a burst outstanding, so the
+    // current chunk cannot end in the cycle of an issue.
+    logic            burst_old;
+    logic            burst_cur;
+    logic [4:0]      old_out_kept;
+    logic [4:0]      cur_out_idle;
+    logic [4:0]      cur_out_busy;
+    logic [4:0]      cur_out_step;
+    logic [10:0]     cur_left_idle;
+    logic [10:0]     cur_left_busy;
+    logic [10:0]     cur_left_step;
+    logic            cur_done_idle;
+    logic            cur_stays;
+    logic            cur_moves;
+    logic            old_last_next;
 
-      if (issue[l]) begin
-        cur_left_next = cur_left_next - 11'd1;
-        cur_addr_next = cur_addr_next + 34'd1;
-        cur_out_next = cur_out_next + 5'd1;
-      end
+    assign burst_old = burst_done[l] && old_valid[l];
+    assign burst_cur = burst_done[l] && !old_valid[l];
+    assign old_out_kept = old_out[l] - {4'd0, burst_old};
+    assign cur_out_idle = cur_out[l] - {4'd0, burst_cur};
+    assign cur_out_busy = cur_out[l] + 5'd1 - {4'd0, burst_cur};
+    assign cur_left_idle = cur_cancel[l] ? '0 : cur_left[l];
+    assign cur_left_busy = cur_cancel[l] ? '0 : cur_left[l] - 11'd1;
+    assign cur_out_step = issue[l] ? cur_out_busy : cur_out_idle;
+    assign cur_left_step = issue[l] ? cur_left_busy : cur_left_idle;
 
-      if (burst_done[l]) begin
-        if (old_valid[l]) begin
-          old_out_next = old_out_next - 5'd1;
-        end else begin
-          cur_out_next = cur_out_next - 5'd1;
-        end
-      end
+    // a chunk stops reading once all its bursts are issued and back
+    assign old_done = old_valid[l] && old_out_kept == '0;
+    assign cur_done_idle = cur_valid[l] && cur_left_idle == '0 && cur_out_idle == '0;
+    assign cur_done = cur_done_idle && !issue[l];
+    assign cur_stays = cur_valid[l] && !cur_done;
+    assign cur_moves = take[l] && cur_stays;
 
-      if (cur_cancel[l]) begin
-        cur_left_next = '0;
-      end
+    assign old_valid_next = cur_moves || (old_valid[l] && !old_done);
+    assign old_entry_next = cur_moves ? cur_entry[l] : old_entry[l];
+    assign old_slot_next = cur_moves ? cur_slot[l] : old_slot[l];
+    assign old_cancel_next = cur_moves ? cur_cancel_now : old_cancel_now;
+    assign old_out_next = cur_moves ? cur_out_step : old_out_kept;
+    assign old_last_next = cur_moves ? (issue[l] ? cur_out_busy == 5'd1 : cur_out_idle == 5'd1)
+                                     : old_out_kept == 5'd1;
 
-      // a chunk stops reading once all its bursts are issued and back
-      old_done = old_valid_next && old_out_next == '0;
-      if (old_done) begin
-        old_valid_next = 1'b0;
-      end
-      cur_done = cur_valid_next && cur_left_next == '0 && cur_out_next == '0;
-      if (cur_done) begin
-        cur_valid_next = 1'b0;
-      end
-
-      if (take[l]) begin
-        if (cur_valid_next) begin
-          old_valid_next = 1'b1;
-          old_entry_next = cur_entry_next;
-          old_slot_next = cur_slot_next;
-          old_cancel_next = cur_cancel_next;
-          old_out_next = cur_out_next;
-        end
-        cur_valid_next = 1'b1;
-        cur_entry_next = cand_entry;
-        cur_slot_next = cand_slot;
-        cur_cancel_next = cand_cancel_now;
-        cur_addr_next = cand_src[39:6];
-        cur_left_next = burst_bytes[16:6];
-        cur_out_next = '0;
-      end
-    end
+    assign cur_valid_next = take[l] || cur_stays;
+    assign cur_entry_next = take[l] ? cand_entry : cur_entry[l];
+    assign cur_slot_next = take[l] ? cand_slot : cur_slot[l];
+    assign cur_cancel_next = take[l] ? cand_cancel_now : cur_cancel_now;
+    assign cur_addr_next = take[l] ? cand_src[39:6] : (issue[l] ? cur_addr[l] + 34'd1 : cur_addr[l]);
+    assign cur_left_next = take[l] ? burst_bytes[16:6] : cur_left_step;
+    assign cur_out_next = take[l] ? '0 : cur_out_step;
 
     // The read request for the next cycle is formed from the candidate next
     // states, with the late grant and dispatch choosing among them at the end.
@@ -509,7 +499,7 @@ module dcmp_dispatch #(
         cur_out[l] <= cur_out_next;
         old_valid[l] <= old_valid_next;
         old_out[l] <= old_out_next;
-        old_last[l] <= old_out_next == 5'd1;
+        old_last[l] <= old_last_next;
         credits[l] <= credits_in - (issue[l] ? 6'd2 : 6'd0);
         flush_busy[l] <= flush_issue[l] || (flush_busy[l] && !flush_ack[l]);
         flush_valid[l] <= flush_issue[l];
@@ -540,14 +530,26 @@ module dcmp_dispatch #(
                            && credits[l] == INPUT_CREDITS;
   end
 
+  logic [31:0] reading_done;
+
   always_comb begin
-    reading_clear = '0;
+    reading_done = '0;
     flush_set = '0;
     flush_clear = '0;
     for (int l = 0; l < NUM_LANES; l++) begin
-      reading_clear = reading_clear | lane_reading_clear[l];
+      reading_done = reading_done | lane_reading_clear[l];
       flush_set = flush_set | lane_flush_set[l];
       flush_clear = flush_clear | lane_flush_clear[l];
+    end
+  end
+
+  // The end of a chunk's reads reaches the window a cycle late, which only
+  // holds its retirement back, and keeps the read grant out of the window.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reading_clear <= '0;
+    end else begin
+      reading_clear <= reading_done;
     end
   end
 

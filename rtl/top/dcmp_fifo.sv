@@ -1,7 +1,8 @@
-// Synchronous FIFO whose head is always entry 0
-// Entries move toward the head on a pop, so the head needs no read mux. The
-// reset is folded into the entry selects, which makes every stored bit a
-// single AND-OR gate in front of its flop.
+// Synchronous FIFO with one-hot read and write pointers
+// Stored entries never move, so a late pop only steps the read pointer and
+// the count instead of driving the selects of every stored bit. The head is
+// an AND-OR select by the registered read pointer. The reset is folded into
+// the write selects, one AND-OR gate per stored bit.
 module dcmp_fifo #(
   parameter int WIDTH = 8,
   parameter int DEPTH = 4
@@ -18,42 +19,42 @@ module dcmp_fifo #(
   localparam int COUNT_WIDTH = $clog2(DEPTH + 1);
 
   logic [WIDTH-1:0] mem [DEPTH];
+  logic [DEPTH-1:0] read_at;
+  logic [DEPTH-1:0] write_at;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       count <= '0;
+      read_at <= DEPTH'(1);
+      write_at <= DEPTH'(1);
     end else begin
       count <= count + COUNT_WIDTH'(push) - COUNT_WIDTH'(pop);
+      if (pop) begin
+        read_at <= {read_at[DEPTH-2:0], read_at[DEPTH-1]};
+      end
+      if (push) begin
+        write_at <= {write_at[DEPTH-2:0], write_at[DEPTH-1]};
+      end
     end
   end
 
-  // The write position is decoded for both outcomes of the pop, which
-  // usually arrives late, and the pop only chooses between them.
   for (genvar i = 0; i < DEPTH; i++) begin : g_entry
-    logic             fill_popped;
-    logic             fill_kept;
-    logic             take_in;
-    logic             take_next;
-    logic             hold;
-    logic [WIDTH-1:0] next;
+    logic write;
+    logic keep;
 
-    assign fill_popped = push && count == COUNT_WIDTH'(i + 1);
-    assign fill_kept = push && count == COUNT_WIDTH'(i);
-    assign take_in = rst_n && (pop ? fill_popped : fill_kept);
-    assign take_next = rst_n && pop && !fill_popped;
-    assign hold = rst_n && !pop && !fill_kept;
-
-    if (i == DEPTH - 1) begin : g_last
-      assign next = '0;
-    end else begin : g_inner
-      assign next = mem[i+1];
-    end
+    assign write = rst_n && push && write_at[i];
+    assign keep = rst_n && !(push && write_at[i]);
 
     always_ff @(posedge clk) begin
-      mem[i] <= ({WIDTH{take_in}} & push_data) | ({WIDTH{take_next}} & next) | ({WIDTH{hold}} & mem[i]);
+      mem[i] <= ({WIDTH{write}} & push_data) | ({WIDTH{keep}} & mem[i]);
     end
   end
 
-  assign head = mem[0];
+  always_comb begin
+    head = '0;
+    for (int i = 0; i < DEPTH; i++) begin
+      head = head | ({WIDTH{read_at[i]}} & mem[i]);
+    end
+  end
 
 endmodule

@@ -26,24 +26,21 @@ module dcmp_line_arb #(
   output logic                        lines_idle
 );
 
-  localparam int LANE_BITS = $clog2(NUM_LANES);
   localparam int CREDIT_BITS = $clog2(LINK_CREDITS + 1);
 
-  function automatic logic [7:0] rotate_pick(input logic [7:0] request, input int unsigned start,
-                                             input int unsigned size);
-    logic [7:0]  grant;
-    int unsigned index;
-    grant = '0;
-    for (int unsigned k = 0; k < 8; k++) begin
-      index = start + k;
-      if (index >= size) begin
-        index = index - size;
-      end
-      if (k < size && grant == '0 && request[index[2:0]]) begin
-        grant[index[2:0]] = 1'b1;
-      end
+  // Round robin over a registered mask of the lanes after the last grant, so
+  // the pick is a pair of priority encoders with no index arithmetic.
+  function automatic logic [7:0] first_one(input logic [7:0] request);
+    return request & ~(request - 8'd1);
+  endfunction
+
+  function automatic logic [7:0] above(input logic [7:0] onehot);
+    logic [7:0] mask;
+    mask = '0;
+    for (int k = 1; k < 8; k++) begin
+      mask[k] = mask[k-1] | onehot[k-1];
     end
-    return grant;
+    return mask;
   endfunction
 
   // columns
@@ -139,45 +136,60 @@ module dcmp_line_arb #(
   assign link_beat = west_valid ? west_beat : east_beat;
 
   // root grant
-  logic [NUM_LANES-1:0]      waiting;
-  logic [CREDIT_BITS-1:0]    credits;
-  logic                      granted;
-  logic [LANE_BITS-1:0]      rotate;
-  logic [7:0]                want;
-  logic [7:0]                grant;
-  logic                      can_grant;
-  logic                      lane_rst_n;
+  // Whether a grant happens depends only on the waiting bits and the credit
+  // flag, so the credit count and the grant flag stay clear of the pick.
+  logic [NUM_LANES-1:0]   waiting;
+  logic [CREDIT_BITS-1:0] credits;
+  logic                   credits_ok;
+  logic                   granted;
+  logic [7:0]             after;
+  logic [7:0]             want;
+  logic [7:0]             masked;
+  logic [7:0]             pick;
+  logic [7:0]             grant;
+  logic                   can_grant;
+  logic                   grant_any;
+  logic                   lane_rst_n;
+  logic [CREDIT_BITS-1:0] credits_kept;
+  logic [CREDIT_BITS-1:0] credits_spent;
 
   assign lane_rst_n = rst_n && !lane_clear;
-  assign can_grant = credits >= CREDIT_BITS'(2) && !granted;
+  assign can_grant = credits_ok && !granted;
+  assign grant_any = can_grant && waiting != '0;
 
   assign want = 8'(waiting);
-
-  assign grant = can_grant ? rotate_pick(want, 32'(rotate), NUM_LANES) : '0;
+  assign masked = want & after;
+  assign pick = (masked != '0) ? first_one(masked) : first_one(want);
+  assign grant = can_grant ? pick : '0;
 
   always_ff @(posedge clk) begin
     if (!lane_rst_n) begin
       waiting <= '0;
-      rotate <= '0;
+      after <= '0;
     end else begin
       for (int l = 0; l < NUM_LANES; l++) begin
         waiting[l] <= ready_event[l] || (waiting[l] && !grant[l]);
-        if (grant[l]) begin
-          rotate <= (l == NUM_LANES - 1) ? '0 : LANE_BITS'(l + 1);
-        end
+      end
+      if (grant_any) begin
+        after <= above(pick);
       end
     end
   end
 
+  assign credits_kept = credits + {{(CREDIT_BITS-1){1'b0}}, link_credit};
+  assign credits_spent = credits_kept - CREDIT_BITS'(2);
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       credits <= CREDIT_BITS'(LINK_CREDITS);
+      credits_ok <= LINK_CREDITS >= 2;
       granted <= 1'b0;
       col_grant <= '0;
       col_grant_south <= '0;
     end else begin
-      credits <= credits + {{(CREDIT_BITS-1){1'b0}}, link_credit} - ((grant != '0) ? CREDIT_BITS'(2) : '0);
-      granted <= grant != '0;
+      credits <= grant_any ? credits_spent : credits_kept;
+      credits_ok <= grant_any ? credits_spent >= CREDIT_BITS'(2) : credits_kept >= CREDIT_BITS'(2);
+      granted <= grant_any;
       for (int c = 0; c < 4; c++) begin
         col_grant[c] <= grant[c] || grant[c+4];
         col_grant_south[c] <= grant[c+4];

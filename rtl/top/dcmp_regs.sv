@@ -155,16 +155,34 @@ module dcmp_regs (
   end
 
   // counters
+  // Each counter steps its low byte alone and its upper bits only when the
+  // low byte is full, which is kept in a flag, so no 32-bit carry sits behind
+  // the event. The events are registered first.
+  logic [2:0]       count_step;
+  logic [2:0][31:0] counters;
+  logic [2:0]       low_full;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      chunks <= '0;
-      beats <= '0;
-      errors <= '0;
+      count_step <= '0;
+      counters <= '0;
+      low_full <= '0;
     end else begin
-      chunks <= chunks + {31'd0, chunk_retired};
-      beats <= beats + {31'd0, beat_sent};
-      errors <= errors + {31'd0, chunk_error};
+      count_step <= {chunk_error, beat_sent, chunk_retired};
+      for (int c = 0; c < 3; c++) begin
+        if (count_step[c]) begin
+          counters[c][7:0] <= counters[c][7:0] + 8'd1;
+        end
+        if (count_step[c] && low_full[c]) begin
+          counters[c][31:8] <= counters[c][31:8] + 24'd1;
+        end
+        low_full[c] <= count_step[c] ? counters[c][7:0] == 8'hfe : counters[c][7:0] == 8'hff;
+      end
     end
   end
+
+  assign chunks = counters[0];
+  assign beats = counters[1];
+  assign errors = counters[2];
 
 endmodule

@@ -208,16 +208,37 @@ module dcmp_window #(
     end
   end
 
-  // pointers, with the sums formed ahead of the late allocation
-  logic [5:0] occupancy_kept;
+  // pointers
+  // All four outcomes of the late allocation and retire are summed from
+  // registers, and the two events only select among them.
   logic [5:0] occupancy_grown;
-  logic [5:0] free_kept;
   logic [5:0] free_shrunk;
+  logic [5:0] occupancy_next;
+  logic [5:0] free_next;
 
-  assign occupancy_kept = occupancy - {5'd0, retire};
-  assign occupancy_grown = occupancy + {2'b0, alloc_count} - {5'd0, retire};
-  assign free_kept = free + {5'd0, retire};
-  assign free_shrunk = free - {2'b0, alloc_count} + {5'd0, retire};
+  assign occupancy_grown = occupancy + {2'b0, alloc_count};
+  assign free_shrunk = free - {2'b0, alloc_count};
+
+  always_comb begin
+    case ({alloc_valid, retire})
+      2'b00: begin
+        occupancy_next = occupancy;
+        free_next = free;
+      end
+      2'b01: begin
+        occupancy_next = occupancy - 6'd1;
+        free_next = free + 6'd1;
+      end
+      2'b10: begin
+        occupancy_next = occupancy_grown;
+        free_next = free_shrunk;
+      end
+      default: begin
+        occupancy_next = occupancy_grown - 6'd1;
+        free_next = free_shrunk + 6'd1;
+      end
+    endcase
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -232,8 +253,8 @@ module dcmp_window #(
       if (alloc_valid) begin
         tail <= tail + {1'b0, alloc_count};
       end
-      occupancy <= alloc_valid ? occupancy_grown : occupancy_kept;
-      free <= alloc_valid ? free_shrunk : free_kept;
+      occupancy <= occupancy_next;
+      free <= free_next;
     end
   end
 

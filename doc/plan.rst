@@ -210,34 +210,33 @@ Cancellation
 ~~~~~~~~~~~~
 
 A cancel marks each request in the table with its ID, and all window entries
-of those requests. The write beats of a marked request must stop within 10
-cycles of the cycle in which the cancel was accepted. We meet that with a fixed
-pipeline, counted from that cycle:
+of those requests. No write burst of a marked request may start from the 11th
+cycle after the cancel was accepted. The cancel travels through a fixed
+pipeline, counted from the cycle of acceptance:
 
 =====  =======================================================================
 cycle  step
 =====  =======================================================================
 0      cancel accepted, command registered at the west edge
 1      ID compared with the 8 request-table entries, matching entries marked
-2      entries of marked requests marked, one compare of each entry's request
-       slot, after which no descriptor read, chunk start or data read of a
-       marked request is issued
-3      entry cancel vector registered at the spine centre, flushes sent to the
-       lanes
-4      entry cancel vector registered at the write master
-5      no further burst of a marked entry is opened, and its lines are dropped
-       as they reach the write master
+2      last cycle in which a descriptor read or a data read of a marked
+       request can still be issued, from registered copies of the marks
+3      entries of marked requests marked in the window
+4      flushes sent to the lanes that hold a chunk of a marked entry
+5      last cycle in which a write burst of a marked entry can start; from
+       then on its lines are dropped as they reach the write master
 =====  =======================================================================
 
-A burst opened in cycle 4 sends its beats by cycle 6 when ``axiw_wready`` is
-high. That leaves four cycles of the bound for extra registers on the 140 um
-between the spine centre and the north edge, should placement need them. The
-beats of a burst that opened before the cancel took effect still wait for
-``axiw_wready``, as AXI requires.
+A burst started in cycle 5 sends its beats by cycle 7 when ``axiw_wready`` is
+high, which leaves three cycles of the bound for registers that placement may
+still need. The beats of a burst that started before the cancel took effect
+still wait for ``axiw_wready``, as AXI requires. A read issued in cycle 2 is
+answered normally and its beats are dropped by the entry recorded for its
+burst.
 
 The dispatcher sends ``flush_valid`` with the entry to each lane that holds a
 chunk of a marked entry whose done has not arrived. A chunk started in cycle 2
-gets its flush in cycle 3, behind its ``chunk_valid``, and the lane sees the
+gets its flush in cycle 4, behind its ``chunk_valid``, and the lane sees the
 two in order. R beats that answer a marked entry's bursts are dropped in the
 top by the entry recorded for their burst, and return their credits at once.
 Descriptors of a marked request that are still in flight are dropped on
@@ -247,8 +246,9 @@ A completion is posted in the cycle it is written into the completion queue,
 which can be well before ``cpl_valid`` shows it. A cancel accepted before the
 last B response of its request always gives ``CANCELLED``, and one accepted
 after the completion has transferred has no effect. In between, either outcome
-is correct, and the testbench accepts both. For a request without writes the
-window of either outcome opens at its submit.
+is correct. The testbench places its cancels outside that window, so that one
+outcome is expected. For a request without writes the window of either outcome
+opens at its submit.
 
 Fences
 ~~~~~~

@@ -4,7 +4,7 @@
 # it is remade only when that hash differs.
 
 DCMP_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
-FLOW_BUILD = $(DCMP_ROOT)/build/flow
+FLOW_BUILD ?= $(DCMP_ROOT)/build/flow
 FLOW_SCRIPTS = $(DCMP_ROOT)/flow/scripts
 
 # The SDC sources signoff's clock-arrival helper when no session did it first.
@@ -16,8 +16,10 @@ DCMP_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 
 LANE_VIEWS = $(FLOW_BUILD)/dcmp_lane/views
 
-# ORFS for one level: $(call orfs,level,targets and variables)
-orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+# ORFS for one level: $(call orfs,level,targets and variables). ORFS runs
+# alone even under make -j, because two of its synthesis targets share one
+# recipe and would run yosys twice side by side.
+orfs = $(MAKE) --no-print-directory -j1 -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(DCMP_ROOT)/flow/$(1)/config.mk WORK_HOME=$(FLOW_BUILD)/$(1) \
   DONT_USE_CELLS='$(DCMP_DONT_USE)' DCMP_VIEWS=$(LANE_VIEWS) \
   $(if $(LANE_VERILOG),$(if $(filter dcmp_lane,$(1)),VERILOG_FILES='$(LANE_VERILOG)')) \
@@ -40,18 +42,23 @@ dcmp_lane_verilog = $(LANE_VERILOG)
 dcmp_verilog = $(TOP_VERILOG)
 SCAN_SCRIPTS = $(FLOW_SCRIPTS)/scan_swap.tcl $(FLOW_SCRIPTS)/scan_stitch.tcl
 
-# Stage inputs per level
-dcmp_lane_synth_inputs = $(LANE_RTL) $(wildcard $(DCMP_ROOT)/constraints/dcmp_lane/*.sdc) \
+# Stage inputs per level. Synthesis and the stages after it read flow.sdc and
+# the files that it sources, while the mode files are read only by the placed
+# reports.
+FLOW_SDC_FILES = flow.sdc clocks.sdc derate.sdc ports.sdc
+dcmp_lane_synth_inputs = $(LANE_RTL) $(addprefix $(DCMP_ROOT)/constraints/dcmp_lane/,$(FLOW_SDC_FILES)) \
   $(DCMP_ROOT)/flow/dcmp_lane/config.mk
 dcmp_lane_floorplan_inputs = $(FLOW_SCRIPTS)/lane_size.tcl $(FLOW_SCRIPTS)/lane_floorplan.tcl \
   $(FLOW_SCRIPTS)/lane_macros.tcl $(FLOW_SCRIPTS)/lane_pdn.tcl $(SCAN_SCRIPTS)
-dcmp_lane_place_inputs = $(SCAN_SCRIPTS) $(FLOW_SCRIPTS)/place_report.tcl
-dcmp_synth_inputs = $(TOP_RTL) $(wildcard $(DCMP_ROOT)/constraints/dcmp/*.sdc) \
+dcmp_lane_place_inputs = $(SCAN_SCRIPTS)
+dcmp_lane_modes = func shift
+dcmp_synth_inputs = $(TOP_RTL) $(addprefix $(DCMP_ROOT)/constraints/dcmp/,$(FLOW_SDC_FILES)) \
   $(DCMP_ROOT)/flow/dcmp/config.mk \
   $(LANE_VIEWS)/dcmp_lane.lef $(LANE_VIEWS)/dcmp_lane_slow.lib $(LANE_VIEWS)/dcmp_lane_fast.lib
 dcmp_floorplan_inputs = $(FLOW_SCRIPTS)/top_size.tcl $(FLOW_SCRIPTS)/top_floorplan.tcl \
   $(FLOW_SCRIPTS)/top_macros.tcl $(FLOW_SCRIPTS)/top_pdn.tcl $(FLOW_SCRIPTS)/layer_rc.tcl $(FLOW_SCRIPTS)/bumps.py $(SCAN_SCRIPTS)
-dcmp_place_inputs = $(SCAN_SCRIPTS) $(FLOW_SCRIPTS)/place_report.tcl
+dcmp_place_inputs = $(SCAN_SCRIPTS)
+dcmp_modes = func lanes_off shift
 
 # Stages of one level: $(call level_stages,level)
 define level_stages
@@ -75,23 +82,37 @@ $(FLOW_BUILD)/$(1)/place.hash: $(FLOW_BUILD)/$(1)/floorplan.stamp FORCE
 
 $(FLOW_BUILD)/$(1)/place.stamp: $(FLOW_BUILD)/$(1)/place.hash
 	$$(call orfs,$(1),do-place)
-	$$(call orfs,$(1),run RUN_SCRIPT=$(FLOW_SCRIPTS)/place_report.tcl RUN_LOG_NAME_STEM=3_6_place_report)
 	cp $$< $$@
+
+# Legality, supplies, and timing in the flow's and in each sign-off mode
+$(FLOW_BUILD)/$(1)/place_report.stamp: $(FLOW_BUILD)/$(1)/place.stamp $(FLOW_SCRIPTS)/place_report.tcl \
+  $(FLOW_SCRIPTS)/place_mode.tcl $(wildcard $(DCMP_ROOT)/constraints/$(1)/*.sdc)
+	$$(call orfs,$(1),run RUN_SCRIPT=$(FLOW_SCRIPTS)/place_report.tcl RUN_LOG_NAME_STEM=3_6_place_report)
+	for mode in $$($(1)_modes); do \
+	  $$(call orfs,$(1),run RUN_SCRIPT=$(FLOW_SCRIPTS)/place_mode.tcl RUN_LOG_NAME_STEM=3_6_place_$$$$mode DCMP_MODE=$$$$mode) || exit 1; \
+	done
+	touch $$@
 endef
 
 $(eval $(call level_stages,dcmp_lane))
 $(eval $(call level_stages,dcmp))
 
-# Lane views for the top, one corner a session
+# Lane views for the top, one corner a session, from the placed lane with an
+# ideal clock
 $(FLOW_BUILD)/dcmp_lane/views.hash: $(FLOW_BUILD)/dcmp_lane/place.stamp FORCE
 	$(call hash_inputs,$(FLOW_SCRIPTS)/lane_views.tcl $<,)
 
 $(FLOW_BUILD)/dcmp_lane/views.stamp: $(FLOW_BUILD)/dcmp_lane/views.hash
-	$(call orfs,dcmp_lane,run RUN_SCRIPT=$(FLOW_SCRIPTS)/lane_views.tcl RUN_LOG_NAME_STEM=3_7_views_slow CORNERS=slow)
-	$(call orfs,dcmp_lane,run RUN_SCRIPT=$(FLOW_SCRIPTS)/lane_views.tcl RUN_LOG_NAME_STEM=3_7_views_fast CORNERS=fast)
+	$(call orfs,dcmp_lane,run RUN_SCRIPT=$(FLOW_SCRIPTS)/lane_views.tcl RUN_LOG_NAME_STEM=3_7_views_slow CORNERS=slow NUM_CORES=2) & \
+	  slow=$$!; \
+	  $(call orfs,dcmp_lane,run RUN_SCRIPT=$(FLOW_SCRIPTS)/lane_views.tcl RUN_LOG_NAME_STEM=3_7_views_fast CORNERS=fast NUM_CORES=2); \
+	  fast=$$?; wait $$slow && test $$fast -eq 0
+	$(call orfs,dcmp_lane,run RUN_SCRIPT=$(FLOW_SCRIPTS)/lane_views.tcl RUN_LOG_NAME_STEM=3_7_views_typical CORNERS=typical \
+	  TYPICAL_LIB_FILES='$$(TC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)' NUM_CORES=2)
 	cp $< $@
 
-$(LANE_VIEWS)/dcmp_lane.lef $(LANE_VIEWS)/dcmp_lane_slow.lib $(LANE_VIEWS)/dcmp_lane_fast.lib: $(FLOW_BUILD)/dcmp_lane/views.stamp
+$(LANE_VIEWS)/dcmp_lane.lef $(LANE_VIEWS)/dcmp_lane_slow.lib $(LANE_VIEWS)/dcmp_lane_fast.lib \
+  $(LANE_VIEWS)/dcmp_lane_typical.lib: $(FLOW_BUILD)/dcmp_lane/views.stamp
 
 $(FLOW_BUILD)/dcmp/synth.hash: $(FLOW_BUILD)/dcmp_lane/views.stamp
 
@@ -101,12 +122,12 @@ $(FLOW_BUILD)/dcmp/bumps.tsv: $(FLOW_BUILD)/dcmp/floorplan.stamp $(FLOW_SCRIPTS)
 	  $(FLOW_BUILD)/dcmp/results/asap7/dcmp/base/2_floorplan.odb $@
 
 # Floorplan and scan targets of a placed level
-lane-check: $(FLOW_BUILD)/dcmp_lane/place.stamp
+lane-check: $(FLOW_BUILD)/dcmp_lane/place_report.stamp
 	openroad -python -exit $(FLOW_SCRIPTS)/check_floorplan.py dcmp_lane \
 	  $(FLOW_BUILD)/dcmp_lane/results/asap7/dcmp_lane/base/3_place.odb $(DCMP_ROOT)/flow/dcmp_lane/config.mk \
 	  $(FLOW_BUILD)/dcmp_lane/results/asap7/dcmp_lane/base/scan_chains.txt
 
-top-check: $(FLOW_BUILD)/dcmp/place.stamp
+top-check: $(FLOW_BUILD)/dcmp/place_report.stamp
 	openroad -python -exit $(FLOW_SCRIPTS)/check_floorplan.py dcmp \
 	  $(FLOW_BUILD)/dcmp/results/asap7/dcmp/base/3_place.odb $(DCMP_ROOT)/flow/dcmp/config.mk \
 	  $(FLOW_BUILD)/dcmp/results/asap7/dcmp/base/scan_chains.txt
@@ -114,9 +135,36 @@ top-check: $(FLOW_BUILD)/dcmp/place.stamp
 .PHONY: lane-synth lane-floorplan lane-place lane-views lane-check top-synth top-floorplan top-place top-bumps top-check
 lane-synth: $(FLOW_BUILD)/dcmp_lane/synth.stamp
 lane-floorplan: $(FLOW_BUILD)/dcmp_lane/floorplan.stamp
-lane-place: $(FLOW_BUILD)/dcmp_lane/place.stamp
+lane-place: $(FLOW_BUILD)/dcmp_lane/place_report.stamp
 lane-views: $(FLOW_BUILD)/dcmp_lane/views.stamp
 top-synth: $(FLOW_BUILD)/dcmp/synth.stamp
 top-floorplan: $(FLOW_BUILD)/dcmp/floorplan.stamp
-top-place: $(FLOW_BUILD)/dcmp/place.stamp
+top-place: $(FLOW_BUILD)/dcmp/place_report.stamp
 top-bumps: $(FLOW_BUILD)/dcmp/bumps.tsv
+
+# CI's flow steps: the lane through global placement with its legality,
+# supply and floorplan checks, its views, the top's synthesis, and the early
+# sign-off checks of both levels. The lane's early check runs on two cores
+# beside the views and the top's synthesis, which use about two, so that the
+# group stays within four.
+LANE_PLACED = $(FLOW_BUILD)/dcmp_lane/results/asap7/dcmp_lane/base/3_place.odb
+TOP_NETLIST = $(FLOW_BUILD)/dcmp/results/asap7/dcmp/base/1_2_yosys.v
+
+.PHONY: ci-flow ci-flow-lane ci-flow-top
+ci-flow:
+	$(MAKE) --no-print-directory -j2 ci-flow-lane ci-flow-top
+
+ci-flow-lane: lane-check
+	cd $(DCMP_ROOT) && signoff run signoff/dcmp_lane.toml -j 2 --early $(LANE_PLACED)
+
+ci-flow-top: top-synth
+	cd $(DCMP_ROOT) && signoff run signoff/dcmp.toml -j 4 --early $(TOP_NETLIST)
+
+# Layout pictures of the placed levels
+runs/%_placed.png: $(FLOW_BUILD)/%/place.stamp $(FLOW_SCRIPTS)/layout_boxes.py $(FLOW_SCRIPTS)/layout_picture.py
+	openroad -python -exit $(FLOW_SCRIPTS)/layout_boxes.py \
+	  $(FLOW_BUILD)/$*/results/asap7/$*/base/3_place.odb $(FLOW_BUILD)/$*/placed_boxes.txt
+	klayout -zz -r $(FLOW_SCRIPTS)/layout_picture.py -rd boxes=$(FLOW_BUILD)/$*/placed_boxes.txt -rd png=$@ -rd width=800
+
+.PHONY: pictures
+pictures: runs/dcmp_lane_placed.png runs/dcmp_placed.png

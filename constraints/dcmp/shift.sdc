@@ -11,3 +11,8 @@ source [file join $constraints_dir derate.sdc]
 set_case_analysis 1 [get_ports {scan_en test_mode}]
 
 source [file join $constraints_dir ports.sdc]
+
+# The tester takes half of the shift period on the scan ports, in place of
+# the tenth that they get in the functional modes.
+port_budget $outside $scan_clk_ports [expr {0.5 * $clk_period}]
+port_budget $cfg_outside [get_ports {scan_in[19] scan_out[19]}] [expr {0.5 * $cfg_clk_period}]

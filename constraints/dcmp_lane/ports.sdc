@@ -25,9 +25,10 @@ if {[info commands at_mean_arrival] eq ""} {
 set input_budget 570
 set output_budget 530
 
-# Drive and load
-set data_inputs [get_ports -filter "direction == input" {rst_n chunk_* src_* line_* flush_* scan_*}]
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y $data_inputs
+# Drive and load. The clock gets the same small buffer as the data: the
+# top drives the lane's clock pin from one leaf of its tree.
+set driven_inputs [get_ports -filter "direction == input" {clk rst_n chunk_* src_* line_* flush_* scan_*}]
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y $driven_inputs
 set_load 5 [all_outputs]
 
 set outside [at_mean_arrival clk]

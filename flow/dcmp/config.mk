@@ -31,7 +31,12 @@ export ADDER_MAP_FILE =
 export ABC_AREA = 0
 export ABC_CLOCK_PERIOD_IN_PS = 1066
 
-# Floorplan: die from the lane abstract, lanes and pins by script
+# Floorplan: die from the lane abstract, lanes and pins by script. The
+# synthesis buffers go before the floorplan's timing repair, which on the
+# unplaced top found 5,631 failing endpoints and was still at -2.3 ns after
+# seven minutes.
+# Placement buffers the nets again.
+export REMOVE_ABC_BUFFERS = 1
 export PRE_FLOORPLAN_TCL = $(DCMP_SCRIPTS)/top_size.tcl
 export POST_FLOORPLAN_TCL = $(DCMP_SCRIPTS)/top_floorplan.tcl
 export MACRO_PLACEMENT_TCL = $(DCMP_SCRIPTS)/top_macros.tcl

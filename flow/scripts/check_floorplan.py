@@ -11,9 +11,9 @@ import sys
 
 import odb
 
+# Judged on the placed lane, before the clock tree and hold repair add cells
 LANE_UTILIZATION = 54.0
-# Placement and repair add cells after the core is sized.
-UTILIZATION_BELOW, UTILIZATION_ABOVE = 2.0, 6.0
+UTILIZATION_BELOW, UTILIZATION_ABOVE = 2.0, 2.0
 ORIENTATIONS = {"R0", "MY", "MX", "R180"}
 MAX_CHANNEL = 12.0
 EXPECTED = {

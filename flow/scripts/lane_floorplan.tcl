@@ -48,18 +48,33 @@ foreach bterm [$block getBTerms] {
   }
 }
 
-# Spread over the edge on M5 tracks, a micron in from each corner
+# Spread over the edge on M5 tracks, a micron in from each corner. Tracks
+# under the M5 strap pairs of the lane grid (offset 0.3 um, pitch 5.4 um,
+# 0.312 um for both straps and their gap), and one track either side, are
+# left free. A pin there cuts the strap short of the bottom rail, which then
+# has no via to the grid.
 set pitch 0.048
 set offset 0.012
+set strap_offset 0.3
+set strap_pitch 5.4
+set strap_span 0.312
 set first [expr {int(ceil((1.0 - $offset) / $pitch))}]
 set last [expr {int(floor(([$die dx] / double($dbu) - 1.0 - $offset) / $pitch))}]
+set tracks {}
+for {set track $first} {$track <= $last} {incr track} {
+  set x [expr {$offset + $track * $pitch}]
+  set phase [expr {fmod($x - $strap_offset + $strap_pitch, $strap_pitch)}]
+  if {$phase - 0.012 < $strap_span + $pitch || $phase + 0.012 > $strap_pitch - $pitch} {
+    continue
+  }
+  lappend tracks $x
+}
 set count [llength $ordered]
-if {$last - $first < $count} {
+if {[llength $tracks] < $count} {
   error "lane pins: $count pins do not fit on the south edge"
 }
 for {set index 0} {$index < $count} {incr index} {
-  set track [expr {$first + int(round($index * ($last - $first) / double($count - 1)))}]
-  set x [expr {$offset + $track * $pitch}]
+  set x [lindex $tracks [expr {int(round($index * ([llength $tracks] - 1) / double($count - 1)))}]]
   place_pin -pin_name [lindex $ordered $index] -layer M5 -location [list $x 0] \
     -pin_size {0.024 0.192} -force_to_die_boundary
 }

@@ -10,6 +10,8 @@
 set block [ord::get_db_block]
 set core [$block getCoreArea]
 set dbu [$block getDbUnitsPerMicron]
+set core_x [expr {[$core xMin] / double($dbu)}]
+set core_y [expr {[$core yMin] / double($dbu)}]
 set core_width [expr {[$core dx] / double($dbu)}]
 set core_height [expr {[$core dy] / double($dbu)}]
 lassign $::env(MACRO_PLACE_HALO) halo_x halo_y
@@ -36,8 +38,9 @@ set banks [lsort -command {apply {{a b} {string compare [$a getName] [$b getName
 # Window banks, flush with the north corners
 lassign [macro_size [lindex $banks 0]] bank_width bank_height
 set bank_y [expr {$core_height - $bank_height}]
-place_macro -macro_name [[lindex $banks 0] getName] -location [list 0 $bank_y] -orientation MY
-place_macro -macro_name [[lindex $banks 1] getName] -location [list [expr {$core_width - $bank_width}] $bank_y] -orientation R0
+place_macro -macro_name [[lindex $banks 0] getName] -location [list $core_x [expr {$core_y + $bank_y}]] -orientation MY
+place_macro -macro_name [[lindex $banks 1] getName] \
+  -location [list [expr {$core_x + $core_width - $bank_width}] [expr {$core_y + $bank_y}]] -orientation R0
 
 # Input SRAM in the south-west corner, or beside the west bank when the
 # lane is too short for both to stand in the west column
@@ -46,12 +49,12 @@ set input_x 0
 if {$bank_y < $input_height + 2 * $halo_y} {
   set input_x [expr {$bank_width + 2 * $halo_x}]
 }
-place_macro -macro_name [$input_ram getName] -location [list $input_x 0] -orientation MY
+place_macro -macro_name [$input_ram getName] -location [list [expr {$core_x + $input_x}] $core_y] -orientation MY
 
 # Line SRAM on the south edge, a channel of two halos west of the east bank
 lassign [macro_size $line_ram] line_width line_height
 set line_x [expr {$core_width - $bank_width - 2 * $halo_x - $line_width}]
-place_macro -macro_name [$line_ram getName] -location [list $line_x 0] -orientation R0
+place_macro -macro_name [$line_ram getName] -location [list [expr {$core_x + $line_x}] $core_y] -orientation R0
 
 foreach inst [list {*}$banks $input_ram $line_ram] {
   $inst setPlacementStatus FIRM

@@ -4,11 +4,21 @@
 # strips on the west and north and 10 um channels. Its die is
 # 12 + 4w + 30 wide and 12 + 2h + 36 tall, and for a 2:1 outline the lane
 # must be 13.5 um wider than it is tall.
-set width_excess 13.5
+#
+# The core starts two rows above the south edge, where the pins are. A rail
+# on the die edge itself gets no via to the M5 straps, because pdngen drops
+# every via that would cross the boundary.
+set core_bottom 0.54
+set width_excess [expr {13.5 + $core_bottom}]
 set target [expr {$::env(LANE_UTILIZATION) / 100.0}]
 
 # Scan doubles no cell, but each swapped flop grows to its SDFH twin, so
 # count that growth now to keep the utilization after the swap.
+#
+# Global placement strips the synthesis buffers and buffers again by its own
+# need. On the lane it kept about two fifths of their area (5,355 buffers,
+# 414 um2, became 1,851 buffers, 161 um2), so they count at that share.
+set buffer_share 0.4
 set block [ord::get_db_block]
 set db [ord::get_db]
 set cell_area 0.0
@@ -19,6 +29,9 @@ foreach inst [$block getInsts] {
   if {[$master isBlock]} {
     set macro_area [expr {$macro_area + $area}]
     continue
+  }
+  if {[string match BUF* [$master getName]]} {
+    set area [expr {$area * $buffer_share}]
   }
   set cell_area [expr {$cell_area + $area}]
   if {[regexp {^DFFHQN?x([0-9])_ASAP7_75t_(\w+)$} [$master getName] -> drive vt]} {
@@ -42,7 +55,7 @@ for {set pass 0} {$pass < 3} {incr pass} {
 # Snap: width to the lcm of the M5 pitch and the site (0.432 um), height to two rows
 set width [expr {round($width / 0.432) * 0.432}]
 set height [expr {round($height / 0.54) * 0.54}]
-set ::env(DIE_AREA) [format "0 0 %.3f %.3f" $width $height]
-set ::env(CORE_AREA) $::env(DIE_AREA)
+set ::env(DIE_AREA) [format "0 0 %.3f %.3f" $width [expr {$height + $core_bottom}]]
+set ::env(CORE_AREA) [format "0 %.3f %.3f %.3f" $core_bottom $width [expr {$height + $core_bottom}]]
 puts [format "Lane core %.3f x %.3f um: cells %.1f um2 with scan, macros %.1f um2, about %.0f taps" \
   $width $height $cell_area $macro_area $taps]

@@ -3,7 +3,9 @@
 # Run once for each corner in a session of its own: with both corners loaded
 # the fast view takes the slow clock-to-output. The constraints are the clock
 # alone, because a driving cell on the clock port would be counted into every
-# arc of the view.
+# arc of the view. The view is written from the placed lane with an ideal
+# clock, so it has no insertion delay until it is written again from the
+# lane with its tree.
 
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl

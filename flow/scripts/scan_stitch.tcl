@@ -152,11 +152,16 @@ dict for {clock bits} $chains {
     }
     set port_net [odb::dbNet_create $block "scan_out_${bit}_port"]
     $port connect $port_net
-    set last [$block findInst [lindex $order end]]
+    # The buffer stands at the port, inside the core, so that the long wire
+    # from the chain's end is an inner net, which repair buffers. Placed at
+    # the last flop, it drove 700 um to the port unrepaired.
     set buffer [odb::dbInst_create $block [$db findMaster BUFx2_ASAP7_75t_L] "scan_out_${bit}_buffer"]
     [$buffer findITerm A] connect $source
     [$buffer findITerm Y] connect $port_net
-    lassign [$last getLocation] x y
+    set pin [$port getBBox]
+    set core [$block getCoreArea]
+    set x [expr {max([$core xMin], min([$core xMax] - $dbu, [$pin xMin]))}]
+    set y [expr {max([$core yMin], min([$core yMax] - $dbu, [$pin yMin]))}]
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
     puts "Scan chain $bit on $clock: [llength $order] flops"

@@ -59,32 +59,37 @@ foreach inst [$block getInsts] {
 }
 
 # Synchroniser stages: a register whose D comes from a register of another
-# clock or from an asynchronous input through buffers and inverters alone,
-# and the register after it
-proc d_source {inst} {
-  set net [[$inst findITerm D] getNet]
-  for {set depth 0} {$depth < 8 && $net ne "NULL"} {incr depth} {
-    foreach bterm [$net getBTerms] {
-      return [list port [$bterm getName]]
+# clock or from an asynchronous input, and the register after it. The path
+# to D may pass buffers, inverters and the two-input AND, NOR, NAND or OR
+# gate that synthesis makes of a synchronous reset, so every source through
+# those is listed.
+proc d_sources {inst} {
+  set sources {}
+  set nets [list [[$inst findITerm D] getNet]]
+  for {set step 0} {$step < 16 && [llength $nets]} {incr step} {
+    set nets [lassign $nets net]
+    if {$net eq "NULL"} {
+      continue
     }
-    set driver ""
+    foreach bterm [$net getBTerms] {
+      lappend sources [list port [$bterm getName]]
+    }
     foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver [$iterm getInst]
+      if {![$iterm isOutputSignal]} {
+        continue
+      }
+      set driver [$iterm getInst]
+      set master [[$driver getMaster] getName]
+      if {[is_register $driver]} {
+        lappend sources [list register [$driver getName]]
+      } elseif {[regexp {^(BUF|INV)} $master]} {
+        lappend nets [[$driver findITerm A] getNet]
+      } elseif {[regexp {^(AND|NOR|NAND|OR)2x} $master]} {
+        lappend nets [[$driver findITerm A] getNet] [[$driver findITerm B] getNet]
       }
     }
-    if {$driver eq ""} {
-      return ""
-    }
-    if {[is_register $driver]} {
-      return [list register [$driver getName]]
-    }
-    if {![regexp {^(BUF|INV)} [[$driver getMaster] getName]]} {
-      return ""
-    }
-    set net [[$driver findITerm A] getNet]
   }
-  return ""
+  return $sources
 }
 
 set first_stages {}
@@ -92,19 +97,25 @@ foreach inst [$block getInsts] {
   if {![is_register $inst]} {
     continue
   }
-  lassign [d_source $inst] kind name
-  if {$kind eq "port" && $name in $async_inputs} {
-    lappend first_stages [$inst getName]
-  } elseif {$kind eq "register" && [dict get $domain $name] ne [dict get $domain [$inst getName]]} {
-    lappend first_stages [$inst getName]
+  foreach source [d_sources $inst] {
+    lassign $source kind name
+    if {($kind eq "port" && $name in $async_inputs)
+        || ($kind eq "register" && [dict get $domain $name] ne [dict get $domain [$inst getName]])} {
+      lappend first_stages [$inst getName]
+      break
+    }
   }
 }
 set sync_stages $first_stages
 foreach inst [$block getInsts] {
-  if {[is_register $inst]} {
-    lassign [d_source $inst] kind name
+  if {![is_register $inst]} {
+    continue
+  }
+  foreach source [d_sources $inst] {
+    lassign $source kind name
     if {$kind eq "register" && $name in $first_stages} {
       lappend sync_stages [$inst getName]
+      break
     }
   }
 }

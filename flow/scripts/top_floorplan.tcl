@@ -46,19 +46,33 @@ proc ports_in_groups {groups} {
   return $ordered
 }
 
-# Spread pins evenly from one point to another on the given tracks
+# Spread pins evenly from one point to another on the given tracks. On M5,
+# tracks under the grid's strap pairs (offset 0.3 um, pitch 5.4 um, 0.312 um
+# for both straps and their gap) and one track either side stay free: a pin
+# there cuts the strap short of the edge rail, which then has no via.
 proc spread_pins {names layer pitch offset from to size horizontal} {
   set block [ord::get_db_block]
   set die_height [expr {[[$block getDieArea] dy] / double([$block getDbUnitsPerMicron])}]
   set first [expr {int(ceil(($from - $offset) / $pitch))}]
   set last [expr {int(floor(($to - $offset) / $pitch))}]
+  set step [expr {$last >= $first ? 1 : -1}]
+  set tracks {}
+  for {set track $first} {$track != $last + $step} {incr track $step} {
+    set position [expr {$offset + $track * $pitch}]
+    if {$layer eq "M5"} {
+      set phase [expr {fmod($position - 0.3 + 5.4, 5.4)}]
+      if {$phase - 0.012 < 0.312 + $pitch || $phase + 0.012 > 5.4 - $pitch} {
+        continue
+      }
+    }
+    lappend tracks $position
+  }
   set count [llength $names]
-  if {abs($last - $first) < $count} {
+  if {[llength $tracks] < $count} {
     error "top pins: $count pins do not fit between $from and $to um"
   }
   for {set index 0} {$index < $count} {incr index} {
-    set track [expr {$first + int(round($index * ($last - $first) / double($count - 1)))}]
-    set position [expr {$offset + $track * $pitch}]
+    set position [lindex $tracks [expr {int(round($index * ([llength $tracks] - 1) / double($count - 1)))}]]
     if {$horizontal} {
       set location [list 0 $position]
     } else {

@@ -1,7 +1,7 @@
 # Lane placement
 #
 # Lanes 0 to 3 form the north row under the north strip and lanes 4 to 7 the
-# south row on the die's south edge, west to east, with the spine between.
+# south row on the core's south edge, west to east, with the spine between.
 # South-row lanes are mirrored (MX), so every lane's pins face the spine.
 set west_strip 12.0
 set north_strip 12.0
@@ -11,6 +11,7 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
 set die_height [expr {[$die dy] / double($dbu)}]
+set core_bottom [expr {[[$block getCoreArea] yMin] / double($dbu)}]
 
 set lanes {}
 foreach inst [$block getInsts] {
@@ -38,7 +39,7 @@ foreach entry [lsort -integer -index 0 $lanes] {
     set y [expr {floor($y / 0.27) * 0.27}]
     set orientation R0
   } else {
-    set y 0
+    set y $core_bottom
     set orientation MX
   }
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation

@@ -17,15 +17,19 @@ set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set lane_width [expr {[$lane getWidth] / double($dbu)}]
 set lane_height [expr {[$lane getHeight] / double($dbu)}]
 
+# The core starts two rows above the south edge, because a rail on the die
+# edge gets no via to the M5 straps. The south row of lanes stands on it.
+set core_bottom 0.54
+
 set width [expr {$west_strip + 4 * $lane_width + 3 * $channel}]
 set width [expr {ceil($width / 0.432) * 0.432}]
 set height [expr {round($width / 2 / 0.54) * 0.54}]
-set spine [expr {$height - $north_strip - 2 * $lane_height}]
+set spine [expr {$height - $core_bottom - $north_strip - 2 * $lane_height}]
 if {$spine < 30.0 || $spine > 42.0} {
   error [format "top size: a %.1f um spine is outside 30 to 42 um; reshape the lane" $spine]
 }
 
 set ::env(DIE_AREA) [format "0 0 %.3f %.3f" $width $height]
-set ::env(CORE_AREA) $::env(DIE_AREA)
+set ::env(CORE_AREA) [format "0 %.3f %.3f %.3f" $core_bottom $width $height]
 puts [format "Top die %.3f x %.3f um, lanes %.3f x %.3f um, spine %.2f um" \
   $width $height $lane_width $lane_height $spine]

@@ -1,0 +1,165 @@
+Runs
+====
+
+Each run is named by its level, its last stage and its place in the sequence.
+Setup figures are at SS with 5% OCV and the setup uncertainty, hold figures at
+FF, both read from the placed database with ideal clocks and placement
+parasitics. From lane-place-3 on they come from the sign-off ``func``
+constraints, and before that from the flow's own. The stand-in runs placed
+early RTL and stand-in views to bring up the scripts, and their figures say
+nothing about the design's logic.
+
+Overflow is given once a run reaches global routing and the DRC count once it
+is routed, so every row so far has neither. Utilization counts cells, taps and
+macros over the core, so at the top it includes the lanes.
+
+The top's placed timing on the committed RTL is limited by logic depth
+(top-place-3 and top-place-4), and the top's VDDL grid is still in eight
+pieces, one for each lane. The lane views that the top uses come from the
+placed lane with an ideal clock, so the lane's insertion delay is not in them
+yet.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - level
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold (ps)
+     - overflow
+     - DRC
+     - core (um)
+     - utilization
+   * - lane-place-1
+     - lane, stand-in
+     - placed
+     - +72.9
+     - 0
+     - -13.9
+     - n/a
+     - n/a
+     - 115.78 x 102.06
+     - 54.5%
+   * - top-place-1
+     - top, stand-in
+     - placed
+     - -172.6
+     - -18,727
+     - 0.0
+     - n/a
+     - n/a
+     - 505.44 x 252.72
+     - 76.0%
+   * - lane-place-2
+     - lane
+     - placed
+     - +20.2
+     - 0
+     - -10.9
+     - n/a
+     - n/a
+     - 134.78 x 120.96
+     - 52.4%
+   * - lane-place-3
+     - lane
+     - placed, stopped by the grid check (VDDL)
+     - +41.9
+     - 0
+     - -10.1
+     - n/a
+     - n/a
+     - 134.35 x 120.96
+     - 52.6%
+   * - lane-place-4
+     - lane
+     - placed, stopped by the grid check (VSS)
+     - +38.9
+     - 0
+     - -10.5
+     - n/a
+     - n/a
+     - 132.62 x 119.34
+     - 53.9%
+   * - lane-place-5
+     - lane
+     - placed, all checks passed
+     - +31.1
+     - 0
+     - -10.0
+     - n/a
+     - n/a
+     - 133.06 x 118.80
+     - 54.0%
+   * - lane-place-6
+     - lane
+     - placed, all checks passed (the CI build)
+     - +39.4
+     - 0
+     - -9.9
+     - n/a
+     - n/a
+     - 133.06 x 118.80
+     - 54.0%
+   * - top-place-2
+     - top
+     - stopped in the floorplan's timing repair
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 574.56 x 286.74
+     - n/a
+   * - top-place-3
+     - top
+     - placed, stopped by the grid check (VDDL)
+     - -477.8
+     - -907,130
+     - -0.8
+     - n/a
+     - n/a
+     - 574.56 x 286.74
+     - 85.1%
+   * - top-place-4
+     - top
+     - placed, stopped by the grid check (VDDL)
+     - -456.2
+     - -796,515
+     - -0.7
+     - n/a
+     - n/a
+     - 574.56 x 286.74
+     - 85.1%
+   * - top-place-5
+     - top, uncommitted RTL
+     - placed (report not run)
+     - -35.6 (flow)
+     - -760
+     - -0.7
+     - n/a
+     - n/a
+     - 574.56 x 286.74
+     - 85.1%
+
+CI flow steps
+-------------
+
+``make ci-flow`` runs the lane through placement with its legality, supply,
+timing and floorplan checks, writes the lane views, synthesizes the top, and
+runs the early sign-off check of each level, the lane's on its placed
+database and the top's on its synthesized netlist. From an empty build folder
+it took 740 s (12.3 minutes) on four cores, and both early checks ended with
+SIGNOFF PARTIAL and no failed item::
+
+   SIGNOFF PARTIAL dcmp_lane (not signed off): 5 passed; not run: ...
+   SIGNOFF PARTIAL dcmp (not signed off): 4 passed; not applicable: placement; not run: ...
+   ci-flow wall 739.74 s
+
+The first timing attempt was stopped, because under ``make -j2`` ORFS ran
+yosys twice side by side on the top (two of its synthesis targets share one
+recipe). Each ORFS call now runs with ``-j1``.
+
+The top is not placed in CI, so its legality and grid checks run only in
+``make top-place``.

@@ -133,8 +133,8 @@ it. Testbench runs are named by their ``+test=`` argument.
      - The lane reports done only after its last line has left it, lines are
        counted per entry from the lane boundary, and every retirement needs
        zero lines and zero B responses outstanding.
-     - ``stalls`` (``axiw_wready`` held low while lanes finish), the cycle
-       model
+     - ``cancel`` (``axiw_wready`` held low for 200 cycles while lanes
+       finish their chunks), the cycle model
    * - R2-2
      - A corrupt literal count waits for input that never comes and hangs the
        window, and a corrupt match length writes past the destination buffer.

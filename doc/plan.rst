@@ -478,11 +478,24 @@ scan, clock and repair buffers  1,000
 lane                            23,000
 ==============================  ======  ======================================
 
-Eight lanes and the top make 202,000 cells. The line arbiter is the least
-certain figure. Its landing space alone, four beats of 272 bits for each of
-eight lanes, comes to about 8,700 flip-flops. Unless the first synthesis finds
-a cheaper form for that storage, the top will come out above 18,000. The lane
-figures do not depend on it.
+Eight lanes and the top make 202,000 cells in this plan.
+
+The first synthesis (Yosys with ABC on the ASAP7 SS libraries, macros and the
+lane as black boxes) gave 23,386 cells for the lane and 61,245 for the top. The
+top's largest users were the line landing queues, the window's 32 entries and
+the dispatcher. Cutting the lanes' line credits from four to two halved the
+landing queues, and removing relay stages and resets of pure data registers
+brought the top to 51,246. Two rounds of pipelining for the clock then brought
+it to 52,319, with about 14,000 flip-flops. The flow synthesizes without ABC
+for speed, and there the lane has 32,586 cells and the top 92,279, of which
+about 7,500 flip-flops hold the spine's landing, R and W queues.
+
+``NUM_LANES`` stays at 8. With eight lanes the block comes to about 240,000
+cells by the Yosys count and about 320,000 placed, above the 202,000 of this
+plan, and six lanes would come nearer. Six lanes would each have to sustain
+5.3 bytes a cycle to give one write beat per cycle, against the 4 bytes a
+cycle that a lane is sized for, so the lane count is not the place to recover
+the size. The top's size is an open item.
 
 Throughput
 ----------

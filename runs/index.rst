@@ -13,11 +13,27 @@ Overflow is given once a run reaches global routing and the DRC count once it
 is routed, so every row so far has neither. Utilization counts cells, taps and
 macros over the core, so at the top it includes the lanes.
 
-The top's placed timing on the committed RTL is limited by logic depth
-(top-place-3 and top-place-4), and the top's VDDL grid is still in eight
-pieces, one for each lane. The lane views that the top uses come from the
+After two rounds of pipelining, the top misses by 111 ps at placement on one
+write-master cone, and two endpoints are below the 53 ps that placement may
+leave (top-place-6). Since that run each supply of the top is one grid and
+every placed check passes. The lane views that the top uses come from the
 placed lane with an ideal clock, so the lane's insertion delay is not in them
 yet.
+
+The top runs placed these states of the RTL:
+
+============  ===============================================================
+run           RTL
+============  ===============================================================
+top-place-1   a stand-in top on stand-in lane views
+top-place-2   commit 8d0a148, before any pipelining
+top-place-3   commit 8d0a148
+top-place-4   commit 8d0a148
+top-place-5   the working tree of the second pipelining round before it was
+              committed, identical to commit 9887052 (same synthesis hash)
+top-place-6   commit 9887052 (second pipelining round), the netlist of
+              top-place-5
+============  ===============================================================
 
 .. list-table::
    :header-rows: 1
@@ -133,11 +149,21 @@ yet.
      - 574.56 x 286.74
      - 85.1%
    * - top-place-5
-     - top, uncommitted RTL
+     - top, pipelined RTL before its commit
      - placed (report not run)
      - -35.6 (flow)
      - -760
      - -0.7
+     - n/a
+     - n/a
+     - 574.56 x 286.74
+     - 85.1%
+   * - top-place-6
+     - top
+     - placed, all checks passed
+     - -111.0
+     - -566
+     - -0.6
      - n/a
      - n/a
      - 574.56 x 286.74

@@ -36,5 +36,7 @@ again from the working tree, at a point between two of its commits. It gave
 -35.6 ps and -760 ps of TNS at SS with the flow's constraints (84,944 cells,
 SLVT 22.3%, hold -0.7 ps at FF), which is inside the 53 ps that placement may
 leave. The figure shows that the pipelining works, but it does not belong to
-a committed state and must be repeated on the next commit. The picture of the
-placed top comes from that database.
+a committed state and must be repeated on the next commit. Its RTL turned out
+to be that of the second pipelining round as committed, and top-place-6
+placed the same netlist again and replaced the picture of the placed top that
+came from this database.

@@ -1,5 +1,5 @@
 # Top power grid: VDD over the spine and strips, VDDL over each lane, VSS
-# throughout. M8 and M9 carry only supply and meet the bumps.
+# throughout, and an M8 and M9 mesh of all three rails to the bumps
 
 set block [ord::get_db_block]
 foreach {name type} {VDD POWER VDDL POWER VSS GROUND} {
@@ -26,15 +26,21 @@ add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS -secondary_power VDDL
 
-# Top logic: rails, M5 and M6 straps as in the lanes, M7 straps, M8 and M9 mesh
+# Top logic: rails, M5 and M6 straps as in the lanes, M7 straps
 define_pdn_grid -name top -voltage_domains {CORE}
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins -nets {VDD VSS}
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins -nets {VDD VSS}
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3 -nets {VDD VSS}
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513 -nets {VDD VSS}
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.48 -pitch 5.4 -offset 1.0 -nets {VDD VSS}
-add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 2.4 -pitch 8.0 -offset 2.0 -nets {VDD VSS}
-add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 2.4 -pitch 8.0 -offset 2.0 -nets {VDD VSS}
+
+# M8 and M9 mesh over the whole die, lanes included. The three rails take
+# turns on one pattern, so the eight lanes' VDDL straps form one net, the
+# lanes' VSS joins the top's, and a bump of any rail finds its own straps
+# under the pad. A 1.2 um gap (the kit asks 1.0 um beside wide metal) keeps
+# each rail at 19% of the layer, close to the 20% of two rails at 8 um.
+add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 1.2 -pitch 8.4 -offset 2.0 -nets {VDD VDDL VSS}
+add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 1.2 -pitch 8.4 -offset 2.0 -nets {VDD VDDL VSS}
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
 add_pdn_connect -grid top -layers {M5 M6}
@@ -44,15 +50,13 @@ add_pdn_connect -grid top -layers {M6 M7} -cut_pitch 0.078
 add_pdn_connect -grid top -layers {M7 M8}
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 
-# Each lane: VDDL and VSS straps on M7 to M9 over its own area, joined to its
-# M6 block pins
+# Each lane: VDDL and VSS straps on M7 over its own area, from its M6 block
+# pins up to the mesh. A lane grid of its own on M8 or M9 would cut the mesh
+# at the lane's edge and leave that lane's VDDL and VSS apart.
 foreach name $lanes {
   set grid "lane_[string map {. _} $name]"
   define_pdn_grid -name $grid -voltage_domains {CORE} -macro -instances $name -grid_over_boundary -halo {0 0 0 0}
   add_pdn_stripe -grid $grid -layer M7 -width 0.544 -spacing 0.48 -pitch 5.4 -offset 1.0 -nets {VDDL VSS}
-  add_pdn_stripe -grid $grid -layer M8 -width 1.6 -spacing 2.4 -pitch 8.0 -offset 2.0 -nets {VDDL VSS}
-  add_pdn_stripe -grid $grid -layer M9 -width 1.6 -spacing 2.4 -pitch 8.0 -offset 2.0 -nets {VDDL VSS}
   add_pdn_connect -grid $grid -layers {M6 M7} -cut_pitch 0.078
   add_pdn_connect -grid $grid -layers {M7 M8}
-  add_pdn_connect -grid $grid -layers {M8 M9} -cut_pitch 0.114
 }

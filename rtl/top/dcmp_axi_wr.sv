@@ -1,9 +1,9 @@
 // AXI4 write master
-// Beats from the root land in a queue whose room the root holds as credits.
-// The queue head is loaded into the launch stage together with its chunk's
-// destination and length, and the launch stage opens one AW burst per line with
-// its two W beats, or drops a line of a
-// cancelled chunk or one past the chunk's length. A line is launched only when
+// Beats from the root land in a queue whose room the root holds as credits,
+// each with its chunk's destination and length looked up as it arrives. The
+// queue head is loaded into the launch stage, which opens one AW burst per
+// line with its two W beats, or drops a line of a cancelled chunk or one past
+// the chunk's length. A line is launched only when
 // the previous AW has been accepted, so W never leads AW by more than a burst.
 module dcmp_axi_wr #(
   parameter int QUEUE_DEPTH = 8
@@ -53,24 +53,28 @@ module dcmp_axi_wr #(
   assign axiw_awburst = 2'd1;
 
   // input queue
-  logic [271:0]           queue_head;
+  // The destination and length are looked up when a beat arrives rather than
+  // at the queue head, so that the window's 32-way table read stays out of the
+  // launch cycle. An entry is not reused while one of its lines is queued, so
+  // the values stay valid.
+  logic [321:0]           queue_head;
   logic [COUNT_WIDTH-1:0] queue_count;
   logic                   queue_pop;
 
   dcmp_fifo #(
-    .WIDTH (272),
+    .WIDTH (322),
     .DEPTH (QUEUE_DEPTH)
   ) u_queue (
     .clk       (clk),
     .rst_n     (rst_n),
     .push      (link_valid),
-    .push_data (link_beat),
+    .push_data ({lookup_dlen_m1, lookup_dst, link_beat}),
     .pop       (queue_pop),
     .head      (queue_head),
     .count     (queue_count)
   );
 
-  assign lookup_entry = queue_head[260:256];
+  assign lookup_entry = link_beat[260:256];
 
   // launch stage, loaded from the queue head with its chunk's destination
   // The looked-up destination and length pass two compares and the low
@@ -95,12 +99,16 @@ module dcmp_axi_wr #(
   logic [4:0]  head_entry;
   logic [9:0]  last_line;
   logic [10:0] head_low;
+  logic [33:0] head_dst;
+  logic [15:0] head_dlen_m1;
 
   assign head_index = queue_head[270:261];
   assign head_last = queue_head[271];
   assign head_entry = queue_head[260:256];
-  assign last_line = lookup_dlen_m1[15:6];
-  assign head_low = {1'b0, lookup_dst[9:0]} + {1'b0, head_index};
+  assign head_dst = queue_head[305:272];
+  assign head_dlen_m1 = queue_head[321:306];
+  assign last_line = head_dlen_m1[15:6];
+  assign head_low = {1'b0, head_dst[9:0]} + {1'b0, head_index};
 
   // the wide launch register has its reset folded into the load selects
   logic         take;
@@ -110,8 +118,8 @@ module dcmp_axi_wr #(
 
   assign take = rst_n && launch_free;
   assign hold = rst_n && !launch_free;
-  assign launch_next = {queue_pop, queue_head[255:0], head_last, head_entry, lookup_dst, head_low,
-                        head_index < last_line, head_index > last_line, lookup_dlen_m1[5:0]};
+  assign launch_next = {queue_pop, queue_head[255:0], head_last, head_entry, head_dst, head_low,
+                        head_index < last_line, head_index > last_line, head_dlen_m1[5:0]};
 
   always_ff @(posedge clk) begin
     launch_reg <= ({316{take}} & launch_next) | ({316{hold}} & launch_reg);

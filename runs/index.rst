@@ -13,10 +13,12 @@ Overflow is given once a run reaches global routing and the DRC count once it
 is routed, so every row so far has neither. Utilization counts cells, taps and
 macros over the core, so at the top it includes the lanes.
 
-After two rounds of pipelining, the top misses by 111 ps at placement on one
-write-master cone, and two endpoints are below the 53 ps that placement may
-leave (top-place-6). Since that run each supply of the top is one grid and
-every placed check passes. The lane views that the top uses come from the
+Both levels are now placed within the 53 ps that placement may leave. The
+lane has +39.4 ps (lane-place-6). After two rounds of pipelining the top
+missed by 111 ps on one write-master cone (top-place-6), and with that cone's
+table lookup moved ahead of the queue it has -49.8 ps in ``func``, -25.4 ps
+in ``lanes_off`` and +4,249 ps in ``shift`` (top-place-7). Since top-place-6
+each supply of the top is one grid and every placed check passes. The lane views that the top uses come from the
 placed lane with an ideal clock, so the lane's insertion delay is not in them
 yet.
 
@@ -33,6 +35,7 @@ top-place-5   the working tree of the second pipelining round before it was
               committed, identical to commit 9887052 (same synthesis hash)
 top-place-6   commit 9887052 (second pipelining round), the netlist of
               top-place-5
+top-place-7   commit b0cf647, the write master's lookup moved to the push
 ============  ===============================================================
 
 .. list-table::
@@ -168,6 +171,16 @@ top-place-6   commit 9887052 (second pipelining round), the netlist of
      - n/a
      - 574.56 x 286.74
      - 85.1%
+   * - top-place-7
+     - top
+     - placed, all checks passed
+     - -49.8
+     - -187
+     - -0.8
+     - n/a
+     - n/a
+     - 574.56 x 286.74
+     - 85.2%
 
 CI flow steps
 -------------

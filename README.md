@@ -10,11 +10,12 @@ hardened partitions on VDDL, which the SoC switches off between streaming
 bursts behind clamps and a four-phase power handshake. The target is ASAP7 at
 937.5 MHz, with 32 SRAM macros.
 
-![placed lane](runs/dcmp_lane_placed.png)
+![placed top](runs/dcmp_placed.png)
 
-The picture is the placed lane (run lane-place-5): the two window banks on the
-west and east edges, the input SRAM in the south-west corner and the line
-buffer on the south edge beside the pins.
+The picture is the placed top (run top-place-7): lanes 0 to 3 in the north
+row and 4 to 7 in the south row, the spine between them, the AXI port
+registers in the north strip and the other ports in the west strip. The placed
+lane is in `runs/dcmp_lane_placed.png`.
 
 ## Targets and results
 
@@ -31,15 +32,16 @@ and routing are in.
 | line and branch coverage | 90% | 100% and 100%, both levels | `signoff --only coverage` |
 | mutants caught, all and control | 26 of 30, 14 of 20 | top 27 and 17, lane 27 and 18 | `signoff --only mutants` |
 | retire window model checks | no error | no error, 1,220,056 and 38,852 states | `make model` |
-| lane placed setup at SS, func | no worse than -53 ps | +39.4 ps (TNS 0) | lane-place-6 |
+| lane placed setup at SS | no worse than -53 ps | func +39.4 ps (TNS 0), shift +8,973 ps | lane-place-6 |
 | lane placed hold at FF | repaired after the tree | -9.9 ps | lane-place-6 |
-| top placed setup at SS, func | no worse than -53 ps | TOP_WNS | TOP_RUN |
+| top placed setup at SS | no worse than -53 ps | func -49.8 ps (TNS -187 ps), lanes_off -25.4 ps, shift +4,249 ps | top-place-7 |
+| top placed hold at FF | repaired after the tree | -0.8 ps | top-place-7 |
 | lane utilization | 54% | 54.0% | lane-place-6 |
-| SLVT share | at most 35% | lane 23.1%, top TOP_SLVT | lane-place-6, TOP_RUN |
-| outline | 2:1 | 574.56 x 286.74 um | TOP_RUN |
+| SLVT share | at most 35% | lane 23.1%, top 22.4% | lane-place-6, top-place-7 |
+| outline | 2:1 | 574.56 x 286.74 um | top-place-7 |
 | channels between lanes | at most 12 um | 10 um | floorplan check |
 | cells, lane (estimate 23,000) | | 32,586 synthesized, 29,350 placed | lane-place-6 |
-| cells, top (estimate 18,000) | at most 54,000 synthesized | 92,279 synthesized, TOP_CELLS placed | TOP_RUN |
+| cells, top (estimate 18,000) | at most 54,000 synthesized | 93,478 synthesized, 86,437 placed | top-place-7 |
 | early constraint checks | PARTIAL, no failure | both levels PARTIAL | `make ci-flow` |
 | sign-off at both levels, all modes | SIGNOFF PASS | not run yet | |
 | static IR drop, VDD, VDDL, VSS | at most 3% at 1.25 times peak | not run yet | |
@@ -47,17 +49,18 @@ and routing are in.
 | DRC and LVS | clean | not run yet | |
 
 `NUM_LANES` is 8. The first synthesis of each level gave the lane 23,386 cells
-and the top 61,245 (Yosys with ABC), and the top came down to 52,319 after the
-waste was taken out. The plan's 202,000 cells would be met more nearly with
-six lanes, but then each lane would have to sustain 5.3 bytes a cycle for one
-write beat per cycle, against the 4 bytes a cycle that a lane is planned for,
-so the count stays at eight. The top's
-synthesized netlist from the flow (mapped without ABC, for speed) holds 92,279
-cells, above the 54,000 that the size check allows; it is listed in
+and the top 61,245 (Yosys with ABC). Taking out waste brought the top to
+51,246, and pipelining for the clock took it to 53,344. The plan's 202,000
+cells would be met more nearly with six lanes, but then each lane would have
+to sustain 5.3 bytes a cycle for one write beat per cycle, against the 4 bytes
+a cycle that a lane is planned for, so the count stays at eight. The top's
+synthesized netlist from the flow (mapped without ABC, for speed) holds 93,478
+cells, above the 54,000 that the size check allows. It is listed in
 `signoff/pending`.
 
-The design is not signed off. Routing, GDS and the whole sign-off run come
-next, and every miss will be listed in `signoff/pending` with its figure.
+The design is not signed off. Both levels are placed at 937.5 MHz within 5% of
+the period, and the clock trees, routing, GDS and the whole sign-off run come
+next. `signoff/pending` lists the misses known so far, with their figures.
 
 ## Documents
 

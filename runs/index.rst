@@ -202,3 +202,34 @@ recipe). Each ORFS call now runs with ``-j1``.
 
 The top is not placed in CI, so its legality and grid checks run only in
 ``make top-place``.
+
+The whole of ``.ci/run`` (model tests, lock, design, bench, coverage and
+mutants at both levels, and ``make ci-flow``, side by side at four cores each)
+passed on a clean clone of commit a5d35d3 in about 21 minutes, the top's
+mutant check (880 s) being the longest part::
+
+   PASS test-model
+   PASS ci-bench-top
+   PASS ci-bench-lane
+   PASS ci-flow
+   4 passed, 0 failed
+
+Lane routing trial
+------------------
+
+lane-route-trial-1 took the placed lane of lane-place-6 through the stock
+ORFS clock tree, global route and detailed route, run by hand in a scratch
+folder and not through ``make``, to see how far the lane is from routing.
+The tree has one macro net (the four SRAMs) and one register net of 3,430
+sinks. Hold repair after the tree inserted 4,003 buffers and after global
+routing 217 more. Global routing had no overflow on any layer, at 35% of M2
+and M3 and 23% overall, and the flow's clock slack after repair was
++10.0 ps::
+
+   Total          1559107        364220           23.36%             0 /  0 /  0
+   [INFO FLW-0009] Clock clk slack 10.026
+
+Detailed routing was still in its first iterations at this record (9,803
+violations at 30% of the second pass) and is not judged here. The hooks for
+the tree, the SRAM clock pins and routing are the next work, and their runs
+will go through ``make``.

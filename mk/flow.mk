@@ -99,8 +99,11 @@ $(eval $(call level_stages,dcmp))
 
 # From the clock tree on, each level reads route.mk (config.mk and the
 # settings of the tree and routing), and final.mk for the final report and
-# GDS. The top reads the lane's hand-off views. Detailed routing takes ROUTE_CORES threads.
-ROUTE_CORES ?= 8
+# GDS. The top reads the lane's hand-off views. Detailed routing and the ECO
+# take a fixed number of threads per level, since the router's result depends
+# on it: eight on the lane, twelve on the top, which routes alone.
+dcmp_lane_route_cores = 8
+dcmp_route_cores = 12
 LANE_HANDOFF = $(FLOW_BUILD)/dcmp_lane/handoff
 LANE_RESULTS = $(FLOW_BUILD)/dcmp_lane/results/asap7/dcmp_lane/base
 TOP_RESULTS = $(FLOW_BUILD)/dcmp/results/asap7/dcmp/base
@@ -113,6 +116,11 @@ ROUTE_SCRIPTS = $(DCMP_ROOT)/flow/$(1)/route.mk $(FLOW_SCRIPTS)/route_layers.tcl
   $(FLOW_SCRIPTS)/post_cts.tcl
 dcmp_lane_cts_inputs = $(call ROUTE_SCRIPTS,dcmp_lane)
 dcmp_cts_inputs = $(call ROUTE_SCRIPTS,dcmp) $(addprefix $(LANE_HANDOFF)/,dcmp_lane.lef dcmp_lane_slow.lib dcmp_lane_fast.lib)
+dcmp_cts_inputs += $(FLOW_SCRIPTS)/top_global_route.tcl
+dcmp_lane_eco_script = $(FLOW_SCRIPTS)/eco.tcl
+dcmp_eco_script = $(FLOW_SCRIPTS)/top_eco.tcl
+dcmp_lane_eco_inputs = $(FLOW_SCRIPTS)/eco.tcl
+dcmp_eco_inputs = $(FLOW_SCRIPTS)/eco.tcl $(FLOW_SCRIPTS)/top_eco.tcl $(FLOW_SCRIPTS)/top_global_route.tcl
 dcmp_lane_final_inputs = $(DCMP_ROOT)/flow/dcmp_lane/final.mk
 dcmp_final_inputs = $(DCMP_ROOT)/flow/dcmp/final.mk $(FLOW_SCRIPTS)/layer_rc.tcl $(LANE_HANDOFF)/dcmp_lane.gds
 
@@ -136,15 +144,15 @@ $(FLOW_BUILD)/$(1)/route.hash: $(FLOW_BUILD)/$(1)/grt.stamp FORCE
 	$$(call hash_inputs,$$<,)
 
 $(FLOW_BUILD)/$(1)/route.stamp: $(FLOW_BUILD)/$(1)/route.hash
-	$$(call orfs_route,$(1),do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc NUM_CORES=$(ROUTE_CORES))
+	$$(call orfs_route,$(1),do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc NUM_CORES=$$($(1)_route_cores))
 	cp $$< $$@
 
 # ECO on the routed database with extracted parasitics: slew, setup and hold
 $(FLOW_BUILD)/$(1)/eco.hash: $(FLOW_BUILD)/$(1)/route.stamp FORCE
-	$$(call hash_inputs,$(FLOW_SCRIPTS)/eco.tcl $$<,)
+	$$(call hash_inputs,$$($(1)_eco_inputs) $$<,)
 
 $(FLOW_BUILD)/$(1)/eco.stamp: $(FLOW_BUILD)/$(1)/eco.hash
-	$$(call orfs_route,$(1),run RUN_SCRIPT=$(FLOW_SCRIPTS)/eco.tcl RUN_LOG_NAME_STEM=5_4_eco NUM_CORES=$(ROUTE_CORES))
+	$$(call orfs_route,$(1),run RUN_SCRIPT=$$($(1)_eco_script) RUN_LOG_NAME_STEM=5_4_eco NUM_CORES=$$($(1)_route_cores))
 	cp $$< $$@
 
 $(FLOW_BUILD)/$(1)/final.hash: $(FLOW_BUILD)/$(1)/eco.stamp FORCE
@@ -295,7 +303,7 @@ runs/%_placed.png: $(FLOW_BUILD)/%/place.stamp $(FLOW_SCRIPTS)/layout_boxes.py $
 # (LEVEL_congestion_cts.png), routed with overflow allowed and three rounds to
 # remove it.
 congestion_run = rm -f $(3); QT_QPA_PLATFORM=offscreen $(call orfs_route,$(1),run RUN_SCRIPT=$(FLOW_SCRIPTS)/congestion_map.tcl \
-  RUN_LOG_NAME_STEM=congestion_$(2) OPENROAD_ARGS='-gui -no_init' DCMP_CONGESTION_STAGE=$(2) \
+  RUN_LOG_NAME_STEM=congestion_$(2) OR_ARGS=-gui DCMP_CONGESTION_STAGE=$(2) \
   DCMP_CONGESTION_ITERATIONS=3 DCMP_CONGESTION_CSV=$(3))
 CONGESTION_SCRIPTS = $(FLOW_SCRIPTS)/congestion_map.tcl $(FLOW_SCRIPTS)/congestion_picture.py
 

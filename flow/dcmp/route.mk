@@ -19,3 +19,6 @@ export CTS_BUF_DISTANCE = 60
 
 # GDS: the routed lane
 export ADDITIONAL_GDS = $(DCMP_LANE_GDS)
+
+# Global routing: a tenth of each layer reserved, and M7 over the lanes
+export PRE_GLOBAL_ROUTE_TCL = $(DCMP_SCRIPTS)/top_global_route.tcl

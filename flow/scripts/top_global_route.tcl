@@ -1,0 +1,29 @@
+# Global routing of the top: the lanes' M7 given to the router
+#
+# The router takes a layer as unreachable over a macro when the macro blocks
+# the layer below it and the layer above it is out of range. The lane
+# abstract blocks M1 to M6 and M7 is the top's upper layer, so the router
+# gave M7 no capacity over any lane (815,000 of 3.5 million tracks), and the
+# nets between the spine and the north strip crossed the lanes on blocked
+# layers: 71,706 overflows in top-route-1, most of them from about 350
+# such nets. M7 is free over the lanes, and the detailed router reads the
+# abstract as it is, so while global routing runs the lane's master has the
+# class CORE, for which the router applies each obstruction only to its own
+# layer. Pin access, placement and repair see the class BLOCK.
+
+# The ECO stage sources this ahead of loading its database, which keeps the
+# adjustment of the flow's global route.
+if {[ord::get_db_block] ne "NULL"} {
+  source [file join [file dirname [info script]] route_layers.tcl]
+}
+
+if {[info commands ::dcmp_global_route] eq ""} {
+  rename ::global_route ::dcmp_global_route
+  proc ::global_route {args} {
+    set lane [[ord::get_db] findMaster dcmp_lane]
+    $lane setType CORE
+    set status [catch {uplevel 1 [list ::dcmp_global_route {*}$args]} result options]
+    $lane setType BLOCK
+    return -options $options $result
+  }
+}

@@ -12,7 +12,7 @@ bursts behind clamps and a four-phase power handshake. The target is ASAP7 at
 
 ![routed lane](runs/dcmp_lane_routed.png)
 
-The picture is the routed lane (run lane-route-3, signal routing without the
+The picture is the routed lane (run lane-route-4, signal routing without the
 supply grid): the two window banks at the east and west sides, the input SRAM
 in the south-west corner and the line SRAM beside the pin row along the south
 edge. Its congestion map is `runs/dcmp_lane_congestion.png`. The placed top is
@@ -30,12 +30,9 @@ The first full pass from a clean build (`make signoff`) ran on the frozen RTL.
   slew limit on 43 pins, and VDDL drop at 0.450% against 0.4%.
 - An ECO stage on the routed database (`flow/scripts/eco.tcl`, part of `make`)
   extracts the routed wires with OpenRCX, repairs slew, setup with a 10 ps
-  margin and hold, and routes the signal nets again (lane-eco-2). After it the
-  lane met setup (+1.1 ps at SS) and the slew limit in sign-off
-  (lane-route-3), but failed the routing rules and DRC: the stage wrote the
-  database after extracting, which drops the router's patches. The stage now
-  writes the database first; that version has not been run yet. The misses
-  stand in `signoff/pending` with their figures.
+  margin and hold, and routes the signal nets again. After it the lane meets
+  setup (+1.1 ps at SS), hold, the slew limit, the routing rules, DRC and LVS
+  in sign-off: 26 checks pass and only VDDL drop stays open (lane-route-4).
 - The top was placed, and its clock tree built against the lane's routed
   views. Its global route overflowed (71,706 gcell overflows after three
   rounds, most on M3 over the middle of the spine, `runs/dcmp_congestion_cts.png`)
@@ -62,11 +59,11 @@ on the routed level.
 | line and branch coverage | 90% | 100% and 100%, both levels | CI, lane-route-2 |
 | mutants caught, all and control | 26 of 30, 14 of 20 | lane 90% and 90% | lane-route-2 |
 | retire window model checks | no error | no error, 1,220,056 and 38,852 states | `make model` |
-| lane setup, signed off | at least 0 | func +1.1 ps SS, +96.3 ps TT, +144.3 ps FF; shift +8,934 ps SS (before the ECO: -22.0 ps SS, 38 endpoints from `rst_n`) | lane-route-3 (lane-route-2) |
-| lane hold, signed off | at least 0 | +33.6 ps SS, +20.0 ps TT, +8.3 ps FF | lane-route-3 |
-| lane slew | at most 0.32 ns | 0.305 ns at FF, none over (before the ECO: 0.343 ns at SS, 43 pins over) | lane-route-3 (lane-route-2) |
-| lane static IR drop | 0.4% on each rail | VDDL 0.450%, VSS 0.360% | lane-route-2 |
-| lane DRC and LVS | clean | 0 and 0 before the ECO; after it the routing rules, DRC and one LVS item fail (patches dropped) | lane-route-2, lane-route-3 |
+| lane setup, signed off | at least 0 | func +1.1 ps SS, +96.3 ps TT, +144.3 ps FF; shift +8,934 ps SS (before the ECO: -22.0 ps SS, 38 endpoints from `rst_n`) | lane-route-4 (lane-route-2) |
+| lane hold, signed off | at least 0 | +33.6 ps SS, +20.0 ps TT, +8.3 ps FF | lane-route-4 |
+| lane slew | at most 0.32 ns | 0.305 ns at FF, none over (before the ECO: 0.343 ns at SS, 43 pins over) | lane-route-4 (lane-route-2) |
+| lane static IR drop | 0.4% on each rail | VDDL 0.450%, VSS 0.361% | lane-route-4 |
+| lane DRC and LVS | clean | routing rules, DRC and LVS pass after the ECO | lane-route-4 |
 | lane power on the workload | | 24.01 mW at TT, SRAMs 11.11 mW | lane-route-2 |
 | lane rtl and equivalence | proved | rtl passed (four arrays listed as moved, 62 CRC points on random cycles), equiv passed | lane-route-2 |
 | lane scan chains, routed netlist | all shift | 2 of 2 (1,715 flops each) | `make check-scan-lane` |
@@ -78,7 +75,7 @@ on the routed level.
 | channels between lanes | at most 12 um | 10 um | floorplan check |
 | cells, lane (estimate 23,000) | | 32,582 synthesized, 32,543 routed | lane-route-2 |
 | cells, top (estimate 18,000) | at most 54,000 synthesized | 93,478 synthesized, 86,302 placed | top-route-1 |
-| sign-off at both levels, all modes | SIGNOFF PASS | lane FAIL (routing, drc, lvs; ir open); top not routed | lane-route-3 |
+| sign-off at both levels, all modes | SIGNOFF PASS | lane OPEN (26 passed, ir open); top not routed | lane-route-4 |
 | static IR drop at the top, VDD, VDDL, VSS | at most 3% at 1.25 times peak | not run: the top is not routed | |
 | power-off proof, flat timing, targets | pass | not run on final netlists: the top is not routed | |
 

@@ -487,9 +487,14 @@ the dispatcher. Cutting the lanes' line credits from four to two halved the
 landing queues, and removing relay stages and resets of pure data registers
 brought the top to 51,246. Two rounds of pipelining for the clock then brought
 it to 52,319, and keeping the write master's table lookup out of its launch
-cycle to 53,344, with about 14,500 flip-flops. The flow synthesizes without ABC
-for speed, and there the lane has 32,586 cells and the top 93,478, of which
-about 7,500 flip-flops hold the spine's landing, R and W queues.
+cycle to 53,344, with about 14,500 flip-flops. The flow's own synthesis skips
+Yosys's generic ABC pass and maps with the flow's ABC delay script, and there
+the lane has 32,586 cells and the top 93,478. The library's scan flops have
+only an inverted output, so the flow maps every register to DFFHQNx1 with an
+INVx1 behind it: the top's netlist holds 17,024 such flip-flops and 17,254
+inverters, and about 5,100 buffers. Scratch syntheses with the ABC area
+script gave 91,169 cells, and with Yosys's generic pass as well 87,793, so
+the mapping script is not where the count can be recovered.
 
 ``NUM_LANES`` stays at 8. With eight lanes the block comes to about 240,000
 cells by the Yosys count and about 321,000 placed, above the 202,000 of this
@@ -668,6 +673,16 @@ spine is sized by its wires, and its placement density stays low. The line bus
 and the R bus, about 540 wires, go between the north edge and the spine centre
 on M7 over lanes 1 and 2, with their repeaters and a register stage in the
 channel between those lanes.
+
+OpenROAD's global router does not see that M7. It takes a layer over a macro
+as unreachable when the macro blocks the layer below it and the layer above
+is out of range, so with the lane's abstract blocking M1 to M6 and M7 as the
+top's upper layer it gave M7 no capacity over any lane. In top-route-1 that
+left the nets between the spine and the north strip crossing the lanes on
+blocked layers, which made most of its 71,706 overflows. The top's global
+routing hook (``flow/scripts/top_global_route.tcl``) gives the lane's master
+the class CORE while the router runs, for which it applies each obstruction
+to its own layer only, and the detailed router reads the abstract as it is.
 
 Pins
 ~~~~
@@ -996,8 +1011,8 @@ Mutant survivors
 ~~~~~~~~~~~~~~~~
 
 The mutant check passes at both levels, but it leaves survivors, and each
-needs a better test or a reason. In the top's draw of the last CI run these
-are:
+needs a better test or a reason. In the top's present draw (27 of 30 caught,
+two proved equivalent) these are 9, 27, 30, 93, 94 and 107:
 
 - 9, a constant in the power sequencer's count compare, 94, words accepted
   by the parser in its finishing state, and 107, a loop value in the copy
@@ -1008,8 +1023,20 @@ are:
   retire rules prevent.
 - 93, the copy engine's look-ahead read, which costs only speed, and no
   stated figure is fine enough to see it.
-- 32, a flush-tracking bit of the dispatcher stuck at 0. It has not been
-  analysed yet and stays open until a test catches it or a reason is found.
+- 30, bit 0 of a constant inverted in the write logic of lane 0's copy
+  engine (``u_copy.fifo_end``). It has not been analysed yet and stays open
+  until a test catches it or a reason is found.
+
+An earlier draw also left 32: the flushed mark of lane 0's second held chunk
+never set (``held_flushed`` in the dispatcher). That mutant changes no flush,
+because a lane acknowledges a flush only after the flushed chunk's done, one
+relay cycle behind it, and the dispatcher issues no flush while one is
+outstanding. So whenever a flush can be issued no held chunk carries a mark,
+and the mark never changes a decision. A SymbiYosys proof (``abc pdr``) on
+the dispatcher with one lane's flush and acknowledge logic showed exactly
+that, and showed the mutant's flush choice equal to the design's in every
+cycle; it fails as it must against a lane that acknowledges at once. The
+exact mutant passed all eleven bench runs.
 
 Model checking of the retire window
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

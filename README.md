@@ -85,8 +85,9 @@ and the top 61,245 (Yosys with ABC). Taking out waste brought the top to
 cells would be met more nearly with six lanes, but then each lane would have
 to sustain 5.3 bytes a cycle for one write beat per cycle, against the 4 bytes
 a cycle that a lane is planned for, so the count stays at eight. The top's
-synthesized netlist from the flow (mapped without ABC, for speed) holds 93,478
-cells, above the 54,000 that the size check allows. It is listed in
+synthesized netlist from the flow holds 93,478 cells, above the 54,000 that
+the size check allows, because each of its 17,024 flip-flops is a DFFHQNx1
+with an inverter on its output (the scan flops have only an inverted output). It is listed in
 `signoff/pending`.
 
 ## RTL freeze

@@ -116,7 +116,7 @@ ROUTE_SCRIPTS = $(DCMP_ROOT)/flow/$(1)/route.mk $(FLOW_SCRIPTS)/route_layers.tcl
   $(FLOW_SCRIPTS)/post_cts.tcl
 dcmp_lane_cts_inputs = $(call ROUTE_SCRIPTS,dcmp_lane)
 dcmp_cts_inputs = $(call ROUTE_SCRIPTS,dcmp) $(addprefix $(LANE_HANDOFF)/,dcmp_lane.lef dcmp_lane_slow.lib dcmp_lane_fast.lib)
-dcmp_cts_inputs += $(FLOW_SCRIPTS)/top_global_route.tcl
+dcmp_grt_inputs = $(FLOW_SCRIPTS)/top_global_route.tcl
 dcmp_lane_eco_script = $(FLOW_SCRIPTS)/eco.tcl
 dcmp_eco_script = $(FLOW_SCRIPTS)/top_eco.tcl
 dcmp_lane_eco_inputs = $(FLOW_SCRIPTS)/eco.tcl
@@ -134,7 +134,7 @@ $(FLOW_BUILD)/$(1)/cts.stamp: $(FLOW_BUILD)/$(1)/cts.hash
 	cp $$< $$@
 
 $(FLOW_BUILD)/$(1)/grt.hash: $(FLOW_BUILD)/$(1)/cts.stamp FORCE
-	$$(call hash_inputs,$$<,)
+	$$(call hash_inputs,$$($(1)_grt_inputs) $$<,)
 
 $(FLOW_BUILD)/$(1)/grt.stamp: $(FLOW_BUILD)/$(1)/grt.hash
 	$$(call orfs_route,$(1),do-grt)

@@ -20,5 +20,9 @@ export CTS_BUF_DISTANCE = 60
 # GDS: the routed lane
 export ADDITIONAL_GDS = $(DCMP_LANE_GDS)
 
-# Global routing: a tenth of each layer reserved, and M7 over the lanes
+# Global routing: a tenth of each layer reserved, and M7 over the lanes.
+# Timing is repaired on the routed and extracted top in the ECO stage and
+# not after global routing, where setup repair stayed at -25.7 ps on the
+# lane scan-out paths for 35 minutes (1,880 endpoints).
 export PRE_GLOBAL_ROUTE_TCL = $(DCMP_SCRIPTS)/top_global_route.tcl
+export SKIP_INCREMENTAL_REPAIR = 1

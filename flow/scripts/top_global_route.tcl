@@ -17,9 +17,24 @@ if {[ord::get_db_block] ne "NULL"} {
   source [file join [file dirname [info script]] route_layers.tcl]
 }
 
+# The clamps behind the lane outputs are kept from repair as well. Their
+# inputs are on nets that repair must not touch, and repair_timing's pin swap
+# on a clamp stopped the top's repair after global routing with ODB-0372.
+proc dcmp_keep_clamps {} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match {*.u_iso.u_clamp.*} [$inst getName]]} {
+      $inst setDoNotTouch 1
+    }
+  }
+}
+
 if {[info commands ::dcmp_global_route] eq ""} {
   rename ::global_route ::dcmp_global_route
   proc ::global_route {args} {
+    if {![info exists ::dcmp_clamps_kept]} {
+      dcmp_keep_clamps
+      set ::dcmp_clamps_kept 1
+    }
     set lane [[ord::get_db] findMaster dcmp_lane]
     $lane setType CORE
     set status [catch {uplevel 1 [list ::dcmp_global_route {*}$args]} result options]

@@ -53,9 +53,10 @@ it. Testbench runs are named by their ``+test=`` argument.
      - Column pairs merge at columns 1 and 2, so one line bus runs per half;
        spine 36 um, die about 542 x 271 um.
      - Top global route without overflow and its congestion map (first full
-       pass). Not met in top-route-1: 71,706 gcell overflows after three
-       rounds, most on M3 over the middle of the spine, which holds 58,474
-       cells; open
+       pass). Met in top-route-2: no overflow on any layer at 21.8% usage,
+       ``runs/dcmp_congestion.png``. The 71,706 overflows of top-route-1
+       came from the global router, which gave M7 no capacity over the
+       lanes
    * - DR-5
      - A destination at 0x10 gives a burst covering 48 of its 64 bytes, and one
        at 32 mod 64 can cross a 4 KB boundary.

@@ -17,7 +17,9 @@ The first full pass from a clean build ran in this order: lane-route-2 (the
 lane to GDS and sign-off), top-route-1 (the top to its clock tree, and a
 global route that did not remove its overflow), lane-eco-1 and lane-eco-2
 (the ECO stage on the routed lane) and lane-route-3 (the lane after the ECO,
-signed off). Records of each are in this folder under the run's name
+signed off). Then came lane-route-4 (the ECO stage writing its database
+first) and top-route-2 (the top's global route once the router was given M7
+over the lanes). Records of each are in this folder under the run's name
 (``lane-eco.rst`` holds both ECO runs). Sign-off figures name the check that
 gave them; the others are the flow's own.
 
@@ -247,6 +249,26 @@ top-place-7   commit b0cf647, the write master's lookup moved to the push
      - n/a
      - -50.9 (flow)
      - 71,706 (three rounds)
+     - n/a
+     - 574.56 x 286.74
+     - n/a
+   * - lane-route-4
+     - lane
+     - ECO writing its database before extraction, signed off (OPEN: ir)
+     - +1.1 (sign-off)
+     - 0
+     - +8.3 (sign-off, FF)
+     - 0
+     - 0
+     - 133.06 x 118.80
+     - 55.9%
+   * - top-route-2
+     - top
+     - global route with M7 over the lanes
+     - -25.7 (flow, global route, before repair)
+     - n/a
+     - -50.9 (flow, after the tree)
+     - 0
      - n/a
      - 574.56 x 286.74
      - n/a

@@ -56,6 +56,12 @@ global route, with the spine as planned::
 
    Total          8747689       1910242           21.84%             0 /  0 /  0
 
+The congestion map of that route is ``runs/dcmp_congestion.png``
+(``make runs/dcmp_congestion.png``, three threads, 10 minutes). The lanes
+show as full there, because the map counts their blocked layers M2 to M6
+with M7. In the spine, the gcells between x = 145 and 470 um have a median
+usage of 83% (94% at the 90th percentile), and those at its ends 56%.
+
 In the first run of that stage, the flow's timing repair after the route
 stopped after 54 minutes with ODB-0372. Setup repair had stayed at -25.7 ps on ``scan_out[14]`` (1,880
 endpoints, 4,716 ps at the start and 1,710 ps at the end) and then tried to

@@ -34,13 +34,14 @@ The first full pass from a clean build (`make signoff`) ran on the frozen RTL.
   setup (+1.1 ps at SS), hold, the slew limit, the routing rules, DRC and LVS
   in sign-off: 26 checks pass and only VDDL drop stays open (lane-route-4).
 - The top was placed, and its clock tree built against the lane's routed
-  views. Its global route overflowed (71,706 gcell overflows after three
-  rounds, most on M3 over the middle of the spine, `runs/dcmp_congestion_cts.png`)
-  and was stopped after 160 minutes (top-route-1). The top therefore has no
-  routed database, GDS or sign-off run yet, and the own checks that read the
-  top's final netlist (power-off proof, flat timing, targets, the top's scan
-  chains) did not run. The spine was sized for 18,000 top cells and holds
-  58,474 of the 86,302 placed; review finding DR-4 is not met.
+  views. Its first global route overflowed (71,706 overflows, top-route-1)
+  because the global router gave M7 no capacity over the lanes. With the
+  lanes read as plain cells while it routes, the top's global route has no
+  overflow on any layer at 21.8% usage (top-route-2), so review finding DR-4
+  is met at global route (congestion map `runs/dcmp_congestion.png`). Detailed routing, the ECO stage, GDS and the top's
+  sign-off run have not been done yet, so the own checks that read the top's
+  final netlist (power-off proof, flat timing, targets, the top's scan
+  chains) did not run.
 
 The design is not signed off. `signoff/pending` lists every known miss.
 
@@ -69,6 +70,7 @@ on the routed level.
 | lane scan chains, routed netlist | all shift | 2 of 2 (1,715 flops each) | `make check-scan-lane` |
 | top placed setup at SS | no worse than -53 ps | func -11.5 ps, lanes_off -11.5 ps, shift +4,247 ps | top-place-8 |
 | top setup and hold after the tree | | setup +0.9 ps, hold -50.9 ps after repair (flow's estimate) | top-route-1 |
+| top global route overflow (DR-4) | none | none on any layer, 21.8% usage | top-route-2 |
 | lane utilization | 54% | 55.9% routed | lane-route-2 |
 | SLVT share | at most 35% | lane 23.1%, top 22.4% | lane-place-6, top-place-7 |
 | outline | 2:1 | 574.56 x 287.28 um | top-route-1 |

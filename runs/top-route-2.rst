@@ -81,3 +81,31 @@ spread the cells over every channel and strip, and repair after the tree
 stayed at -85.7 ps on 3,180 endpoints for 25 minutes. The second missed
 setup by 390.7 ps on ``scan_out[7]`` after the tree, and its repair stopped
 with the same ODB-0372. Both were stopped, and neither is judged here.
+
+Timing after global routing
+---------------------------
+
+The 5_1_grt database was timed at SS and FF in a separate session with the
+flow's constraints and placement parasitics, the clock wires estimated on M5
+as the tree was built: setup -10.6 ps, hold -68.1 ps, setup TNS -27.8 ps.
+Two causes stand out for the ECO stage and the next placement.
+
+- Lane scan-out paths. On ``scan_out[14]`` the lane's clock-to-output takes
+  463 ps, and its clamp 191 ps, because the lane output net (kept from
+  repair) runs a long way with 34 fF to a clamp placed toward the west edge.
+  The path met by 1.9 ps in that session and missed by 25.7 ps with the
+  flow's global-route parasitics. Clamps placed at the lane pins would
+  remove most of it.
+- Port registers in the north strip are clocked late. The branch to them
+  goes through two long-wire buffers that the repair after the tree added
+  (``wire24046``, ``wire24047``), about 200 ps after the spine's registers,
+  so hold on paths from the spine (``u_axi_wr/u_w/out_data``,
+  ``u_axi_wr/b_error``) needs padding, which the repair after the tree
+  left at -50.9 ps.
+
+Detailed routing
+----------------
+
+``make`` went on into detailed routing on twelve threads. Its first pass
+stood at 80% with 35,754 violations after 45 minutes, and the run was still
+in progress when this record was written.

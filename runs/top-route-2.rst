@@ -106,6 +106,11 @@ Two causes stand out for the ECO stage and the next placement.
 Detailed routing
 ----------------
 
-``make`` went on into detailed routing on twelve threads. Its first pass
-stood at 80% with 35,754 violations after 45 minutes, and the run was still
-in progress when this record was written.
+``make`` went on into detailed routing on twelve threads (peak memory
+24 GB). Its first pass ended with 57,237 violations after 62 minutes, where
+the lane's had 13,726, and the run was in its second pass when this record
+was written. Its result, the ECO stage and the top's sign-off are not in
+this record::
+
+   [INFO DRT-0199]   Number of violations = 57237.
+   [INFO DRT-0267] cpu time = 11:07:41, elapsed time = 01:02:19, memory = 21284.89 (MB), peak = 24356.69 (MB)

@@ -1023,9 +1023,17 @@ two proved equivalent) these are 9, 27, 30, 93, 94 and 107:
   retire rules prevent.
 - 93, the copy engine's look-ahead read, which costs only speed, and no
   stated figure is fine enough to see it.
-- 30, bit 0 of a constant inverted in the write logic of lane 0's copy
-  engine (``u_copy.fifo_end``). It has not been analysed yet and stays open
-  until a test catches it or a reason is found.
+- 30, the reset value of the end flag in entry 1 of lane 0's copy engine
+  command queue (``u_copy.fifo_end``) set to 1 instead of 0. A flag is used
+  only when its entry is popped as the head, which needs a command in the
+  queue. Reset also clears both queue pointers and the count, so every entry
+  is written by a push before it can be popped, and the reset value never
+  reaches a decision. A SymbiYosys proof (``abc pdr``) on the copy engine
+  shows the mutant's outputs and bank pins equal to the design's in every
+  cycle after reset. The two window banks are cut out and both copies get the
+  same read data, and the proof carries the queue's pointer invariant and the
+  equality of every other register. It fails as it must against a variant
+  whose pushes skip entry 1. The exact mutant passes all eleven bench runs.
 
 An earlier draw also left 32: the flushed mark of lane 0's second held chunk
 never set (``held_flushed`` in the dispatcher). That mutant changes no flush,

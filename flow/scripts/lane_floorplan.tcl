@@ -49,14 +49,14 @@ foreach bterm [$block getBTerms] {
 }
 
 # Spread over the edge on M5 tracks, a micron in from each corner. Tracks
-# under the M5 strap pairs of the lane grid (offset 0.3 um, pitch 5.4 um,
+# under the M5 strap pairs of the lane grid (offset 0.3 um, pitch 2.7 um,
 # 0.312 um for both straps and their gap), and one track either side, are
 # left free. A pin there cuts the strap short of the bottom rail, which then
 # has no via to the grid.
 set pitch 0.048
 set offset 0.012
 set strap_offset 0.3
-set strap_pitch 5.4
+set strap_pitch 2.7
 set strap_span 0.312
 set first [expr {int(ceil((1.0 - $offset) / $pitch))}]
 set last [expr {int(floor(([$die dx] / double($dbu) - 1.0 - $offset) / $pitch))}]

@@ -21,7 +21,11 @@ set_voltage_domain -name CORE -power VDDL -ground VSS
 define_pdn_grid -name lane -voltage_domains {CORE} -pins {M6}
 add_pdn_stripe -grid lane -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid lane -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid lane -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+
+# M5 every 2.7 um. At 5.4 um a row that starts beside the line SRAM reached
+# its first rail via 4.7 um in, and its clock leaf buffer dropped 0.45% of
+# VDDL; M5 carries only 6% of the lane's signal demand.
+add_pdn_stripe -grid lane -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.3
 add_pdn_stripe -grid lane -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_connect -grid lane -layers {M1 M2}
 add_pdn_connect -grid lane -layers {M2 M5}

@@ -21,8 +21,7 @@ export CTS_BUF_DISTANCE = 60
 export ADDITIONAL_GDS = $(DCMP_LANE_GDS)
 
 # Global routing: a tenth of each layer reserved, and M7 over the lanes.
-# Timing is repaired on the routed and extracted top in the ECO stage and
-# not after global routing, where setup repair stayed at -25.7 ps on the
-# lane scan-out paths for 35 minutes (1,880 endpoints).
+# Timing is repaired after it, so that the ECO stage finds little to do: any
+# change there routes the whole top again, which takes as long as its first
+# detailed routing.
 export PRE_GLOBAL_ROUTE_TCL = $(DCMP_SCRIPTS)/top_global_route.tcl
-export SKIP_INCREMENTAL_REPAIR = 1

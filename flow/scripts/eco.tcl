@@ -80,17 +80,22 @@ foreach inst [$block getInsts] {
 # Detailed routing in a new session routes every net that has a guide, over
 # any wires the net already has: with only the touched nets' wires removed,
 # the first trial on the lane had 1.2 million violations in its first
-# iteration. So every signal wire is removed and the nets are routed again
-# from the guides, which global routing keeps for the untouched nets.
+# iteration, and with the untouched nets' guides cleared as well, 0.47
+# million a third of the way through it. So every signal wire is removed and
+# the nets are routed again from the guides, which global routing keeps for
+# the untouched nets. With nothing changed the routing stays as it is,
+# because at the top a second detailed routing takes as long as the first.
 set rerouted 0
-foreach net [$block getNets] {
-  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
-    continue
-  }
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-    incr rerouted
+if {$changed > 0} {
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr rerouted
+    }
   }
 }
 set line "changed or new instances $changed, nets routed again $rerouted"
@@ -98,8 +103,10 @@ puts $line
 puts $eco_report $line
 
 global_route -end_incremental
-detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt \
-  -droute_end_iter 64 -verbose 1
+if {$changed > 0} {
+  detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt \
+    -droute_end_iter 64 -verbose 1
+}
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement

@@ -800,9 +800,13 @@ The lane's tree has five levels. At the top the clock enters on the west edge
 and the tree spans the whole die, so buffers are placed every 60 um along its
 wires. Each lane's clock pin sits behind its clock gate in the spine, and the
 lane's view gives the insertion delay behind that pin (144 to 197 ps at SS on
-the routed lane), which the builder treats as a macro's. Port registers are
-then within the sign-off skew window at both levels, and hold is repaired
-after the tree with a margin of 15 ps.
+the routed lane), which the builder treats as a macro's. Hold is repaired after the tree with
+a margin of 15 ps. The lane's port registers are within the sign-off skew
+window (53 ps about their mean), but the top's are not yet. The tree places
+no buffer over a lane, so the clusters in the north strip are fed over
+long wires from branches in the spine, and the write data registers there
+arrive between 776 and 952 ps at SS (run top-route-3). The strips need a
+branch of their own.
 
 Routing and hand-off
 ~~~~~~~~~~~~~~~~~~~~

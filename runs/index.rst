@@ -18,8 +18,9 @@ lane to GDS and sign-off), top-route-1 (the top to its clock tree, and a
 global route that did not remove its overflow), lane-eco-1 and lane-eco-2
 (the ECO stage on the routed lane) and lane-route-3 (the lane after the ECO,
 signed off). Then came lane-route-4 (the ECO stage writing its database
-first) and top-route-2 (the top's global route once the router was given M7
-over the lanes). Records of each are in this folder under the run's name
+first), top-route-2 (the top's global route once the router was given M7
+over the lanes), top-route-3 (the top's detailed routing, stopped short of
+its end) and lane-route-5 (the lane with a denser grid). Records of each are in this folder under the run's name
 (``lane-eco.rst`` holds both ECO runs). Sign-off figures name the check that
 gave them; the others are the flow's own.
 
@@ -270,6 +271,16 @@ top-place-7   commit b0cf647, the write master's lookup moved to the push
      - -50.9 (flow, after the tree)
      - 0
      - n/a
+     - 574.56 x 286.74
+     - n/a
+   * - top-route-3
+     - top
+     - detailed route stopped by the out-of-memory killer in its 13th iteration
+     - -10.6 (placement parasitics, after global route)
+     - -27.8
+     - -68.1 (placement parasitics, FF)
+     - 0
+     - 67 (router, 12th iteration)
      - 574.56 x 286.74
      - n/a
 

@@ -38,10 +38,23 @@ The first full pass from a clean build (`make signoff`) ran on the frozen RTL.
   because the global router gave M7 no capacity over the lanes. With the
   lanes read as plain cells while it routes, the top's global route has no
   overflow on any layer at 21.8% usage (top-route-2), so review finding DR-4
-  is met at global route (congestion map `runs/dcmp_congestion.png`). Detailed routing, the ECO stage, GDS and the top's
-  sign-off run have not been done yet, so the own checks that read the top's
-  final netlist (power-off proof, flat timing, targets, the top's scan
-  chains) did not run.
+  is met at global route (congestion map `runs/dcmp_congestion.png`).
+- The top's detailed routing came down from 57,237 violations to 67 in
+  twelve iterations and about four hours, and was then stopped by the
+  machine running out of memory, because the lane's routing ran beside it
+  (top-route-3). The top has no GDS and no sign-off run yet, so the own
+  checks that read the top's final netlist (power-off proof, flat timing,
+  targets, the top's scan chains) did not run.
+- The lane's VDDL drop was traced to a row beside the line SRAM whose first
+  via to the grid lay 4.7 um in. With M5 straps every 2.7 um the drop
+  analysis of the routed lane gives 0.20% (an estimate on the old
+  placement), and the lane is being rebuilt with that grid (lane-route-5).
+- For the top's next run, clamps are moved to their lane pins after global
+  placement, timing is repaired after global routing, and the ECO stage
+  leaves the routing alone when it changes nothing. The top's port
+  registers in the north strip are clocked up to 176 ps apart, beyond the
+  sign-off window of 53 ps, and need a branch of the clock tree of their own
+  (top-route-3).
 
 The design is not signed off. `signoff/pending` lists every known miss.
 

@@ -38,6 +38,7 @@ top-place-5   the working tree of the second pipelining round before it was
 top-place-6   commit 9887052 (second pipelining round), the netlist of
               top-place-5
 top-place-7   commit b0cf647, the write master's lookup moved to the push
+top-place-9   commit b0cf647, the RTL of top-place-7 (and of top-place-8)
 ============  ===============================================================
 
 .. list-table::
@@ -272,6 +273,16 @@ top-place-7   commit b0cf647, the write master's lookup moved to the push
      - 0
      - n/a
      - 574.56 x 286.74
+     - n/a
+   * - top-place-9
+     - top
+     - placed with the clamps moved to their lane pins, all checks passed (hook taken out)
+     - -317.7
+     - -85,949
+     - -0.8
+     - n/a
+     - n/a
+     - 574.56 x 287.28
      - n/a
    * - top-route-3
      - top

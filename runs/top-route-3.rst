@@ -51,12 +51,12 @@ on the routed lane (5_3_fillcell.odb, three threads) tried to route only the
 nets that an ECO touches. Hold repair with a 15 ps margin added 165
 buffers, which touched 592 nets, and those nets lost their wires.
 
-==========================================  ===============================
-trial                                       first iteration
-==========================================  ===============================
-other nets keep their wires and guides      1,224,806 violations (35 min)
-other nets keep their wires, guides cleared 473,666 violations at 30%
-==========================================  ===============================
+============================================  ===============================
+trial                                         first iteration
+============================================  ===============================
+other nets keep their wires and guides        1,224,806 violations (35 min)
+other nets keep their wires, guides cleared   473,666 violations at 30%
+============================================  ===============================
 
 With the guides cleared the router read 4,210 guides instead of 304,471,
 but it still took the wires it had no guide for as violations. Neither
@@ -73,11 +73,29 @@ Of the top's 2,288 lane clamps on the 5_1_grt database, the median lies
 than 50 um and 39 more than 100 um away, up to 287.9 um
 (``g_boundary[3].u_iso.u_clamp.u_and[285]``). The lane output ahead of a
 clamp is kept from repair, so all of that wire hangs on the lane's output
-pin. The new hook after global placement (``flow/scripts/top_clamps.tcl``)
-moves each clamp more than 20 um from its pin to the pin, just off the lane
-edge. Tried on the top's 3_3_place_gp database with detailed placement
-after it (scratch), it moved 534 clamps and left the median at 4.1 um, the
-90th percentile at 17.3 um and the longest at 20.1 um.
+pin.
+
+A hook after global placement then moved each clamp more than 20 um from
+its pin to the pin, just off the lane edge. On the old 3_3_place_gp database
+with detailed placement after it (scratch) it moved 534 clamps and left the
+median at 4.1 um and the longest at 20.1 um. In a placement by ``make``
+against the lane of lane-route-5 (top-place-9) it moved 363 clamps, and
+every check of ``make top-check`` passed, but setup in ``func`` fell from
+-11.5 ps (top-place-8) to -317.7 ps, with a TNS of -85,949 ps. All 25
+reported misses start at the isolation enable ``u_pwr.pass``, which drives
+every clamp: with the clamps strung along the lane edges its tree grew,
+and a clamp at lane 7's pin sends ``scan_out[14]`` across the die through
+six buffers (577 ps from the clamp to the port)::
+
+   u_pwr.pass$_SDFF_PN0_ -> scan_out[14]   -317.65
+   u_pwr.pass$_SDFF_PN0_ -> scan_out[15]   -296.63
+   u_pwr.pass$_SDFF_PN0_ -> u_line_arb/g_col[3].u_col.g_lane[0].g_queue.u_queue/mem[0][326]$_DFF_P_   -188.52
+
+``lanes_off`` read -6.7 ps and ``shift`` +4,248.7 ps, and hold -0.8 ps at FF.
+The hook was taken out again. Clamps at their pins need the isolation
+enable to be timed as what it is, a level that the power sequencer holds
+for many cycles around any traffic, which calls for a multicycle path with
+its proof, or a copy of the enable register beside each lane.
 
 Port registers clocked late
 ---------------------------

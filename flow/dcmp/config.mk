@@ -47,10 +47,9 @@ export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export PDN_TCL = $(DCMP_SCRIPTS)/top_pdn.tcl
 
-# Scan: three chains on clk, one on cfg_clk. The hook after global placement
-# first moves the lane clamps to their lane pins.
+# Scan: three chains on clk, one on cfg_clk
 export SCAN_CHAINS = clk:16 clk:17 clk:18 cfg_clk:19
-export POST_GLOBAL_PLACE_TCL = $(DCMP_SCRIPTS)/top_clamps.tcl
+export POST_GLOBAL_PLACE_TCL = $(DCMP_SCRIPTS)/scan_stitch.tcl
 
 # Placement
 export PLACE_DENSITY = 0.60

@@ -49,12 +49,13 @@ The first full pass from a clean build (`make signoff`) ran on the frozen RTL.
   via to the grid lay 4.7 um in. With M5 straps every 2.7 um the drop
   analysis of the routed lane gives 0.20% (an estimate on the old
   placement), and the lane is being rebuilt with that grid (lane-route-5).
-- For the top's next run, clamps are moved to their lane pins after global
-  placement, timing is repaired after global routing, and the ECO stage
-  leaves the routing alone when it changes nothing. The top's port
-  registers in the north strip are clocked up to 176 ps apart, beyond the
-  sign-off window of 53 ps, and need a branch of the clock tree of their own
-  (top-route-3).
+- For the top's next run, timing is repaired after global routing again,
+  and the ECO stage leaves the routing alone when it changes nothing. Moving
+  the lane clamps to their lane pins was tried and taken out, because the
+  isolation enable's paths then missed setup by 317.7 ps (top-place-9). The
+  top's port registers in the north strip are clocked up to 176 ps apart,
+  beyond the sign-off window of 53 ps, and need a branch of the clock tree
+  of their own (top-route-3).
 
 The design is not signed off. `signoff/pending` lists every known miss.
 

@@ -818,6 +818,14 @@ take M5 and M6, overflowed by one to three tracks after timing repair at a
 quarter and at a fifth (run lane-route-1). After detailed routing the flow
 repairs antennas, fills and writes the GDS.
 
+An ECO stage follows detailed routing at both levels. It extracts the routed
+wires, repairs slew, setup with a 10 ps margin and hold with a 5 ps margin,
+and routes every signal net again if it changed anything, because in a new
+session the router does not keep the wires of the untouched nets (run
+top-route-3). At the top that second routing takes as long as the
+first, about four hours, so the top also repairs timing after global
+routing and leaves the ECO little to do.
+
 The lane's hand-off views are written from the routed lane with its extracted
 parasitics and propagated clock: a Liberty view at each corner (slow, fast and
 typical), each in a session of its own because with several corners loaded

@@ -274,6 +274,16 @@ top-place-9   commit b0cf647, the RTL of top-place-7 (and of top-place-8)
      - n/a
      - 574.56 x 286.74
      - n/a
+   * - lane-route-5
+     - lane
+     - M5 straps every 2.7 um, routed (0 violations), ECO in progress
+     - -54.9 (OpenRCX, before the ECO)
+     - -2,139.1
+     - +10.9 (OpenRCX)
+     - 0
+     - 0 (router)
+     - 133.06 x 118.80
+     - 54.0% (placed)
    * - top-place-9
      - top
      - placed with the clamps moved to their lane pins, all checks passed (hook taken out)

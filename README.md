@@ -48,7 +48,8 @@ The first full pass from a clean build (`make signoff`) ran on the frozen RTL.
 - The lane's VDDL drop was traced to a row beside the line SRAM whose first
   via to the grid lay 4.7 um in. With M5 straps every 2.7 um the drop
   analysis of the routed lane gives 0.20% (an estimate on the old
-  placement), and the lane is being rebuilt with that grid (lane-route-5).
+  placement). The lane was placed and routed again with that grid
+  (lane-route-5), and its ECO stage was still running at this landing.
 - For the top's next run, timing is repaired after global routing again,
   and the ECO stage leaves the routing alone when it changes nothing. Moving
   the lane clamps to their lane pins was tried and taken out, because the
@@ -77,7 +78,7 @@ on the routed level.
 | lane setup, signed off | at least 0 | func +1.1 ps SS, +96.3 ps TT, +144.3 ps FF; shift +8,934 ps SS (before the ECO: -22.0 ps SS, 38 endpoints from `rst_n`) | lane-route-4 (lane-route-2) |
 | lane hold, signed off | at least 0 | +33.6 ps SS, +20.0 ps TT, +8.3 ps FF | lane-route-4 |
 | lane slew | at most 0.32 ns | 0.305 ns at FF, none over (before the ECO: 0.343 ns at SS, 43 pins over) | lane-route-4 (lane-route-2) |
-| lane static IR drop | 0.4% on each rail | VDDL 0.450%, VSS 0.361% | lane-route-4 |
+| lane static IR drop | 0.4% on each rail | VDDL 0.450%, VSS 0.361% (with M5 straps every 2.7 um, an estimate of 0.20% on VDDL from the routed lane with its grid rebuilt) | lane-route-4 (lane-route-5) |
 | lane DRC and LVS | clean | routing rules, DRC and LVS pass after the ECO | lane-route-4 |
 | lane power on the workload | | 24.01 mW at TT, SRAMs 11.11 mW | lane-route-2 |
 | lane rtl and equivalence | proved | rtl passed (four arrays listed as moved, 62 CRC points on random cycles), equiv passed | lane-route-2 |

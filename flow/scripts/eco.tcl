@@ -77,6 +77,11 @@ foreach inst [$block getInsts] {
   }
 }
 
+# Global routing takes up the changed nets before any wire is removed. Run
+# after the removal, on the lane of lane-route-5, its maze routing went on
+# for over 90 minutes on one thread, where lane-route-4's took minutes.
+global_route -end_incremental
+
 # Detailed routing in a new session routes every net that has a guide, over
 # any wires the net already has: with only the touched nets' wires removed,
 # the first trial on the lane had 1.2 million violations in its first
@@ -102,7 +107,6 @@ set line "changed or new instances $changed, nets routed again $rerouted"
 puts $line
 puts $eco_report $line
 
-global_route -end_incremental
 if {$changed > 0} {
   detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt \
     -droute_end_iter 64 -verbose 1

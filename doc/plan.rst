@@ -710,7 +710,10 @@ on M7. M8 and M9 carry only power. Each lane's grid has M1 and M2 rails, M5
 and M6 straps (with VDDL straps over its SRAMs) and its supply pins on M6. The
 top adds M7 straps and an M8 and M9 mesh to the bumps. The SRAMs block M1 to
 M4, and the VDDL straps over them take M5 and M6 tracks that the lane's
-routing needs in the same place.
+routing needs in the same place. The lane's M5 straps stand every 2.7 um,
+because at 5.4 um a row beside the line SRAM reached its first via 4.7 um in
+and dropped 0.450% of VDDL, against 0.252% now (runs lane-route-4 and
+lane-route-5).
 
 Supply enters from 50 um bumps, each rail with a separate array at a 50 um
 pitch. VSS covers the whole block. VDD sits over the spine and VDDL over the

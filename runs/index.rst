@@ -276,14 +276,14 @@ top-place-9   commit b0cf647, the RTL of top-place-7 (and of top-place-8)
      - n/a
    * - lane-route-5
      - lane
-     - M5 straps every 2.7 um, routed (0 violations), ECO in progress
-     - -54.9 (OpenRCX, before the ECO)
-     - -2,139.1
-     - +10.9 (OpenRCX)
+     - M5 straps every 2.7 um, routed, ECO, signed off (PASS)
+     - +11.7 (sign-off)
      - 0
-     - 0 (router)
+     - +9.9 (sign-off, FF)
+     - 0
+     - 0
      - 133.06 x 118.80
-     - 54.0% (placed)
+     - 55.9%
    * - top-place-9
      - top
      - placed with the clamps moved to their lane pins, all checks passed (hook taken out)

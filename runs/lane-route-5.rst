@@ -72,8 +72,51 @@ lane-route-4::
    before  setup WNS -54.9 ps, TNS -2139.1 ps, hold WNS 10.9 ps, slew violations 97, capacitance violations 0
    changed or new instances 346, nets routed again 33210
 
-When this record was written, the ECO stage had spent more than an hour on
-one thread in the global router's incremental step after the repair
-(``global_route -end_incremental``, maze routing), where lane-route-4 passed
-in minutes. The lane's final GDS, hand-off views and sign-off run are not
-in this record, so lane-route-4 stays the lane's signed-off state.
+The ECO stage then spent over 90 minutes on one thread in the global
+router's incremental step (``global_route -end_incremental``, maze routing),
+where lane-route-4's took minutes, and it was stopped. That step ran after
+every signal wire had been removed. With the incremental step moved ahead
+of the removal, the stage reached detailed routing within 7 minutes, and
+``make`` went on::
+
+   before  setup WNS -54.9 ps, TNS -2139.1 ps, hold WNS 10.9 ps, slew violations 97, capacitance violations 0
+   changed or new instances 346, nets routed again 32634
+   after   setup WNS 8.7 ps, TNS 0.0 ps, hold WNS 9.9 ps, slew violations 0, capacitance violations 0
+
+The router took 16,741 violations in its first iteration down to 0 in about
+66 minutes, with its last two violations taking from the 8th iteration to
+the 34th.
+
+Sign-off
+--------
+
+``signoff run signoff/dcmp_lane.toml --record -j 10`` passed every check
+but one: the pending row for VDDL drop now had nothing under it::
+
+   {'name': 'drop/VDDL', 'status': 'pass', 'text': '0.25157 % (at most 0.4), 1.76 mV at clkbuf_5_20__f_clk (76.518, 10.53)'}
+   {'name': 'drop/VSS', 'status': 'pass', 'text': '0.20357 % (at most 0.4), 1.43 mV at clkbuf_4_10_0_clk (76.626, 10.26)'}
+   {'name': 'pending/drop/VDDL', 'status': 'fail', 'text': 'nothing fails under the pending row dcmp_lane:ir:drop/VDDL: remove the row'}
+
+The row was taken out of ``signoff/pending``, and the whole run again
+(``-j 10``, 15 minutes) gave::
+
+   SIGNOFF PASS dcmp_lane: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+
+=========================  ==============  ==============
+figure                     lane-route-4    lane-route-5
+=========================  ==============  ==============
+VDDL drop                  0.450%          0.252%
+VSS drop                   0.361%          0.204%
+setup, func, SS            +1.1 ps         +11.7 ps
+setup, func, TT / FF       +96.3 / +144.3  +112.7 / +147.0
+setup, shift, SS           +8,934 ps       +8,945 ps
+hold, SS / TT / FF         +33.6 / +20.0   +36.6 / +21.9
+                           / +8.3 ps       / +9.9 ps
+power at TT                24.01 mW        24.10 mW
+cell area                  4,066.4 um2     4,067.4 um2
+utilization                55.9%           55.9%
+wire length                206,119 um      208,792 um
+=========================  ==============  ==============
+
+The lane's hand-off views were written by ``make`` from this lane. The top
+has not yet been built against them.

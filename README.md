@@ -46,10 +46,9 @@ The first full pass from a clean build (`make signoff`) ran on the frozen RTL.
   checks that read the top's final netlist (power-off proof, flat timing,
   targets, the top's scan chains) did not run.
 - The lane's VDDL drop was traced to a row beside the line SRAM whose first
-  via to the grid lay 4.7 um in. With M5 straps every 2.7 um the drop
-  analysis of the routed lane gives 0.20% (an estimate on the old
-  placement). The lane was placed and routed again with that grid
-  (lane-route-5), and its ECO stage was still running at this landing.
+  via to the grid lay 4.7 um in. With M5 straps every 2.7 um the lane was
+  rebuilt by `make` and its sign-off run gave SIGNOFF PASS: VDDL drop 0.252%,
+  VSS 0.204%, setup +11.7 ps at SS and hold +9.9 ps at FF (lane-route-5).
 - For the top's next run, timing is repaired after global routing again,
   and the ECO stage leaves the routing alone when it changes nothing. Moving
   the lane clamps to their lane pins was tried and taken out, because the
@@ -75,11 +74,11 @@ on the routed level.
 | line and branch coverage | 90% | 100% and 100%, both levels | CI, lane-route-2 |
 | mutants caught, all and control | 26 of 30, 14 of 20 | lane 90% and 90% | lane-route-2 |
 | retire window model checks | no error | no error, 1,220,056 and 38,852 states | `make model` |
-| lane setup, signed off | at least 0 | func +1.1 ps SS, +96.3 ps TT, +144.3 ps FF; shift +8,934 ps SS (before the ECO: -22.0 ps SS, 38 endpoints from `rst_n`) | lane-route-4 (lane-route-2) |
-| lane hold, signed off | at least 0 | +33.6 ps SS, +20.0 ps TT, +8.3 ps FF | lane-route-4 |
+| lane setup, signed off | at least 0 | func +11.7 ps SS, +112.7 ps TT, +147.0 ps FF; shift +8,945 ps SS (before the ECO: -54.9 ps SS in OpenRCX) | lane-route-5 |
+| lane hold, signed off | at least 0 | +36.6 ps SS, +21.9 ps TT, +9.9 ps FF | lane-route-5 |
 | lane slew | at most 0.32 ns | 0.305 ns at FF, none over (before the ECO: 0.343 ns at SS, 43 pins over) | lane-route-4 (lane-route-2) |
-| lane static IR drop | 0.4% on each rail | VDDL 0.450%, VSS 0.361% (with M5 straps every 2.7 um, an estimate of 0.20% on VDDL from the routed lane with its grid rebuilt) | lane-route-4 (lane-route-5) |
-| lane DRC and LVS | clean | routing rules, DRC and LVS pass after the ECO | lane-route-4 |
+| lane static IR drop | 0.4% on each rail | VDDL 0.252%, VSS 0.204% (0.450% and 0.361% with M5 straps every 5.4 um) | lane-route-5 (lane-route-4) |
+| lane DRC and LVS | clean | routing rules, DRC and LVS pass after the ECO | lane-route-5 |
 | lane power on the workload | | 24.01 mW at TT, SRAMs 11.11 mW | lane-route-2 |
 | lane rtl and equivalence | proved | rtl passed (four arrays listed as moved, 62 CRC points on random cycles), equiv passed | lane-route-2 |
 | lane scan chains, routed netlist | all shift | 2 of 2 (1,715 flops each) | `make check-scan-lane` |
@@ -92,7 +91,7 @@ on the routed level.
 | channels between lanes | at most 12 um | 10 um | floorplan check |
 | cells, lane (estimate 23,000) | | 32,582 synthesized, 32,543 routed | lane-route-2 |
 | cells, top (estimate 18,000) | at most 54,000 synthesized | 93,478 synthesized, 86,302 placed | top-route-1 |
-| sign-off at both levels, all modes | SIGNOFF PASS | lane OPEN (26 passed, ir open); top not routed | lane-route-4 |
+| sign-off at both levels, all modes | SIGNOFF PASS | lane PASS (28 passed); top not routed | lane-route-5 |
 | static IR drop at the top, VDD, VDDL, VSS | at most 3% at 1.25 times peak | not run: the top is not routed | |
 | power-off proof, flat timing, targets | pass | not run on final netlists: the top is not routed | |
 

@@ -821,13 +821,17 @@ take M5 and M6, overflowed by one to three tracks after timing repair at a
 quarter and at a fifth (run lane-route-1). After detailed routing the flow
 repairs antennas, fills and writes the GDS.
 
-An ECO stage follows detailed routing at both levels. It extracts the routed
-wires, repairs slew, setup with a 10 ps margin and hold with a 5 ps margin,
-and routes every signal net again if it changed anything, because in a new
-session the router does not keep the wires of the untouched nets (run
-top-route-3). At the top that second routing takes as long as the
-first, about four hours, so the top also repairs timing after global
-routing and leaves the ECO little to do.
+An ECO stage follows detailed routing at both levels. At the lane it
+extracts the routed wires, repairs slew, setup with a 10 ps margin and hold
+with a 5 ps margin, and routes every signal net again if it changed
+anything, because in a new session the router does not keep the wires of
+the untouched nets (run top-route-3). At the top that second routing takes
+as long as the first, about four hours, so for now the top's ECO stage
+passes the routed database on unchanged and sign-off reports what is left.
+The top does not repair timing after global routing either: on the tree of
+top-route-4 hold repair there stopped the run with DRT-0073 (no access
+point for a new buffer's pin), on hold misses whose cause is the clock
+arrival at the north strip's registers (see the clock tree above).
 
 The lane's hand-off views are written from the routed lane with its extracted
 parasitics and propagated clock: a Liberty view at each corner (slow, fast and

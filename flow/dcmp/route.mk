@@ -21,7 +21,10 @@ export CTS_BUF_DISTANCE = 60
 export ADDITIONAL_GDS = $(DCMP_LANE_GDS)
 
 # Global routing: a tenth of each layer reserved, and M7 over the lanes.
-# Timing is repaired after it, so that the ECO stage finds little to do: any
-# change there routes the whole top again, which takes as long as its first
-# detailed routing.
+# Timing is not repaired after it. On the tree of top-route-4 hold repair
+# there stopped the run after 30 minutes with DRT-0073 (no access point for a
+# new hold buffer's pin), on hold misses of up to -118 ps that repair after
+# the tree had left at -71 ps with 140 buffers: their cause is the clock
+# arrival at the port registers, which buffers cannot mend.
 export PRE_GLOBAL_ROUTE_TCL = $(DCMP_SCRIPTS)/top_global_route.tcl
+export SKIP_INCREMENTAL_REPAIR = 1

@@ -805,11 +805,24 @@ wires. Each lane's clock pin sits behind its clock gate in the spine, and the
 lane's view gives the insertion delay behind that pin (144 to 197 ps at SS on
 the routed lane), which the builder treats as a macro's. Hold is repaired after the tree with
 a margin of 15 ps. The lane's port registers are within the sign-off skew
-window (53 ps about their mean), but the top's are not yet. The tree places
-no buffer over a lane, so the clusters in the north strip are fed over
-long wires from branches in the spine, and the write data registers there
-arrive between 776 and 952 ps at SS (run top-route-3). The strips need a
-branch of their own.
+window (53 ps about their mean). The tree places no buffer over a lane, so
+with one tree for the whole top the clusters in the north strip were fed
+over long wires from branches in the spine, and the write data registers
+there arrived between 776 and 952 ps at SS (run top-route-3), with hold
+misses of up to -161 ps after the tree (run top-route-4).
+
+The top's registers above the north row's middle (the north strip and the
+upper halves of the channels and of the west strip) therefore get a tree of
+their own. Before the tree is built their clock pins go onto a net under a
+root buffer in the spine, at the mouth of the channel between lanes 1 and
+2, and the builder gives that net its own tree, whose branch points lie
+among those registers. After the tree the root is driven from the net of
+the main tree that brings the two trees' mean arrivals closest at the slow
+and the fast corner. In a scratch trial on the placed top of top-place-10,
+every register on ``clk`` but one arrived within 53 ps of the mean (618 to
+685 ps at SS), the 794 registers on port paths within 34 ps of their own
+mean, and hold repair after the tree met its 15 ps margin with 7,793
+buffers. The next top run is the first with this tree.
 
 Routing and hand-off
 ~~~~~~~~~~~~~~~~~~~~

@@ -6,8 +6,11 @@ include $(dir $(lastword $(MAKEFILE_LIST)))config.mk
 
 # Clock tree: wires on M5, large buffers; the lanes' clock pins carry their
 # insertion delay in the views (min and max clock tree path), which the tree
-# builder balances against
-export PRE_CTS_TCL = $(DCMP_SCRIPTS)/cts_pre.tcl
+# builder balances against. The registers above the north row's middle get
+# a tree of their own, tapped from the main tree after it is built
+# (top_clock_strip.tcl); then timing is repaired as at the lane.
+export PRE_CTS_TCL = $(DCMP_SCRIPTS)/top_cts_pre.tcl
+export POST_CTS_TCL = $(DCMP_SCRIPTS)/top_post_cts.tcl
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
 
 # Buffers every 60 um on the tree's wires. The clock enters on the west edge

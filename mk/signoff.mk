@@ -4,6 +4,10 @@
 # hide the rest (run with make -k).
 
 SIGNOFF_JOBS ?= 6
+# More arguments for both runs: SIGNOFF_ARGS=--record writes a run's figures
+# to runs/signoff.csv, which a level's first run must do and a change of
+# figures calls for
+SIGNOFF_ARGS ?=
 SIGNOFF_STATUS = $(DCMP_ROOT)/build/signoff/status
 
 # $(call record,name,command)
@@ -17,11 +21,11 @@ endef
 .PHONY: signoff signoff-lane signoff-top signoff-checks signoff-summary
 
 signoff-lane: $(FLOW_BUILD)/dcmp_lane/handoff.stamp
-	$(call record,signoff-lane,cd $(DCMP_ROOT) && signoff run signoff/dcmp_lane.toml -j $(SIGNOFF_JOBS))
+	$(call record,signoff-lane,cd $(DCMP_ROOT) && signoff run signoff/dcmp_lane.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS))
 
 # The top's check of levels reads the lane's run
 signoff-top: $(FLOW_BUILD)/dcmp/final.stamp | signoff-lane
-	$(call record,signoff-top,cd $(DCMP_ROOT) && signoff run signoff/dcmp.toml -j $(SIGNOFF_JOBS))
+	$(call record,signoff-top,cd $(DCMP_ROOT) && signoff run signoff/dcmp.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS))
 
 OWN_CHECKS = check-scan check-power-off check-reset-x check-flat-timing check-targets
 $(addprefix signoff-,$(OWN_CHECKS)): signoff-%: $(FLOW_BUILD)/dcmp/final.stamp | signoff-top

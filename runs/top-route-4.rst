@@ -1,0 +1,122 @@
+top-route-4
+===========
+
+The top of top-place-10 (netlist, placement and clock tree against the lane
+views of lane-route-5) through global and detailed routing to GDS and its
+first sign-off run, built by ``make`` at commit 7a8c11e. This is the first
+pass that the first full pass asks for, however dirty: the known misses are
+listed here and in ``signoff/pending``.
+
+Global routing with repair stopped
+----------------------------------
+
+With timing repaired after global routing (as top-route-3's record
+planned), the stage stopped after 30 minutes in hold repair::
+
+   [INFO RSZ-0046] Found 3353 endpoints with hold violations.
+           0 |       0 |       0 |            0 |    +0.0% | -118.367 | -31511.285 | u_axi_rd/desc_data[247]$_DFF_P_/D
+   [ERROR DRT-0073] No access point for hold35300/A (BUFx2_ASAP7_75t_R).
+   Command terminated by signal 6
+
+Its setup repair had ended at -19.7 ps. The hold misses come from the clock
+tree: after the tree, hold repair had left -71.0 ps (TNS -6,279.6 ps) with
+140 buffers, and the worst path shows why (fast corner, placement
+parasitics, scratch)::
+
+   Startpoint: axir_rdata[246] (input port clocked by clk)
+   Endpoint: u_axi_rd/desc_data[246]$_DFF_P_
+     472.8   input external delay (the reference register's clock arrival)
+     554.5   data arrival time
+     ...
+     502.0 ^ clkbuf_7_63_0_clk_regs/Y   (in the spine)
+     594.7 ^ wire24307/A                slew 279.9 ps, 92.7 ps of wire
+     680.0 ^ u_axi_rd/desc_data[246]$_DFF_P_/CLK
+    -139.1   slack (VIOLATED)
+
+The port registers in the north strip hang on long wires from branches in
+the spine, as in top-route-3, so their clock arrives about 200 ps after the
+mean that the port budgets count from. Buffers cannot mend that, so the
+stage now skips the repair (``SKIP_INCREMENTAL_REPAIR``) and the top's ECO
+stage passes the routed database on unchanged, because any change there
+means a second detailed routing of about four hours.
+
+Global routing without repair took 23 minutes: no overflow on any layer,
+21.96% usage, 1,303,303 um of wire.
+
+Detailed routing
+----------------
+
+Twelve threads, alone on the machine apart from scratch runs of two
+threads each. The router ran all 64 iterations, from its log::
+
+   iteration   violations   elapsed
+   0th         59,331       0:42:49
+   1st         13,523       0:47:31
+   2nd         10,996       0:31:34
+   3rd          1,297       0:18:38
+   4th            493       0:07:27
+   5th to 12th 248 to 100   2 to 3 minutes each
+   13th to 20th 69 to 17    2 to 5 minutes each
+   21st to 63rd 21 to 5     1.5 to 10 minutes each ("stubborn tiles")
+
+   [INFO DRT-0267] cpu time = 35:41:58, elapsed time = 04:59:29, memory = 19992.00 (MB), peak = 30352.77 (MB)
+
+Five violations were left, each between a top wire and a lane's abstract,
+at the west edges of lanes 1 and 5 and the north edge of lane 5::
+
+   Metal Spacing  M2  u_lane5 / u_dispatch/net20176  (155.075, 113.166)
+   Metal Spacing  M2  u_lane1 / net18268             (155.075, 202.572)
+   Short          M6  u_lane5 / net20544             (179.509, 113.984)
+   Short          M6  u_lane1 / u_axi_rd/net18204    (155.088, 208.512)
+   Short          M6  u_lane5 / net23586             (168.629, 114.560)
+
+From the first iteration on, the router spent about 2.5 of its 5 hours
+on the last 100 violations. The ECO stage passed the database on, and the
+final stage wrote the top's GDS (``6_final.gds``, with the lanes' GDS
+merged), its netlist and its parasitics. Those two stages were run by
+``make`` with the tree and routing stages held at this run's results
+(``make -o``), because commit 88bbbf7 had changed the tree's settings for
+the next run in the meantime.
+
+The clock tree for the next run
+-------------------------------
+
+Scratch trials from the same placed top (top-place-10), each through the
+tree stage with its timing repair and read with placement parasitics and
+clock wires on M5, tried a tree of its own for the registers that the tree
+of this run clocks late (``flow/scripts/top_clock_strip.tcl``). Their clock
+pins go onto a net under a root buffer in the spine at the mouth of the
+channel between lanes 1 and 2, the builder gives that net its own tree, and
+afterwards the root is driven from the net of the main tree whose arrival
+brings the two means closest (``delaynet_11_clk`` and ``delaynet_15_clk``,
+both on the builder's latency-balancing chain).
+
+==========================  ==========  ====================  =========  ==================
+registers taken             registers   clk registers at SS   outside    hold after repair
+                                        (ps)                  53 ps
+==========================  ==========  ====================  =========  ==================
+north strip alone           2,699       590 to 732, mean 625  349        -49.9 ps
+above the north row's       3,808       618 to 685, mean 642  1          +15.0 ps (margin),
+middle                                                                   7,793 buffers
+==========================  ==========  ====================  =========  ==================
+
+With the strip alone, the late ones were the upper ends of the channel
+between lanes 2 and 3 (``u_axi_wr/launch_reg``, up to 693 ps) and of the
+west strip (``u_regs``, up to 732 ps). Taking every register above the
+north row's middle brought them in. In that trial the 794 registers on
+``clk`` port paths lay at 613 to 668 ps at SS (mean 635) and 342 to 369 ps
+at FF (mean 355), within 34 and 14 ps of their mean. The flow takes this
+tree from commit 88bbbf7 on.
+
+Repair after global routing, on that tree (scratch):
+
+- The flow's repair stopped again with DRT-0073 in hold repair, after setup
+  repair had ended at -39.2 ps on scan-enable paths (the flow leaves
+  ``scan_en`` free, and sign-off holds it by case analysis).
+- Hold repair places its new buffers before it legalises them, and 79 of
+  4,531 stood over a lane in a trial that repaired hold under placement
+  parasitics. With global-routing parasitics the router then looks for pin
+  access on such a buffer and stops. Repaired that way, under placement
+  parasitics, hold came to -37.9 ps but setup fell to -125.4 ps (TNS
+  -34,611 ps) with global-routing parasitics, so that is no way out either.
+  The next run keeps the repair after the tree only.

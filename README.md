@@ -49,13 +49,19 @@ The first full pass from a clean build (`make signoff`) ran on the frozen RTL.
   via to the grid lay 4.7 um in. With M5 straps every 2.7 um the lane was
   rebuilt by `make` and its sign-off run gave SIGNOFF PASS: VDDL drop 0.252%,
   VSS 0.204%, setup +11.7 ps at SS and hold +9.9 ps at FF (lane-route-5).
-- For the top's next run, timing is repaired after global routing again,
-  and the ECO stage leaves the routing alone when it changes nothing. Moving
-  the lane clamps to their lane pins was tried and taken out, because the
-  isolation enable's paths then missed setup by 317.7 ps (top-place-9). The
-  top's port registers in the north strip are clocked up to 176 ps apart,
-  beyond the sign-off window of 53 ps, and need a branch of the clock tree
-  of their own (top-route-3).
+- The top was routed again on the tree of top-place-10 (top-route-4). Its
+  repair after global routing stopped with DRT-0073 in hold repair, on hold
+  misses at the north strip's port registers whose clock came about 200 ps
+  late, so the top now routes without that repair and its ECO stage passes
+  the routed database on (a change there means a second detailed routing of
+  about four hours).
+- For the next top run, the registers above the north row's middle get a
+  clock tree of their own, tapped from the main tree where the two mean
+  arrivals meet. In a scratch trial every register on `clk` but one arrived
+  within 53 ps of the mean, the 794 port registers within 34 ps of theirs,
+  and hold after the tree met its margin (top-route-4's record). Moving the
+  lane clamps to their lane pins was tried and taken out, because the
+  isolation enable's paths then missed setup by 317.7 ps (top-place-9).
 
 The design is not signed off. `signoff/pending` lists every known miss.
 

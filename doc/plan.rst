@@ -841,10 +841,13 @@ anything, because in a new session the router does not keep the wires of
 the untouched nets (run top-route-3). At the top that second routing takes
 as long as the first, about four hours, so for now the top's ECO stage
 passes the routed database on unchanged and sign-off reports what is left.
-The top does not repair timing after global routing either: on the tree of
-top-route-4 hold repair there stopped the run with DRT-0073 (no access
-point for a new buffer's pin), on hold misses whose cause is the clock
-arrival at the north strip's registers (see the clock tree above).
+After global routing the top repairs setup only. Hold repair there places
+its new buffers before it legalises them, some over a lane, and the router
+then stopped the stage with DRT-0073 (no access point for the buffer's pin)
+on two trees (run top-route-4); hold is repaired after the tree. Setup
+repair after global routing is needed, because the placement estimate
+after the tree missed about 200 ps on paths from the spine into the write
+queue, which sign-off measured on the routed top (run top-route-4).
 
 The lane's hand-off views are written from the routed lane with its extracted
 parasitics and propagated clock: a Liberty view at each corner (slow, fast and

@@ -119,4 +119,6 @@ Repair after global routing, on that tree (scratch):
   access on such a buffer and stops. Repaired that way, under placement
   parasitics, hold came to -37.9 ps but setup fell to -125.4 ps (TNS
   -34,611 ps) with global-routing parasitics, so that is no way out either.
-  The next run keeps the repair after the tree only.
+  The flow's repair after global routing now mends setup only
+  (``flow/scripts/top_global_route.tcl``), and hold is repaired after the
+  tree.

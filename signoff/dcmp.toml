@@ -103,3 +103,41 @@ reason = "the state register only ever holds the nine named states, and no input
 module = "dcmp_dispatch"
 text = ["held_valid_next[1] && held_entry_next[1] == done_entry[l]"]
 reason = "a lane ends its chunks in the order it took them, flushed ones included, so every done matches the older chunk that the lane holds"
+
+# Clock-domain crossings, as the specification's Crossings section gives
+# them (the register handshakes and the power request) and its Resets
+# section (asynchronous assertion, synchronised release)
+[[crossing]]
+scheme = "synchroniser"
+from = ["pwr_off_req"]
+to = ["u_pwr.u_request.meta"]
+reason = "the power controller's request is asynchronous to both clocks and enters a two-flop synchroniser in the clk domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.ctrl_echo", "u_regs.ctrl_toggle", "u_regs.status_echo", "u_regs.status_toggle"]
+reason = "request and acknowledge of the two four-phase register handshakes, each through a two-flop synchroniser"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_rst_sync.meta", "u_rst_sync.rst_n"]
+reason = "rst_n is asserted asynchronously and released through the clk reset synchroniser"
+
+[[crossing]]
+scheme = "reset"
+from = ["cfg_rst_n"]
+to = ["u_cfg_rst_sync.meta", "u_cfg_rst_sync.rst_n"]
+reason = "cfg_rst_n is asserted asynchronously and released through the cfg_clk reset synchroniser"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.ctrl_hold"]
+to = ["u_regs.ctrl_enable", "u_regs.ctrl_lane_mask"]
+reason = "CTRL is held on the cfg_clk side while the request is high, and the clk side loads it only when its synchronised request differs from its acknowledge"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.status_hold"]
+to = ["u_regs.cfg_beats", "u_regs.cfg_chunks", "u_regs.cfg_errors", "u_regs.cfg_lanes_status", "u_regs.cfg_requests", "u_regs.cfg_window"]
+reason = "the status words are held on the clk side while the request is high, and the cfg_clk side loads them only when its synchronised request differs from its acknowledge"

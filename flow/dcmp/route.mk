@@ -24,10 +24,5 @@ export CTS_BUF_DISTANCE = 60
 export ADDITIONAL_GDS = $(DCMP_LANE_GDS)
 
 # Global routing: a tenth of each layer reserved, and M7 over the lanes.
-# Timing is not repaired after it. On the tree of top-route-4 hold repair
-# there stopped the run after 30 minutes with DRT-0073 (no access point for a
-# new hold buffer's pin), on hold misses of up to -118 ps that repair after
-# the tree had left at -71 ps with 140 buffers: their cause is the clock
-# arrival at the port registers, which buffers cannot mend.
+# Setup is repaired after it, and hold is not (top_global_route.tcl).
 export PRE_GLOBAL_ROUTE_TCL = $(DCMP_SCRIPTS)/top_global_route.tcl
-export SKIP_INCREMENTAL_REPAIR = 1

@@ -42,3 +42,18 @@ if {[info commands ::dcmp_global_route] eq ""} {
     return -options $options $result
   }
 }
+
+# Repair after global routing mends setup only. Hold repair places its new
+# buffers before it legalises them, some over a lane, and with global-routing
+# parasitics the router then looks for pin access on such a buffer: the
+# stage stopped with DRT-0073 on two trees (run top-route-4). Hold is
+# repaired after the tree, with its margin. Setup needs this repair: the
+# placement estimate after the tree missed about 200 ps on paths from the
+# spine into the write queue that sign-off measured on the routed top
+# (u_axi_wr/u_queue/mem[2][284], -200.0 ps at SS in top-route-4).
+if {[info commands ::dcmp_repair_timing_helper] eq "" && [info commands ::repair_timing_helper] ne ""} {
+  rename ::repair_timing_helper ::dcmp_repair_timing_helper
+  proc ::repair_timing_helper {args} {
+    ::dcmp_repair_timing_helper -setup {*}$args
+  }
+}

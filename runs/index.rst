@@ -20,7 +20,9 @@ global route that did not remove its overflow), lane-eco-1 and lane-eco-2
 signed off). Then came lane-route-4 (the ECO stage writing its database
 first), top-route-2 (the top's global route once the router was given M7
 over the lanes), top-route-3 (the top's detailed routing, stopped short of
-its end) and lane-route-5 (the lane with a denser grid). Records of each are in this folder under the run's name
+its end), lane-route-5 (the lane with a denser grid) and top-route-4 (the
+top to GDS, hand-off and its first sign-off run). Records of each are in
+this folder under the run's name
 (``lane-eco.rst`` holds both ECO runs). Sign-off figures name the check that
 gave them; the others are the flow's own.
 
@@ -303,6 +305,16 @@ top-place-9   commit b0cf647, the RTL of top-place-7 (and of top-place-8)
      - 0
      - 67 (router, 12th iteration)
      - 574.56 x 286.74
+     - n/a
+   * - top-route-4
+     - top
+     - routed to GDS, signed off with misses
+     - -200.0 (sign-off, func SS)
+     - -116,287.5 (flat timing, func SS)
+     - -100.0 (sign-off, FF)
+     - 0
+     - 5 (router, 63rd iteration)
+     - 574.56 x 287.28
      - n/a
 
 CI flow steps

@@ -122,3 +122,60 @@ Repair after global routing, on that tree (scratch):
   The flow's repair after global routing now mends setup only
   (``flow/scripts/top_global_route.tcl``), and hold is repaired after the
   tree.
+
+Sign-off
+--------
+
+``make signoff-top`` with ``SIGNOFF_ARGS=--record`` (the top's first run,
+which writes its row in ``runs/signoff.csv``), after ``make signoff-lane``
+had given SIGNOFF PASS dcmp_lane again (28 passed) in the same session.
+The checks as they completed::
+
+   PASS  lock, placement, design, bench, coverage, equiv, grid, macros,
+         gatesim, power, parasitics, corners, mutants, lvs, exceptions,
+         constrained, sdc, rtl
+   OPEN  size         78,722 cells against 54,000 (pending)
+   FAIL  structure    28 constant output bits and 99 unread input bits not
+                      listed under [[allow]]
+   FAIL  crossings    126 crossings with no [[crossing]] entry
+   FAIL  electrical   436 pins over the slew limit at SS, worst 0.889 ns at
+                      g_boundary[3].u_iso.u_clamp.u_and[2]/A
+   FAIL  slack        setup func SS -199.95 ps (u_line_arb/west_valid to
+                      u_axi_wr/u_queue/mem[2][284], 2,704 of 36,839
+                      endpoints); output setup func SS -157.4 ps (u_lane3
+                      scan_out[1] to scan_out[7]); hold -47.6 ps SS,
+                      -79.4 ps TT, -100.0 ps FF (axir_rdata[247] to
+                      u_axi_rd/desc_data[247])
+   FAIL  clocks       port skew 120.3 ps at SS against 53.3 (339 of 793 port
+                      registers over); clock slew 129.8 ps at TT against 60
+                      on 3 pins
+   FAIL  ir           VDD 2.60%, VSS 2.21% against 2%; VDDL passes
+
+The setup miss is the repair that the flow did not do: with global-routing
+parasitics the same path read -221.8 ps on the next run's tree (scratch),
+and only -3.5 ps with placement parasitics after the tree. The hold misses
+and the port skew are the clock arrival at the north strip's registers,
+which the next tree mends. The crossings are now listed in
+``signoff/dcmp.toml`` with the specification's reasons (the register
+handshakes, the power request and both resets).
+
+The project's own checks on the final netlists, run by their ``make
+signoff-check-*`` targets:
+
+=====================  ======  ==============================================
+check                  status  result
+=====================  ======  ==============================================
+check-flat-timing      fail    the timing misses: func SS setup -199.9 ps
+                               (2,694 endpoints), func FF hold -117.5 ps
+                               (1,295), lanes_off FF hold -100.0 ps, shift
+                               setup +2,957 ps SS; 20 and 22 minutes a corner
+check-power-off        pass    every lane-to-top net through a clamp; no top
+                               output or always-on flop unknown while the
+                               lanes are off
+check-reset-x          pass    no control output unknown after reset
+check-scan             pass    lane and top chains shift
+=====================  ======  ==============================================
+
+``make handoff`` wrote the hand-off views from this run: the top's GDS,
+netlist, abstract and Liberty at each corner, the lane's views, the
+sign-off SPEF of both levels at SS, TT and FF, the SDC and the UPF.

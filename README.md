@@ -49,12 +49,17 @@ The first full pass from a clean build (`make signoff`) ran on the frozen RTL.
   via to the grid lay 4.7 um in. With M5 straps every 2.7 um the lane was
   rebuilt by `make` and its sign-off run gave SIGNOFF PASS: VDDL drop 0.252%,
   VSS 0.204%, setup +11.7 ps at SS and hold +9.9 ps at FF (lane-route-5).
-- The top was routed again on the tree of top-place-10 (top-route-4). Its
-  repair after global routing stopped with DRT-0073 in hold repair, on hold
-  misses at the north strip's port registers whose clock came about 200 ps
-  late, so the top now routes without that repair and its ECO stage passes
-  the routed database on (a change there means a second detailed routing of
-  about four hours).
+- The top reached GDS (top-route-4): detailed routing ran its 64
+  iterations in five hours and left five violations against lane abstracts,
+  and `make handoff` wrote the hand-off views of both levels. Its first
+  sign-off run passed 18 checks, LVS, equivalence, rtl, gatesim, power and
+  coverage among them, and failed on setup (-200.0 ps at SS), hold
+  (-100.0 ps at FF), port skew (120.3 ps against 53.3), slew at the lane
+  clamps, IR drop (VDD 2.60% and VSS 2.21% against 2%), unlisted crossings
+  and unlisted constant outputs and unread inputs. Its repair after global
+  routing had stopped with DRT-0073 in hold repair, so this run went
+  without it, and its ECO stage passes the routed database on (a change
+  there means a second detailed routing of about four hours).
 - For the next top run, the registers above the north row's middle get a
   clock tree of their own, tapped from the main tree where the two mean
   arrivals meet. In a scratch trial every register on `clk` but one arrived
@@ -91,15 +96,18 @@ on the routed level.
 | top placed setup at SS | no worse than -53 ps | func -11.5 ps, lanes_off -11.5 ps, shift +4,247 ps | top-place-8 |
 | top setup and hold after the tree | | setup +0.9 ps, hold -50.9 ps after repair (flow's estimate) | top-route-1 |
 | top global route overflow (DR-4) | none | none on any layer, 21.8% usage | top-route-2 |
+| top setup and hold, signed off | at least 0 | setup -200.0 ps SS (func, lanes_off), output setup -157.4 ps; hold -47.6 ps SS, -79.4 ps TT, -100.0 ps FF | top-route-4 |
+| top port-register skew | at most 53.3 ps | 120.3 ps at SS (339 of 793 over) | top-route-4 |
+| top DRC and LVS | clean | LVS passes; router left 5 violations against lane abstracts | top-route-4 |
 | lane utilization | 54% | 55.9% routed | lane-route-2 |
 | SLVT share | at most 35% | lane 23.1%, top 22.4% | lane-place-6, top-place-7 |
 | outline | 2:1 | 574.56 x 287.28 um | top-route-1 |
 | channels between lanes | at most 12 um | 10 um | floorplan check |
 | cells, lane (estimate 23,000) | | 32,582 synthesized, 32,543 routed | lane-route-2 |
 | cells, top (estimate 18,000) | at most 54,000 synthesized | 93,478 synthesized, 86,302 placed | top-route-1 |
-| sign-off at both levels, all modes | SIGNOFF PASS | lane PASS (28 passed); top not routed | lane-route-5 |
-| static IR drop at the top, VDD, VDDL, VSS | at most 3% at 1.25 times peak | not run: the top is not routed | |
-| power-off proof, flat timing, targets | pass | not run on final netlists: the top is not routed | |
+| sign-off at both levels, all modes | SIGNOFF PASS | lane PASS (28 passed, again in top-route-4's session); top FAIL, see its record | lane-route-5, top-route-4 |
+| static IR drop at the top, VDD, VDDL, VSS | at most 3% at 1.25 times peak, of which 2% at the top (sign-off's limit) | VDD 2.60%, VSS 2.21%, VDDL within | top-route-4 |
+| power-off proof, reset, scan, flat timing on final netlists | pass | power-off, reset and scan pass; flat timing fails on the top's misses (func SS setup -199.9 ps, func FF hold -117.5 ps) | top-route-4 |
 
 `NUM_LANES` is 8. The first synthesis of each level gave the lane 23,386 cells
 and the top 61,245 (Yosys with ABC). Taking out waste brought the top to

@@ -121,7 +121,11 @@ Repair after global routing, on that tree (scratch):
   -34,611 ps) with global-routing parasitics, so that is no way out either.
   The flow's repair after global routing now mends setup only
   (``flow/scripts/top_global_route.tcl``), and hold is repaired after the
-  tree.
+  tree. On that tree in scratch, the stage so ran through in 61 minutes
+  without a crash: setup came from -165.0 ps to -39.2 ps, the rest on
+  scan-enable paths (542 endpoints), and hold read -73.5 ps with
+  global-routing parasitics, on a shift path into ``u_window/dst[360]``
+  (SI), where the estimate after the tree had met its 15 ps margin.
 
 Sign-off
 --------
@@ -150,6 +154,17 @@ The checks as they completed::
                       registers over); clock slew 129.8 ps at TT against 60
                       on 3 pins
    FAIL  ir           VDD 2.60%, VSS 2.21% against 2%; VDDL passes
+   FAIL  routing      the router's five violations against lane abstracts
+   PASS  drc          on 337 of the die's 1,682 windows; 422,615 markers in
+                      19 rules that stock blocks break too, not judged
+   PASS  levels, goals
+   N/A   record       18 figures written to runs/signoff.csv (first run)
+
+   SIGNOFF FAIL dcmp (not signed off): 21 passed; failed: structure, crossings, routing, ir, slack, clocks, electrical; open: size; not applicable: frozen, antenna, rebuilt, faults, record
+
+The run took 80 minutes on eleven cores, DRC most of it (4,788 s). Power
+at TT on the workload: 249.6 mW, each lane counted with the 24.1 mW of its
+own run.
 
 The setup miss is the repair that the flow did not do: with global-routing
 parasitics the same path read -221.8 ps on the next run's tree (scratch),
@@ -174,7 +189,29 @@ check-power-off        pass    every lane-to-top net through a clamp; no top
                                lanes are off
 check-reset-x          pass    no control output unknown after reset
 check-scan             pass    lane and top chains shift
+check-targets          fail    IR VDD 2.603% at the workload, 3.253% at 1.25
+                               times peak (at most 3.0%); IR VSS 2.205% +
+                               lane 0.204%, 3.011% at 1.25 times; IR VDDL
+                               1.493% at 1.25 times passes; SLVT share lane
+                               21.1%, top 19.7%; lane utilization 55.9%;
+                               outline 574.56 x 287.28 um (2.000); widest
+                               channel 9.94 um; each SRAM instance's power
+                               at or above its required figure
 =====================  ======  ==============================================
+
+``make signoff-summary`` on these steps (the lane's from this session)::
+
+   signoff-lane: exit 0, SIGNOFF PASS dcmp_lane: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+   signoff-top: exit 1, SIGNOFF FAIL dcmp (not signed off): 21 passed; failed: structure, crossings, routing, ir, slack, clocks, electrical; open: size; ...
+   check-scan: exit 0, check-scan: lane exit 0, top exit 0
+   check-power-off: exit 0, check-power-off: PASS, 163 of 163 items passed, 361 s
+   check-reset-x: exit 0, check-reset-x: PASS, 38 of 38 items passed, 172 s
+   check-flat-timing: exit 2
+   check-targets: exit 2
+
+The steps ran as ``make signoff``'s own targets, the top's and the own
+checks side by side, rather than as one ``make signoff``, so that they fit
+in the session.
 
 ``make handoff`` wrote the hand-off views from this run: the top's GDS,
 netlist, abstract and Liberty at each corner, the lane's views, the

@@ -106,7 +106,7 @@ on the routed level.
 | cells, lane (estimate 23,000) | | 32,582 synthesized, 32,543 routed | lane-route-2 |
 | cells, top (estimate 18,000) | at most 54,000 synthesized | 93,478 synthesized, 86,302 placed | top-route-1 |
 | sign-off at both levels, all modes | SIGNOFF PASS | lane PASS (28 passed, again in top-route-4's session); top FAIL, see its record | lane-route-5, top-route-4 |
-| static IR drop at the top, VDD, VDDL, VSS | at most 3% at 1.25 times peak, of which 2% at the top (sign-off's limit) | VDD 2.60%, VSS 2.21%, VDDL within | top-route-4 |
+| static IR drop at the top, VDD, VDDL, VSS | at most 3% at 1.25 times peak, of which 2% at the top (sign-off's limit) | sign-off: VDD 2.60%, VSS 2.21%, VDDL within; at 1.25 times peak with the lane's drop added: VDD 3.253%, VSS 3.011%, VDDL 1.493% (`make check-targets`) | top-route-4 |
 | power-off proof, reset, scan, flat timing on final netlists | pass | power-off, reset and scan pass; flat timing fails on the top's misses (func SS setup -199.9 ps, func FF hold -117.5 ps) | top-route-4 |
 
 `NUM_LANES` is 8. The first synthesis of each level gave the lane 23,386 cells

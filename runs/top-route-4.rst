@@ -172,7 +172,9 @@ and only -3.5 ps with placement parasitics after the tree. The hold misses
 and the port skew are the clock arrival at the north strip's registers,
 which the next tree mends. The crossings are now listed in
 ``signoff/dcmp.toml`` with the specification's reasons (the register
-handshakes, the power request and both resets).
+handshakes, the power request and both resets). With them, ``signoff run
+--only crossings`` on the same routed top passed, 10 of 10 items (a partial
+run, not a sign-off).
 
 The project's own checks on the final netlists, run by their ``make
 signoff-check-*`` targets:

@@ -141,3 +141,80 @@ scheme = "qualified"
 from = ["u_regs.status_hold"]
 to = ["u_regs.cfg_beats", "u_regs.cfg_chunks", "u_regs.cfg_errors", "u_regs.cfg_lanes_status", "u_regs.cfg_requests", "u_regs.cfg_window"]
 reason = "the status words are held on the clk side while the request is high, and the cfg_clk side loads them only when its synchronised request differs from its acknowledge"
+
+# Ports that the interface fixes or ignores
+
+[[allow]]
+what = "constant_output"
+names = ["axir_arsize", "axir_arburst"]
+reason = "every read burst has ARSIZE 5 (32 bytes) and ARBURST INCR"
+
+[[allow]]
+what = "constant_output"
+names = ["axiw_awid", "axiw_awlen", "axiw_awsize", "axiw_awburst"]
+reason = "every write burst is one 64-byte line with AWID 0, AWLEN 1, AWSIZE 5 and AWBURST INCR"
+
+[[allow]]
+what = "constant_output"
+names = [
+  "axiw_awaddr[0]", "axiw_awaddr[1]", "axiw_awaddr[2]", "axiw_awaddr[3]",
+  "axiw_awaddr[4]", "axiw_awaddr[5]",
+]
+reason = "write bursts start on 64-byte lines, so AWADDR bits 5:0 are zero"
+
+[[allow]]
+what = "unread_input"
+names = [
+  "cmd_data[1]", "cmd_data[2]", "cmd_data[3]", "cmd_data[4]", "cmd_data[5]",
+  "cmd_data[6]", "cmd_data[7]", "cmd_data[32]", "cmd_data[33]", "cmd_data[34]",
+  "cmd_data[35]", "cmd_data[36]", "cmd_data[37]", "cmd_data[38]",
+  "cmd_data[39]", "cmd_data[40]", "cmd_data[41]", "cmd_data[42]",
+  "cmd_data[43]", "cmd_data[44]", "cmd_data[45]", "cmd_data[46]",
+  "cmd_data[47]", "cmd_data[48]", "cmd_data[49]", "cmd_data[50]",
+  "cmd_data[51]", "cmd_data[52]", "cmd_data[53]", "cmd_data[54]",
+  "cmd_data[55]", "cmd_data[56]", "cmd_data[57]", "cmd_data[58]",
+  "cmd_data[59]", "cmd_data[60]", "cmd_data[61]", "cmd_data[62]",
+  "cmd_data[63]", "cmd_data[104]", "cmd_data[105]", "cmd_data[106]",
+  "cmd_data[107]", "cmd_data[108]", "cmd_data[109]", "cmd_data[110]",
+  "cmd_data[111]", "cmd_data[112]", "cmd_data[113]", "cmd_data[114]",
+  "cmd_data[115]", "cmd_data[116]", "cmd_data[117]", "cmd_data[118]",
+  "cmd_data[119]", "cmd_data[120]", "cmd_data[121]", "cmd_data[122]",
+  "cmd_data[123]", "cmd_data[124]", "cmd_data[125]", "cmd_data[126]",
+  "cmd_data[127]",
+]
+reason = "command bits 7:1, 63:32 and 127:104 are ignored by the command format"
+
+[[allow]]
+what = "unread_input"
+names = [
+  "cmd_data[64]", "cmd_data[65]", "cmd_data[66]", "cmd_data[67]",
+  "cmd_data[68]",
+]
+reason = "the chunk-table address is 32-byte aligned, so its bits 4:0 are taken as zero"
+
+[[allow]]
+what = "unread_input"
+names = ["reg_addr[0]", "reg_addr[1]"]
+reason = "the register address is a byte address of 32-bit registers, so bits 1:0 are ignored"
+
+[[allow]]
+what = "unread_input"
+names = [
+  "reg_wdata[1]", "reg_wdata[2]", "reg_wdata[3]", "reg_wdata[4]",
+  "reg_wdata[5]", "reg_wdata[6]", "reg_wdata[7]", "reg_wdata[16]",
+  "reg_wdata[17]", "reg_wdata[18]", "reg_wdata[19]", "reg_wdata[20]",
+  "reg_wdata[21]", "reg_wdata[22]", "reg_wdata[23]", "reg_wdata[24]",
+  "reg_wdata[25]", "reg_wdata[26]", "reg_wdata[27]", "reg_wdata[28]",
+  "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]",
+]
+reason = "CTRL, the only writable register, holds enable in bit 0 and lane_mask in bits 15:8, and its other bits read 0"
+
+[[allow]]
+what = "unread_input"
+names = ["axir_rresp[0]", "axiw_bresp[0]"]
+reason = "bit 1 of RRESP and BRESP marks SLVERR and DECERR, and bit 0 is not needed because EXOKAY is taken as OKAY and SLVERR and DECERR are treated alike"
+
+[[allow]]
+what = "unread_input"
+names = ["axiw_bid"]
+reason = "write responses return in order on one ID, so BID is not compared"

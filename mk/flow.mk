@@ -104,6 +104,11 @@ $(eval $(call level_stages,dcmp))
 # on it: eight on the lane, twelve on the top, which routes alone.
 dcmp_lane_route_cores = 8
 dcmp_route_cores = 12
+
+# The top's detailed routing ends with its 20th iteration. In top-route-4
+# iterations 0 to 20 took 193 minutes and left 22 violations, and the 43
+# after them took 105 minutes more to bring those down to 5.
+dcmp_route_iterations = 20
 LANE_HANDOFF = $(FLOW_BUILD)/dcmp_lane/handoff
 LANE_RESULTS = $(FLOW_BUILD)/dcmp_lane/results/asap7/dcmp_lane/base
 TOP_RESULTS = $(FLOW_BUILD)/dcmp/results/asap7/dcmp/base
@@ -142,10 +147,11 @@ $(FLOW_BUILD)/$(1)/grt.stamp: $(FLOW_BUILD)/$(1)/grt.hash
 	cp $$< $$@
 
 $(FLOW_BUILD)/$(1)/route.hash: $(FLOW_BUILD)/$(1)/grt.stamp FORCE
-	$$(call hash_inputs,$$<,)
+	$$(call hash_inputs,$$<,$$($(1)_route_iterations))
 
 $(FLOW_BUILD)/$(1)/route.stamp: $(FLOW_BUILD)/$(1)/route.hash
-	$$(call orfs_route,$(1),do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc NUM_CORES=$$($(1)_route_cores))
+	$$(call orfs_route,$(1),do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc NUM_CORES=$$($(1)_route_cores) \
+	  $$(if $$($(1)_route_iterations),DETAILED_ROUTE_END_ITERATION=$$($(1)_route_iterations)))
 	cp $$< $$@
 
 # ECO on the routed database with extracted parasitics: slew, setup and hold

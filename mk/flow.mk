@@ -101,9 +101,9 @@ $(eval $(call level_stages,dcmp))
 # settings of the tree and routing), and final.mk for the final report and
 # GDS. The top reads the lane's hand-off views. Detailed routing and the ECO
 # take a fixed number of threads per level, since the router's result depends
-# on it: eight on the lane, twelve on the top, which routes alone.
+# on it: eight on the lane, fourteen on the top, which routes alone.
 dcmp_lane_route_cores = 8
-dcmp_route_cores = 12
+dcmp_route_cores = 14
 
 # The top's detailed routing ends with its 20th iteration. In top-route-4
 # iterations 0 to 20 took 193 minutes and left 22 violations, and the 43

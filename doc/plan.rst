@@ -326,7 +326,10 @@ Power-down and power-up
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 The power sequencer ``dcmp_pwr`` runs the handshake with the power controller
-and drives the clamp enable, lane reset and the lane clock gates. In the table
+and drives the clamp enables, lane reset and the lane clock gates. Each lane's
+286 clamps sit at its pins and have an enable register of their own
+(``u_pwr.pass[L]``), because one register for all eight lanes cannot reach
+clamps spread over the whole die in one cycle. In the table
 the request is the synchronised ``pwr_off_req`` and ack is ``pwr_off_ack``.
 
 =======  ======  =====  =======  =========  ========  =======================
@@ -1280,3 +1283,11 @@ The RTL is frozen at commit b0cf647, the last commit that changed it (the
 lane's RTL last changed at 8d0a148). The first full pass, the lane to GDS
 and sign-off and the top to global routing, ran on this RTL. From here on an RTL change needs a reason
 from a report, a review finding or a failing test, and its commit names it.
+
+Changes after the freeze:
+
+* One clamp enable register per lane in ``dcmp_pwr``, kept apart in
+  synthesis. With the clamps moved to their lane pins, the single register's
+  paths missed setup by 317.7 ps in ``func`` (top-place-9), and with the
+  clamps left where placement put them, top-route-4 had 436 pins over the
+  slew limit, the worst at a clamp input.

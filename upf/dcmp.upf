@@ -34,10 +34,17 @@ add_power_state PD_TOP -state RUN {-logic_expr {SS_TOP == ON && SS_LANE == ON}}
 add_power_state PD_TOP -state LANES_OFF {-logic_expr {SS_TOP == ON && SS_LANE == OFF}}
 
 # Lane output isolation
-# The clamps are AND gates instantiated in the RTL (dcmp_clamp), on VDD, with
-# an active-low enable from the power sequencer; this rule describes them.
-set_isolation ISO_LANE_OUT -domain PD_LANE -applies_to outputs -clamp_value 0 -isolation_supply_set SS_TOP -location parent
-set_isolation_control ISO_LANE_OUT -domain PD_LANE -isolation_signal u_pwr/clamp_pass -isolation_sense low
+# The clamps are AND gates instantiated in the RTL (dcmp_clamp), on VDD. Each
+# lane's clamps have an active-low enable of their own from the power
+# sequencer, and these rules describe them.
+set_isolation ISO_LANE0_OUT -domain PD_LANE -elements {u_lane0} -applies_to outputs -clamp_value 0 -isolation_supply_set SS_TOP -location parent -isolation_signal u_pwr/clamp_pass[0] -isolation_sense low
+set_isolation ISO_LANE1_OUT -domain PD_LANE -elements {u_lane1} -applies_to outputs -clamp_value 0 -isolation_supply_set SS_TOP -location parent -isolation_signal u_pwr/clamp_pass[1] -isolation_sense low
+set_isolation ISO_LANE2_OUT -domain PD_LANE -elements {u_lane2} -applies_to outputs -clamp_value 0 -isolation_supply_set SS_TOP -location parent -isolation_signal u_pwr/clamp_pass[2] -isolation_sense low
+set_isolation ISO_LANE3_OUT -domain PD_LANE -elements {u_lane3} -applies_to outputs -clamp_value 0 -isolation_supply_set SS_TOP -location parent -isolation_signal u_pwr/clamp_pass[3] -isolation_sense low
+set_isolation ISO_LANE4_OUT -domain PD_LANE -elements {u_lane4} -applies_to outputs -clamp_value 0 -isolation_supply_set SS_TOP -location parent -isolation_signal u_pwr/clamp_pass[4] -isolation_sense low
+set_isolation ISO_LANE5_OUT -domain PD_LANE -elements {u_lane5} -applies_to outputs -clamp_value 0 -isolation_supply_set SS_TOP -location parent -isolation_signal u_pwr/clamp_pass[5] -isolation_sense low
+set_isolation ISO_LANE6_OUT -domain PD_LANE -elements {g_lane6/u_lane6} -applies_to outputs -clamp_value 0 -isolation_supply_set SS_TOP -location parent -isolation_signal u_pwr/clamp_pass[6] -isolation_sense low
+set_isolation ISO_LANE7_OUT -domain PD_LANE -elements {g_lane7/u_lane7} -applies_to outputs -clamp_value 0 -isolation_supply_set SS_TOP -location parent -isolation_signal u_pwr/clamp_pass[7] -isolation_sense low
 
 # Both rails are 0.7 V, so no level shifters
 set_level_shifter LS_NONE -domain PD_LANE -applies_to both -rule both -no_shift

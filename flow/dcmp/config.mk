@@ -47,9 +47,10 @@ export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export PDN_TCL = $(DCMP_SCRIPTS)/top_pdn.tcl
 
-# Scan: three chains on clk, one on cfg_clk
+# Scan: three chains on clk, one on cfg_clk. The hook after global placement
+# first moves the lane clamps to their lane pins.
 export SCAN_CHAINS = clk:16 clk:17 clk:18 cfg_clk:19
-export POST_GLOBAL_PLACE_TCL = $(DCMP_SCRIPTS)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(DCMP_SCRIPTS)/top_clamps.tcl
 
 # Placement
 export PLACE_DENSITY = 0.60

@@ -87,14 +87,16 @@ module dcmp #(
 
   // power sequencer
   logic lanes_idle;
-  logic clamp_pass;
+  logic [NUM_LANES-1:0] clamp_pass;
   logic lane_clk_en;
   logic lane_rst_n;
   logic lane_clear;
   logic lanes_on;
   logic lanes_run;
 
-  dcmp_pwr u_pwr (
+  dcmp_pwr #(
+    .NUM_LANES (NUM_LANES)
+  ) u_pwr (
     .clk         (clk),
     .rst_n       (core_rst_n),
     .test_mode   (test_mode),
@@ -157,7 +159,7 @@ module dcmp #(
     );
 
     dcmp_lane_iso u_iso (
-      .pass             (clamp_pass),
+      .pass             (clamp_pass[l]),
       .lane_src_free    (raw_src_free[l]),
       .lane_src_credit  (raw_src_credit[l]),
       .lane_line_valid  (raw_line_valid[l]),

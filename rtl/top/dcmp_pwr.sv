@@ -4,7 +4,9 @@
 // dispatch, waits for the lanes and their writes to drain, and clamps, resets
 // and stops the lanes before raising the acknowledge. Its release runs the
 // clocks with reset held, releases reset, then the clamps, then the acknowledge.
-module dcmp_pwr (
+module dcmp_pwr #(
+  parameter int NUM_LANES = 8
+) (
   input  logic clk,
   input  logic rst_n,
   input  logic test_mode,
@@ -13,7 +15,7 @@ module dcmp_pwr (
   output logic pwr_off_ack,
 
   input  logic lanes_idle,
-  output logic clamp_pass,
+  output logic [NUM_LANES-1:0] clamp_pass,
   output logic lane_clk_en,
   output logic lane_rst_n,
   output logic lane_clear,
@@ -43,7 +45,7 @@ module dcmp_pwr (
   state_t state_next;
   logic [4:0] count;
   logic [4:0] count_next;
-  logic   pass;
+  logic [NUM_LANES-1:0] pass;
 
   dcmp_sync #(
     .WIDTH (1)
@@ -115,7 +117,6 @@ module dcmp_pwr (
       state <= INIT;
       count <= '0;
       idle <= 1'b0;
-      pass <= 1'b0;
       lane_clk_en <= 1'b1;
       lane_rst_n <= 1'b0;
       lane_clear <= 1'b1;
@@ -126,7 +127,6 @@ module dcmp_pwr (
       state <= state_next;
       count <= count_next;
       idle <= lanes_idle;
-      pass <= state_next == CLAMP_RELEASE || state_next == ON || state_next == DRAIN;
       lane_clk_en <= state_next != OFF;
       lane_rst_n <= state_next == RESET_RELEASE || state_next == CLAMP_RELEASE
                     || state_next == ON || state_next == DRAIN || state_next == CLAMP;
@@ -138,7 +138,20 @@ module dcmp_pwr (
     end
   end
 
+  // One clamp enable register per lane, so that each can be placed beside its
+  // own lane's clamps. keep stops synthesis from merging them into one.
+  for (genvar l = 0; l < NUM_LANES; l++) begin : g_pass
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        pass[l] <= 1'b0;
+      end else begin
+        pass[l] <= state_next == CLAMP_RELEASE || state_next == ON || state_next == DRAIN;
+      end
+    end
+  end
+
   // scan shifts through the lane boundary, so test mode holds the clamps open
-  assign clamp_pass = pass || test_mode;
+  assign clamp_pass = pass | {NUM_LANES{test_mode}};
 
 endmodule

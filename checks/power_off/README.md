@@ -2,7 +2,7 @@
 
 The lanes sit on VDDL, which the SoC switches off between bursts. Each of the
 286 outputs of a lane passes a clamp in the top, an AND2 on VDD whose other
-input is `clamp_pass` from the power sequencer `u_pwr`. While VDDL is off the
+input is that lane's bit of `clamp_pass` from the power sequencer `u_pwr`. While VDDL is off the
 lane outputs float, and the top must not see it. The proof has two parts, both
 on the top's netlist: a check of the clamp structure and a four-state Icarus
 run in which the lane outputs are unknown for as long as the rail is off.
@@ -18,7 +18,7 @@ forces 0, because the buffer is an always-on gate with a floating input and
 draws crowbar current while the lane is off.
 
 The other input of each clamp is traced back through buffers and inverters to
-the net that drives them all (`clamp_pass`), and the logic cone of that net
+the net that drives them (the lane's bit of `clamp_pass`), and the logic cone of that net
 must contain only flip-flops of `u_pwr` and the port `test_mode`. The check
 prints one line for each lane output port and one for the enables of each
 lane, and every failing output bit is named.

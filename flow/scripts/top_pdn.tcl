@@ -27,10 +27,15 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS -secondary_power VDDL
 
 # Top logic: rails, M5 and M6 straps as in the lanes, M7 straps
+#
+# M5 every 2.7 um, as in the lanes. With 5.4 um the routed top dropped 2.12%
+# on VSS in the channel between lanes 1 and 2, which placement fills with
+# spine logic, and with 2.7 um 1.17% on the same database and power in a
+# static analysis of the rebuilt grid (M5, M6 and M7 all at 2.7 um: 1.12%).
 define_pdn_grid -name top -voltage_domains {CORE}
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins -nets {VDD VSS}
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins -nets {VDD VSS}
-add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3 -nets {VDD VSS}
+add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.3 -nets {VDD VSS}
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513 -nets {VDD VSS}
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.48 -pitch 5.4 -offset 1.0 -nets {VDD VSS}
 

@@ -20,10 +20,19 @@ if {[ord::get_db_block] ne "NULL"} {
 # The clamps behind the lane outputs are kept from repair as well. Their
 # inputs are on nets that repair must not touch, and repair_timing's pin swap
 # on a clamp stopped the top's repair after global routing with ODB-0372.
+# The nets into the clamps are kept too: with one enable register per lane,
+# setup repair tried to buffer an enable net ahead of its clamps, which it
+# may not change, and stopped with RSZ-3006 (top-route-6, first try).
 proc dcmp_keep_clamps {} {
   foreach inst [[ord::get_db_block] getInsts] {
     if {[string match {*.u_iso.u_clamp.*} [$inst getName]]} {
       $inst setDoNotTouch 1
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$iterm isInputSignal] && ![$net isSpecial]} {
+          $net setDoNotTouch 1
+        }
+      }
     }
   }
 }

@@ -21,7 +21,11 @@ signed off). Then came lane-route-4 (the ECO stage writing its database
 first), top-route-2 (the top's global route once the router was given M7
 over the lanes), top-route-3 (the top's detailed routing, stopped short of
 its end), lane-route-5 (the lane with a denser grid) and top-route-4 (the
-top to GDS, hand-off and its first sign-off run). Records of each are in
+top to GDS, hand-off and its first sign-off run). Then came top-route-5
+(top-route-4's placement with a new clock tree, which ended in detailed
+routing when its machine was shut down) and top-route-6 (both levels rebuilt
+on a new machine, the lane signed off again and the top taken to global
+route). Records of each are in
 this folder under the run's name
 (``lane-eco.rst`` holds both ECO runs). Sign-off figures name the check that
 gave them; the others are the flow's own.
@@ -41,6 +45,10 @@ top-place-6   commit 9887052 (second pipelining round), the netlist of
               top-place-5
 top-place-7   commit b0cf647, the write master's lookup moved to the push
 top-place-9   commit b0cf647, the RTL of top-place-7 (and of top-place-8)
+top-place-10  commit b0cf647 (the placement of top-route-4 and top-route-5)
+top-place-11  commit b3316de, one clamp enable register per lane
+top-place-12  commit b3316de's RTL, with the grid of commit b0c2b38
+              (top-route-6)
 ============  ===============================================================
 
 .. list-table::
@@ -316,6 +324,46 @@ top-place-9   commit b0cf647, the RTL of top-place-7 (and of top-place-8)
      - 5 (router, 63rd iteration)
      - 574.56 x 287.28
      - n/a
+   * - top-place-11
+     - top
+     - placed with one clamp enable register per lane, clamps moved
+     - -34.2
+     - n/a
+     - -0.7
+     - n/a
+     - n/a
+     - 574.56 x 286.74
+     - n/a
+   * - top-route-5
+     - top
+     - detailed route ended by the machine's shutdown after its 3rd iteration
+     - -39.2 (global-routing parasitics, after repair)
+     - -138,509.8
+     - +15.0 (margin met after the tree, placement parasitics)
+     - 0
+     - 11,050 (router, 2nd iteration)
+     - 574.56 x 287.28
+     - n/a
+   * - top-place-12
+     - top
+     - placed, grid with M5 every 2.7 um
+     - -35.5
+     - -887.7
+     - -0.7
+     - n/a
+     - n/a
+     - 574.56 x 286.74
+     - 85.2%
+   * - top-route-6
+     - top
+     - global route, no overflow; not routed further
+     - -35.9 (global-routing parasitics, after repair)
+     - -137,672.2
+     - +15.0 (margin met after the tree, placement parasitics)
+     - 0
+     - n/a
+     - 574.56 x 286.74
+     - 85.2%
 
 CI flow steps
 -------------

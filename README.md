@@ -60,13 +60,20 @@ The first full pass from a clean build (`make signoff`) ran on the frozen RTL.
   routing had stopped with DRT-0073 in hold repair, so this run went
   without it, and its ECO stage passes the routed database on (a change
   there means a second detailed routing of about four hours).
-- For the next top run, the registers above the north row's middle get a
-  clock tree of their own, tapped from the main tree where the two mean
-  arrivals meet. In a scratch trial every register on `clk` but one arrived
-  within 53 ps of the mean, the 794 port registers within 34 ps of theirs,
-  and hold after the tree met its margin (top-route-4's record). Moving the
-  lane clamps to their lane pins was tried and taken out, because the
-  isolation enable's paths then missed setup by 317.7 ps (top-place-9).
+- The top's next run (top-route-5) gave the registers above the north row's
+  middle a clock tree of their own, tapped from the main tree where the two
+  mean arrivals meet, and repaired setup after global routing (-165.0 ps to
+  -39.2 ps, the rest on scan-enable pins). It ended in detailed routing when
+  its machine was shut down, so it has no sign-off run.
+- Since then each lane's clamps have an enable register of their own and
+  sit at their lane pins (top-place-11), the top's M5 straps come every
+  2.7 um and the bumps were moved for the drop (top-route-5's record gives
+  the trials). On a new machine both levels were rebuilt from an empty
+  build folder (top-route-6): the lane repeated lane-route-5's figures and
+  passed sign-off again, and the top's global route had no overflow at
+  22.35% usage, with setup at -35.9 ps on global-routing parasitics after
+  repair, the rest on scan-enable pins. The top has not been routed with
+  these changes, so its sign-off figures below are still top-route-4's.
 
 The design is not signed off. `signoff/pending` lists every known miss.
 
@@ -125,6 +132,9 @@ with an inverter on its output (the scan flops have only an inverted output). It
 The RTL is frozen at commit b0cf647, the last commit that changed it (the
 lane's RTL last changed at 8d0a148). From here on an RTL change needs a reason
 from a report, a review finding or a failing test, and its commit names it.
+Since the freeze, commit b3316de gave each lane's clamps an enable register of
+their own, for the reasons given in the specification's section on the RTL
+freeze (top-place-9, top-route-4).
 
 ## Documents
 

@@ -111,14 +111,14 @@ sign-off's instance powers, the last bumps and the layer resistances that
 sign-off uses. This analysis reads 1.95% where sign-off read 2.12%, so only
 its differences count:
 
-=================================  =======  =======  =======
-top grid                           VSS      VDD      VDDL
-=================================  =======  =======  =======
-as built (M5, M6, M7 every 5.4 um)  1.95%
-M7 every 2.7 um                    1.89%
-M5 every 2.7 um                    1.17%    0.96%    0.99%
-M5, M6 and M7 every 2.7 um         1.12%
-=================================  =======  =======  =======
+====================================  =======  =======  =======
+top grid                              VSS      VDD      VDDL
+====================================  =======  =======  =======
+as built (M5, M6, M7 every 5.4 um)    1.95%
+M7 every 2.7 um                       1.89%
+M5 every 2.7 um                       1.17%    0.96%    0.99%
+M5, M6 and M7 every 2.7 um            1.12%
+====================================  =======  =======  =======
 
 The drop sits between the rails and M5, as it did in the lane
 (lane-route-5), so the top's M5 straps now come every 2.7 um. That grid

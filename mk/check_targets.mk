@@ -28,3 +28,9 @@ check-targets-bad:
 	  echo "check-targets-bad: the check failed for another reason" >&2; cat $(TARGETS_DIR)/bad/result.txt; exit 1; \
 	fi
 	@grep "^FAIL" $(TARGETS_DIR)/bad/result.txt; echo "check-targets-bad: failed as it must"
+
+# The lane utilization rule on lane-route-5's routed lane (55.9%) must fail:
+# the check was one-sided and passed it (finding C-5).
+.PHONY: check-targets-selftest
+check-targets-selftest:
+	openroad -python -exit $(TARGETS_SCRIPT) --self-test

@@ -126,7 +126,7 @@ dcmp_grt_inputs = $(FLOW_SCRIPTS)/top_global_route.tcl
 dcmp_lane_eco_script = $(FLOW_SCRIPTS)/eco.tcl
 dcmp_eco_script = $(FLOW_SCRIPTS)/top_eco.tcl
 dcmp_lane_eco_inputs = $(FLOW_SCRIPTS)/eco.tcl
-dcmp_eco_inputs = $(FLOW_SCRIPTS)/top_eco.tcl
+dcmp_eco_inputs = $(FLOW_SCRIPTS)/top_eco.tcl $(FLOW_SCRIPTS)/eco_extract.tcl $(FLOW_SCRIPTS)/top_global_route.tcl $(FLOW_SCRIPTS)/route_layers.tcl
 dcmp_lane_final_inputs = $(DCMP_ROOT)/flow/dcmp_lane/final.mk
 dcmp_final_inputs = $(DCMP_ROOT)/flow/dcmp/final.mk $(FLOW_SCRIPTS)/layer_rc.tcl $(LANE_HANDOFF)/dcmp_lane.gds
 
@@ -330,3 +330,17 @@ runs/%_routed.png: $(FLOW_BUILD)/%/final.stamp
 .PHONY: pictures
 pictures: runs/dcmp_lane_placed.png runs/dcmp_placed.png runs/dcmp_lane_congestion.png runs/dcmp_congestion_cts.png \
   runs/dcmp_lane_routed.png runs/dcmp_routed.png
+
+# The flow's worst 100 setup endpoints against sign-off's func mode on the
+# placed database of a level (finding C-1); fails when they disagree.
+# DCMP_COMPARE_SDC_DIR points the check at another folder of constraints,
+# which is how its failure on a bad flow.sdc is shown.
+COMPARE_MIN ?= 90
+compare-endpoints-%: $(FLOW_BUILD)/%/place.stamp
+	for sdc in flow func; do \
+	  $(call orfs,$*,run RUN_SCRIPT=$(FLOW_SCRIPTS)/compare_endpoints.tcl RUN_LOG_NAME_STEM=3_8_endpoints_$$sdc \
+	    DCMP_COMPARE_ODB=3_place.odb DCMP_COMPARE_SDC=$$sdc \
+	    $(if $(DCMP_COMPARE_SDC_DIR),DCMP_CONSTRAINTS=$(DCMP_COMPARE_SDC_DIR))) || exit 1; \
+	done
+	python3 $(FLOW_SCRIPTS)/compare_endpoints.py $(FLOW_BUILD)/$*/reports/asap7/$*/base/endpoints_flow.txt \
+	  $(FLOW_BUILD)/$*/reports/asap7/$*/base/endpoints_func.txt $(COMPARE_MIN)

@@ -1,6 +1,8 @@
 kind = "block"
 kit = "asap7"
-cells = 36000
+# Top estimate corrected at RTL freeze to its synthesized size (about 79,000
+# cells): the first estimate of 18,000 could not hold its 17,000 flip-flops.
+cells = 80000
 
 [limits]
 ir_drop_pct = 2.0
@@ -76,6 +78,11 @@ top_supply_layer = "M9"
 [[goal]]
 figure = "bench_write_beats_per_kcycle"
 min = 1000
+
+# Outline with every lane at 54% utilization, 2:1 (about 594 x 297 um)
+[[goal]]
+figure = "die_area_um2"
+max = 176500
 
 [power]
 from_ns = "steady_start_ns"

@@ -25,3 +25,8 @@ top_supply_layer = "M6"
 from_ns = "steady_start_ns"
 to_ns = "steady_end_ns"
 macro_mw.fakeram7_64x256 = 0.3
+
+# Lane outline at 54% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 16500

@@ -2,6 +2,7 @@
 databases and the sign-off reports of both levels.
 
 Usage: openroad -python -exit targets.py BUILD_DIR LANE_LIMITS
+       openroad -python -exit targets.py --self-test
 BUILD_DIR holds flow/ and signoff/ as make writes them, and LANE_LIMITS is
 the lane's limits file, whose power.macro_mw is added to each SRAM.
 """
@@ -17,6 +18,7 @@ import odb
 
 SLVT_MAX_PCT = 35.0
 LANE_UTILIZATION_PCT = 54.0
+LANE_UTILIZATION_TOLERANCE = 1.0
 MAX_CHANNEL_UM = 12.0
 IR_LIMIT_PCT = 3.0
 LOAD_FACTOR = 1.25
@@ -69,17 +71,36 @@ def area_um2(master, dbu):
     return master.getWidth() * master.getHeight() / dbu / dbu
 
 
+def utilization_ok(share):
+    """The routed lane at the specification's 54%, within one point either side."""
+    return abs(share - LANE_UTILIZATION_PCT) <= LANE_UTILIZATION_TOLERANCE
+
+
 def lane_utilization(block):
     dbu = block.getDbUnitsPerMicron()
     core = block.getCoreArea()
     core_area = core.dx() * core.dy() / dbu / dbu
+    # Cells, taps and macros count; fill and decap do not
     used = sum(area_um2(inst.getMaster(), dbu) for inst in block.getInsts()
                if not inst.getMaster().getName().startswith(PHYSICAL[1:]))
     share = 100.0 * used / core_area
-    # Taps count, fill and decap do not
-    report(share >= LANE_UTILIZATION_PCT - 2.0, "lane utilization",
-           f"{share:.1f}% of {core_area:.0f} um2 routed, with tree and repair "
-           f"(sized for {LANE_UTILIZATION_PCT:.0f}% at placement)")
+    report(utilization_ok(share), "lane utilization",
+           f"{share:.1f}% of {core_area:.0f} um2 routed, cells, taps and macros "
+           f"({LANE_UTILIZATION_PCT:.0f}% within {LANE_UTILIZATION_TOLERANCE:.0f} point wanted)")
+
+
+def self_test():
+    """The utilization rule on lane-route-5's routed lane (4,117.4 um2 of cells
+    and taps and 4,726.2 um2 of macros in a 133.056 x 118.80 um core, 55.9%)
+    must fail, and on 54.0% and 53.1% pass."""
+    old_lane = 100.0 * (4117.4 + 4726.2) / (133.056 * 118.80)
+    cases = [(old_lane, False), (54.0, True), (53.1, True), (52.9, False)]
+    wrong = [share for share, expected in cases if utilization_ok(share) != expected]
+    for share, expected in cases:
+        print(f"self-test lane utilization {share:.2f}%: {'pass' if utilization_ok(share) else 'fail'}"
+              f" (expected {'pass' if expected else 'fail'})")
+    print("self-test " + ("FAILED" if wrong else "passed"))
+    sys.exit(1 if wrong else 0)
 
 
 def outline_and_channels(block):
@@ -164,6 +185,8 @@ def sram_power(instances_path, limits_path):
 
 
 def main():
+    if sys.argv[1:2] == ["--self-test"]:
+        self_test()
     build = sys.argv[1]
     flow = os.path.join(build, "flow")
     lane_odb = os.path.join(flow, "dcmp_lane/results/asap7/dcmp_lane/base/6_final.odb")

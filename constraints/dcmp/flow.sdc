@@ -22,3 +22,14 @@ set_multicycle_path -setup 9 -from $test_inputs -to [get_clocks clk]
 set_multicycle_path -hold 8 -from $test_inputs -to [get_clocks clk]
 set_multicycle_path -setup 2 -from $test_inputs -to [get_clocks cfg_clk]
 set_multicycle_path -hold 1 -from $test_inputs -to [get_clocks cfg_clk]
+
+# The clk-to-cfg_clk bound of clocks.sdc is a max delay of one clk period,
+# and a max delay outranks a multicycle path, so without this line the test
+# inputs' paths to cfg_clk flops were held to 1066.7 ps. They were then the
+# flow's worst endpoints after global routing (scan-enable pins of u_regs,
+# -35.9 ps in top-route-6), which sign-off never times that way: func and
+# lanes_off hold scan_en and test_mode by case analysis and shift gives them
+# 10 ns. A max delay from the ports themselves is more specific than the one
+# between the clocks and replaces it for these paths with the two cfg_clk
+# periods that the multicycle above gives. Hold stays as above.
+set_max_delay [expr {2 * $cfg_clk_period}] -from $test_inputs -to [get_clocks cfg_clk]

@@ -38,6 +38,11 @@ export ABC_CLOCK_PERIOD_IN_PS = 1066
 # Placement buffers the nets again.
 export REMOVE_ABC_BUFFERS = 1
 export PRE_FLOORPLAN_TCL = $(DCMP_SCRIPTS)/top_size.tcl
+# Channels between the lanes: the widest that the specification allows (at
+# most 12 um) on the site grid of 0.432 um, so that the spine, strips and
+# channels hold the top's logic at a lower density than the 10 um channels
+# of top-route-6 (85.2% after placement) and the die stays within its goal.
+export TOP_CHANNEL = 11.664
 export POST_FLOORPLAN_TCL = $(DCMP_SCRIPTS)/top_floorplan.tcl
 export MACRO_PLACEMENT_TCL = $(DCMP_SCRIPTS)/top_macros.tcl
 export MACRO_PLACE_HALO = 1 1

@@ -35,6 +35,7 @@ export PRE_FLOORPLAN_TCL = $(DCMP_SCRIPTS)/lane_size.tcl
 export POST_FLOORPLAN_TCL = $(DCMP_SCRIPTS)/lane_floorplan.tcl
 export MACRO_PLACEMENT_TCL = $(DCMP_SCRIPTS)/lane_macros.tcl
 export LANE_UTILIZATION = 54
+export LANE_ROUTED_GROWTH = 1.08
 export MACRO_PLACE_HALO = 2 2
 export MACRO_ROWS_HALO_X = 2
 export MACRO_ROWS_HALO_Y = 2

@@ -19,6 +19,13 @@ set target [expr {$::env(LANE_UTILIZATION) / 100.0}]
 # need. On the lane it kept about two fifths of their area (5,355 buffers,
 # 414 um2, became 1,851 buffers, 161 um2), so they count at that share.
 set buffer_share 0.4
+
+# The clock tree, timing repair and hold buffers add to the standard cells
+# after placement. The routed lane of lane-route-5 held 4,117.4 um2 of
+# standard cells and taps where this estimate gave about 3,810 um2, so the
+# cells count 8% larger, and the routed lane lands at the target (54%, as
+# the specification's floorplan section defines it) rather than at 55.9%.
+set routed_growth $::env(LANE_ROUTED_GROWTH)
 set block [ord::get_db_block]
 set db [ord::get_db]
 set cell_area 0.0
@@ -44,12 +51,12 @@ foreach inst [$block getInsts] {
 set tap [$db findMaster $::env(TAP_CELL_NAME)]
 set tap_area [expr {[$tap getWidth] * [$tap getHeight] / 1e6}]
 set row_height 0.27
-set core_area [expr {($cell_area + $macro_area) / $target}]
+set core_area [expr {($cell_area * $routed_growth + $macro_area) / $target}]
 for {set pass 0} {$pass < 3} {incr pass} {
   set height [expr {(-$width_excess + sqrt($width_excess * $width_excess + 4 * $core_area)) / 2}]
   set width [expr {$height + $width_excess}]
   set taps [expr {($height / $row_height) * (2 + $width / 50.0)}]
-  set core_area [expr {($cell_area + $macro_area + $taps * $tap_area) / $target}]
+  set core_area [expr {($cell_area * $routed_growth + $macro_area + $taps * $tap_area) / $target}]
 }
 
 # Snap: width to the lcm of the M5 pitch and the site (0.432 um), height to two rows

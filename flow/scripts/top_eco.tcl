@@ -1,18 +1,173 @@
-# ECO stage of the top, in this pass without changes.
+# Incremental ECO on the top's routed database (findings C-1 and C-3).
 #
-# The ECO of eco.tcl routes every signal net of its level again as soon as it
-# changes one instance (see there), and at the top that is a second detailed
-# routing of about four hours alone (top-route-3). The top's misses that
-# repair could reach are hold misses at the port registers, and their cause
-# is the clock arrival there (top-route-4: -71 ps left after 140 hold
-# buffers in the tree stage), which buffers do not mend. So the routed and
-# filled database goes on to the final stage as it is, and sign-off's
-# reports give its timing. eco.tcl comes back here once the port registers'
-# clock is mended.
+# The lane's ECO (eco.tcl) removes every signal wire and routes all nets
+# again, which at the top is a second detailed routing of three to five
+# hours. This one changes only what repair changes:
 #
-# Input 5_3_fillcell.odb, output 5_route.odb and its SDC.
+#  1. A child session extracts the routed wires with OpenRCX and writes
+#     eco_before.spef. extract_parasitics drops the router's patches from
+#     the database that it reads (lane-route-3), so the extraction runs in a
+#     session of its own and this one keeps the routed database intact.
+#  2. This session reads that SPEF at both corners, repairs slew and
+#     capacitance, setup with a margin and hold with a margin, inside an
+#     incremental global route.
+#  3. Every cell that repair did not change is locked while the new and
+#     resized cells are legalised, so nothing else moves.
+#  4. Only the wires of nets on a changed or new cell are removed, the
+#     incremental global route gives them guides, and the detailed router
+#     routes them. Should the router find a pin without access on a net that
+#     was not touched (DRT-1231), that net's wires go too, and it runs again.
+#  5. Fill, and a second child session extracts the result for the figures
+#     after.
+#
+# Input 5_3_fillcell.odb, output 5_route.odb and its SDC; figures before and
+# after go to reports/.../eco.rpt.
+
+# Setup margin (ps) for the difference between OpenRCX and sign-off's
+# extraction; hold margin (ps) so that later changes keep the fast corner.
+set eco_setup_margin 10
+set eco_hold_margin 5
+set eco_route_iterations 20
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_3_fillcell.odb 5_1_grt.sdc
+
+set ::clock_tree_built 1
+read_sdc $::env(DCMP_FLOW_SDC)
+if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
+  set_dont_use $::env(DONT_USE_CELLS)
+}
+source [file join [file dirname [info script]] top_global_route.tcl]
+
+set eco_report [open $::env(REPORTS_DIR)/eco.rpt w]
+set eco_extract_script [file join [file dirname [info script]] eco_extract.tcl]
+
+# Extraction in a child session: DCMP_ECO_ODB in, DCMP_ECO_SPEF out
+proc eco_extract {odb spef} {
+  set ::env(DCMP_ECO_ODB) $odb
+  set ::env(DCMP_ECO_SPEF) $spef
+  exec $::env(OPENROAD_EXE) -exit -no_splash -threads $::env(NUM_CORES) $::eco_extract_script >@ stdout 2>@ stderr
+  if {![file exists $spef]} {
+    error "top ECO: extraction wrote no $spef"
+  }
+}
+
+proc eco_figures {label} {
+  set setup [sta::worst_slack_cmd max]
+  set hold [sta::worst_slack_cmd min]
+  set tns [sta::total_negative_slack_cmd max]
+  set line [format "%-7s setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps, slew violations %d, capacitance violations %d" \
+    $label [expr {$setup * 1e12}] [expr {$tns * 1e12}] [expr {$hold * 1e12}] [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
+  puts $line
+  puts $::eco_report $line
+}
+
+set before_spef $::env(RESULTS_DIR)/eco_before.spef
+eco_extract $::env(RESULTS_DIR)/5_3_fillcell.odb $before_spef
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $before_spef
+}
+eco_figures before
+
+set block [ord::get_db_block]
+proc eco_state {inst} {
+  return [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+}
+array set before {}
+foreach inst [$block getInsts] {
+  set before([$inst getName]) [eco_state $inst]
+}
+
+remove_fillers
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100
+repair_timing -hold -hold_margin $eco_hold_margin
+
+# Legalise only what changed: the rest is locked meanwhile
+set changed {}
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[info exists before($name)] && $before($name) eq [eco_state $inst]} {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  } else {
+    lappend changed $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+
+# The wires of every net on a changed cell go; the incremental global route
+# then gives those nets guides.
+proc eco_clear_nets {nets} {
+  set cleared 0
+  foreach net $nets {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr cleared
+    }
+  }
+  return $cleared
+}
+set touched [dict create]
+foreach inst $changed {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL"} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+set cleared [eco_clear_nets [dict values $touched]]
+global_route -end_incremental
+
+set line "changed or new instances [llength $changed], nets touched [dict size $touched], wires removed $cleared"
+puts $line
+puts $eco_report $line
+
+if {[llength $changed] > 0} {
+  set status [catch {detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt \
+                       -droute_end_iter $eco_route_iterations -verbose 1} message]
+  if {$status} {
+    # DRT-1231 names the instance terminal without access; clear its net
+    set nets {}
+    foreach {match term} [regexp -all -inline {DRT-1231\]?[^\n]*?([A-Za-z0-9_\\\[\]\.\$/]+/[A-Za-z0-9_]+)} $message] {
+      set iterm [$block findITerm $term]
+      if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+        lappend nets [$iterm getNet]
+      }
+    }
+    if {![llength $nets]} {
+      error "top ECO: detailed routing stopped: $message"
+    }
+    set line "detailed routing stopped on pin access; wires of [eco_clear_nets $nets] more nets removed"
+    puts $line
+    puts $eco_report $line
+    detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt \
+      -droute_end_iter $eco_route_iterations -verbose 1
+  }
+}
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+
 orfs_write_db $::env(RESULTS_DIR)/5_route.odb
 orfs_write_sdc $::env(RESULTS_DIR)/5_route.sdc
+
+set after_spef $::env(RESULTS_DIR)/eco_after.spef
+eco_extract $::env(RESULTS_DIR)/5_route.odb $after_spef
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $after_spef
+}
+eco_figures after
+close $eco_report

@@ -5,7 +5,7 @@
 # South-row lanes are mirrored (MX), so every lane's pins face the spine.
 set west_strip 12.0
 set north_strip 12.0
-set channel 10.0
+set channel $::env(TOP_CHANNEL)
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]

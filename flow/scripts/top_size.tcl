@@ -2,12 +2,13 @@
 #
 # Lanes stand in two rows of four. The west strip (12 um) holds the west
 # ports, the register file and the power sequencer, the north strip (12 um)
-# both AXI masters' port registers, and 10 um channels separate the lanes.
+# both AXI masters' port registers, and channels of TOP_CHANNEL separate
+# the lanes.
 # The die is 2:1, so its height follows from its width and the spine takes
-# what is left between the rows (about 36 um).
+# what is left between the rows (about 39 um).
 set west_strip 12.0
 set north_strip 12.0
-set channel 10.0
+set channel $::env(TOP_CHANNEL)
 
 set lane [[ord::get_db] findMaster dcmp_lane]
 if {$lane eq "NULL"} {

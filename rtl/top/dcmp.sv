@@ -203,7 +203,12 @@ module dcmp #(
                src_free[l], src_credit[l]})
     );
 
-    assign scan_out[2*l+1:2*l] = iso_scan_out[l];
+    // A lane's chain reaches its port only in test mode. Outside it the
+    // port is held low, so that case analysis on test_mode holds it
+    // constant in the functional modes, where it carries no function: timed
+    // at a tenth of the period across up to 500 um of die, the lane chains'
+    // outputs missed setup there by 157.4 ps (top-route-4).
+    assign scan_out[2*l+1:2*l] = iso_scan_out[l] & {2{test_mode}};
   end
 
   // the top's own chains are stitched after synthesis

@@ -442,28 +442,41 @@ raises ``done_valid`` after the last line.
 Cell budget
 ~~~~~~~~~~~
 
-These are planning estimates, to be replaced by the counts of the first
-synthesis.
+The top's table gives the cells of each unit in the flow's synthesized
+netlist of the frozen RTL (build top-route-7, Yosys hierarchical synthesis
+without ABC on the ASAP7 SS libraries, lanes as black boxes), in place of the
+planning estimates. Units below the synthesis's keep size are flattened into
+the top module and counted in its row. The first estimate, 18,000 cells,
+was low by a factor of five: it counted the 256-bit data paths as if they
+were narrow, the window's 32 entries and the eight landing queues as logic
+rather than as registers of 256 bits and more, and every flip-flop as one
+cell, where the library's scan flop has only an inverted output and each
+register is a flip-flop with an inverter behind it (17,024 and 17,254 of
+them). The locked limit on the top's cells is 80,000.
 
 ==================================  ======  ===================================
 top unit                            cells   main content
 ==================================  ======  ===================================
-``dcmp_cmd``                        1,100   request table, 8 entries of about
-                                            130 bits
-``dcmp_desc``                       1,000   address and split logic, checks
-``dcmp_window``                     2,600   32 entries
-``dcmp_dispatch``                   1,300   credits, burst queues (8 x 17
-                                            entries of 5 bits)
-``dcmp_axi_rd``                     2,200   R register and R queue
-``dcmp_lane_iso``                   2,300   2,288 clamps
-``dcmp_line_arb``                   4,400   landing space and merge stages
-``dcmp_axi_wr``                     1,400   W buffer, AW, queue of open bursts
-``dcmp_retire``                     400
-``dcmp_cpl``                        300
-``dcmp_regs``                       500
-``dcmp_pwr``                        100
-wrappers, clock and repair buffers  400
-top                                 18,000
+``dcmp_line_arb``                   25,543  landing space, eight landing
+                                            queues of 2,727 cells each, merge
+                                            stages
+``dcmp_window``                     16,679  32 entries
+``dcmp_axi_wr``                     14,048  W buffer (2,839), queue of open
+                                            bursts (7,813), AW and bursts
+``dcmp_axi_rd``                     10,257  R register and R queue
+``dcmp_dispatch``                   8,640   credits, burst queues
+``dcmp_desc``                       5,865   address and split logic, checks,
+                                            descriptor queue (3,754)
+``dcmp_cmd``                        5,836   request table
+``dcmp_regs``                       1,943
+``dcmp_cpl`` queue                  1,045
+top module                          3,657   clamps (``dcmp_lane_iso``),
+                                            ``dcmp_pwr``, ``dcmp_retire``,
+                                            ``dcmp_cpl``, relays, clock gates
+top                                 93,513  synthesized; placement removes
+                                            the synthesis buffers and buffers
+                                            again (86,153 placed cells in
+                                            top-place-14)
 ==================================  ======  ===================================
 
 ==============================  ======  ======================================
@@ -481,7 +494,9 @@ scan, clock and repair buffers  1,000
 lane                            23,000
 ==============================  ======  ======================================
 
-Eight lanes and the top make 202,000 cells in this plan.
+Eight lanes at the plan's 23,000 cells and the top at its first estimate
+made 202,000 cells; eight lanes as routed (about 32,500 each) and the
+placed top make about 346,000.
 
 The first synthesis (Yosys with ABC on the ASAP7 SS libraries, macros and the
 lane as black boxes) gave 23,386 cells for the lane and 61,245 for the top. The
@@ -1291,3 +1306,15 @@ Changes after the freeze:
   paths missed setup by 317.7 ps in ``func`` (top-place-9), and with the
   clamps left where placement put them, top-route-4 had 436 pins over the
   slew limit, the worst at a clamp input.
+* Each scan output is gated by ``test_mode`` in ``dcmp`` (an AND behind the
+  lane chains' clamps, and an AND in place of the port buffer on the top's
+  own chains, placed by the flow). The ports carry no function outside
+  shift, yet in ``func`` and ``lanes_off`` they were timed at a tenth of
+  the period across up to 500 um, and the lane chains missed setup there by
+  157.4 ps (top-route-4, finding C-2). With ``test_mode`` held low by case
+  analysis the outputs are constant in those modes; in shift the AND passes
+  the chain, which the scan shift check on the final netlist shifts through
+  every chain. The lane chains' inputs are gated alike: once the flow gave
+  the scan ports the test clock's periods, ``scan_in[6]`` to ``u_lane3``
+  missed setup by 238.5 ps in ``func`` at placement (top-place-15), a path
+  that carries no function outside shift.

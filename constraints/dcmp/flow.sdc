@@ -33,3 +33,27 @@ set_multicycle_path -hold 1 -from $test_inputs -to [get_clocks cfg_clk]
 # between the clocks and replaces it for these paths with the two cfg_clk
 # periods that the multicycle above gives. Hold stays as above.
 set_max_delay [expr {2 * $cfg_clk_period}] -from $test_inputs -to [get_clocks cfg_clk]
+
+# The scan ports carry data only in shift, which runs at the 10 ns test
+# clock: sign-off times them in shift at that clock, and func and lanes_off
+# hold test_mode low by case analysis, which holds every scan output low
+# behind its AND gate. With test_mode free here they were timed at speed
+# with a tenth of the period outside, and a clamp enable to scan_out[14] was
+# the flow's worst path at placement (-163.9 ps, top-place-14), one that
+# sign-off never times so. They get the same whole periods of the capturing
+# clock within 10 ns as scan_en and test_mode, and keep their hold check at
+# the launch edge, so that hold repair still sees the shift paths.
+set scan_clk_in {}
+set scan_clk_out {}
+for {set bit 0} {$bit < 19} {incr bit} {
+  lappend scan_clk_in [get_ports "scan_in\[$bit\]"]
+  lappend scan_clk_out [get_ports "scan_out\[$bit\]"]
+}
+set_multicycle_path -setup 9 -from $scan_clk_in
+set_multicycle_path -hold 8 -from $scan_clk_in
+set_multicycle_path -setup 9 -to $scan_clk_out
+set_multicycle_path -hold 8 -to $scan_clk_out
+set_multicycle_path -setup 2 -from [get_ports {scan_in[19]}]
+set_multicycle_path -hold 1 -from [get_ports {scan_in[19]}]
+set_multicycle_path -setup 2 -to [get_ports {scan_out[19]}]
+set_multicycle_path -hold 1 -to [get_ports {scan_out[19]}]

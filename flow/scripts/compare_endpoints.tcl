@@ -5,7 +5,8 @@
 # Reads DCMP_COMPARE_ODB (a file in RESULTS_DIR) with placement parasitics
 # and the SDC DCMP_COMPARE_SDC from the level's constraints, and writes one
 # line per endpoint, pin and slack at the slow corner in the SDC's unit (ps), to
-# REPORTS_DIR/endpoints_<sdc>.txt. Each SDC is read in a session of its own,
+# REPORTS_DIR/endpoints_<sdc>.txt (or
+# endpoints_<DCMP_COMPARE_LABEL>.txt). Each SDC is read in a session of its own,
 # since a second read_sdc adds to the first.
 
 source $::env(SCRIPTS_DIR)/util.tcl
@@ -22,7 +23,11 @@ foreach path_end [find_timing_paths -path_delay max -scenes slow \
   lappend found [list [get_full_name [get_property $path_end endpoint]] \
                    [get_property $path_end slack]]
 }
-set out [open $::env(REPORTS_DIR)/endpoints_$::env(DCMP_COMPARE_SDC).txt w]
+set label $::env(DCMP_COMPARE_SDC)
+if {[info exists ::env(DCMP_COMPARE_LABEL)]} {
+  set label $::env(DCMP_COMPARE_LABEL)
+}
+set out [open $::env(REPORTS_DIR)/endpoints_$label.txt w]
 foreach entry [lrange [lsort -real -index 1 $found] 0 [expr {$count - 1}]] {
   puts $out [format "%s %.1f" {*}$entry]
 }

@@ -128,6 +128,13 @@ module dcmp #(
   logic [NUM_LANES-1:0]         raw_flush_ack;
   logic [NUM_LANES-1:0][1:0]    raw_scan_out;
 
+  // A lane's chain input is gated by test_mode, as its output is below: in
+  // func and lanes_off case analysis then holds it constant, where the
+  // lane's view would time it at a tenth of the period from the west edge
+  // (scan_in[6] to u_lane3 missed setup by 238.5 ps in func, top-place-15).
+  logic [2*NUM_LANES-1:0]       lane_scan_in;
+  assign lane_scan_in = scan_in[2*NUM_LANES-1:0] & {2*NUM_LANES{test_mode}};
+
   logic [NUM_LANES-1:0]         iso_src_free;
   logic [NUM_LANES-1:0]         iso_src_credit;
   logic [NUM_LANES-1:0]         iso_line_valid;
@@ -646,7 +653,7 @@ module dcmp #(
     .flush_entry  (flush_entry[0]),
     .flush_ack    (raw_flush_ack[0]),
     .scan_en      (scan_en),
-    .scan_in      (scan_in[1:0]),
+    .scan_in      (lane_scan_in[1:0]),
     .scan_out     (raw_scan_out[0])
   );
 
@@ -677,7 +684,7 @@ module dcmp #(
     .flush_entry  (flush_entry[1]),
     .flush_ack    (raw_flush_ack[1]),
     .scan_en      (scan_en),
-    .scan_in      (scan_in[3:2]),
+    .scan_in      (lane_scan_in[3:2]),
     .scan_out     (raw_scan_out[1])
   );
 
@@ -708,7 +715,7 @@ module dcmp #(
     .flush_entry  (flush_entry[2]),
     .flush_ack    (raw_flush_ack[2]),
     .scan_en      (scan_en),
-    .scan_in      (scan_in[5:4]),
+    .scan_in      (lane_scan_in[5:4]),
     .scan_out     (raw_scan_out[2])
   );
 
@@ -739,7 +746,7 @@ module dcmp #(
     .flush_entry  (flush_entry[3]),
     .flush_ack    (raw_flush_ack[3]),
     .scan_en      (scan_en),
-    .scan_in      (scan_in[7:6]),
+    .scan_in      (lane_scan_in[7:6]),
     .scan_out     (raw_scan_out[3])
   );
 
@@ -770,7 +777,7 @@ module dcmp #(
     .flush_entry  (flush_entry[4]),
     .flush_ack    (raw_flush_ack[4]),
     .scan_en      (scan_en),
-    .scan_in      (scan_in[9:8]),
+    .scan_in      (lane_scan_in[9:8]),
     .scan_out     (raw_scan_out[4])
   );
 
@@ -801,7 +808,7 @@ module dcmp #(
     .flush_entry  (flush_entry[5]),
     .flush_ack    (raw_flush_ack[5]),
     .scan_en      (scan_en),
-    .scan_in      (scan_in[11:10]),
+    .scan_in      (lane_scan_in[11:10]),
     .scan_out     (raw_scan_out[5])
   );
 
@@ -833,7 +840,7 @@ module dcmp #(
       .flush_entry  (flush_entry[6]),
       .flush_ack    (raw_flush_ack[6]),
       .scan_en      (scan_en),
-      .scan_in      (scan_in[13:12]),
+      .scan_in      (lane_scan_in[13:12]),
       .scan_out     (raw_scan_out[6])
     );
   end
@@ -866,7 +873,7 @@ module dcmp #(
       .flush_entry  (flush_entry[7]),
       .flush_ack    (raw_flush_ack[7]),
       .scan_en      (scan_en),
-      .scan_in      (scan_in[15:14]),
+      .scan_in      (lane_scan_in[15:14]),
       .scan_out     (raw_scan_out[7])
     );
   end

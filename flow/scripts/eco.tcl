@@ -13,10 +13,17 @@
 # reports/.../eco.rpt.
 
 # Setup margin (ps): the lane read 5.3 ps worse in sign-off than in OpenRCX.
-# Hold margin (ps): buffers added for setup and slew must not eat the fast
-# corner's hold, which sign-off read at +8.0 ps on the lane.
 set eco_setup_margin 10
-set eco_hold_margin 5
+# Hold margin (ps), 12: buffers added for setup and slew must not eat the
+# fast corner's hold, and flat timing reads a lane's hold 4 to 6 ps worse than
+# the lane alone, and with 5 the lane of top-route-7 signed off at +6.2 ps
+# at FF.
+set eco_hold_margin 12
+# Slew margin (%): inside the incremental global route repair_design reads
+# the global router's parasitics, not the extracted ones, and found 2 of the
+# 32 slew misses that OpenRCX read on the lane of top-route-7 (sign-off: 18
+# pins up to 0.327 ns against 0.32). It repairs to 15% under the limit.
+set eco_slew_margin 15
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_3_fillcell.odb 5_1_grt.sdc
@@ -63,7 +70,7 @@ foreach inst [$block getInsts] {
 
 remove_fillers
 global_route -start_incremental
-repair_design
+repair_design -slew_margin $eco_slew_margin
 repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100
 repair_timing -hold -hold_margin $eco_hold_margin
 detailed_placement

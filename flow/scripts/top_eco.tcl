@@ -37,7 +37,13 @@ read_sdc $::env(DCMP_FLOW_SDC)
 if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
   set_dont_use $::env(DONT_USE_CELLS)
 }
-source [file join [file dirname [info script]] top_global_route.tcl]
+# The top's global-routing settings (the lanes' M7, the clamps kept from
+# repair); a level without lanes, where the script is tried, keeps its own.
+if {[[ord::get_db] findMaster dcmp_lane] ne "NULL"} {
+  source [file join [file dirname [info script]] top_global_route.tcl]
+} else {
+  source [file join [file dirname [info script]] route_layers.tcl]
+}
 
 set eco_report [open $::env(REPORTS_DIR)/eco.rpt w]
 set eco_extract_script [file join [file dirname [info script]] eco_extract.tcl]

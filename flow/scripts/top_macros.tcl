@@ -37,6 +37,21 @@ foreach entry [lsort -integer -index 0 $lanes] {
   if {$number < 4} {
     set y [expr {$die_height - $north_strip - $lane_height}]
     set y [expr {floor($y / 0.27) * 0.27}]
+    # The lane's pins lie along its south edge, 0.192 um tall. The global
+    # router's GCells are 0.57 um square here, and a GCell inside the lane
+    # has no capacity on the lane's layers. In top-route-7 the north row's
+    # edge lay 0.06 um below a GCell boundary, the pins' GCell was wholly
+    # inside the lanes, and global routing ended with 202 overflows there
+    # after 30 extra iterations. The row moves down by whole rows until
+    # the pins' GCell reaches at least 0.24 um below the lane's edge.
+    set gcell_nm 570
+    while {1} {
+      set below [expr {round($y * 1000) % $gcell_nm}]
+      if {$below >= 240 && $below + 192 / 2 < $gcell_nm} {
+        break
+      }
+      set y [expr {$y - 0.27}]
+    }
     set orientation R0
   } else {
     set y $core_bottom

@@ -1,0 +1,180 @@
+top-route-7
+===========
+
+Both levels built by ``make`` from an empty build folder, on the changes of
+commits 1137959 and e0840f9: the lane sized to reach 54% once routed,
+channels of 11.664 um between the lanes, the scan ports gated by
+``test_mode``, the flow's constraints ranking the paths that sign-off
+times, and an incremental ECO at the top. Findings C-1 to C-5 are answered
+below where this run decides them.
+
+The lane (lane-route-6)
+-----------------------
+
+The lane's core is sized from the synthesized netlist with its standard
+cells counted 8% larger, the growth from placement to the routed lane in
+lane-route-5 (4,117.4 um2 routed for about 3,810 um2 estimated)::
+
+   Lane core 135.216 x 120.960 um: cells 3755.5 um2 with scan, macros 4726.2 um2, about 2111 taps
+
+Synthesis to the hand-off views took 62 minutes, detailed routing included,
+with the top's synthesis and placement beside it. The routed lane holds
+4,071.6 um2 of standard cells and 4,726.2 um2 of macros in 16,355.7 um2 of
+core: 54.1% (sign-off's ``utilisation_pct``), against 55.9% in lane-route-5.
+The lane's die is 135.216 x 121.5 um, 16,429 um2, within its goal of
+16,500 um2.
+
+``make signoff-lane`` (``-j 6``, 10.8 minutes)::
+
+   FAIL  electrical   9 of 13 items passed, 88 s
+           fail slew/func/SS: 18 pins over; worst u_copy/place4151/A 0.3271 ns (at most 0.32), u_copy/place4150/A 0.3268 ns (at most 0.32)
+           fail slew/func/FF: 14 pins over; worst u_copy/_29968_/A2 0.3329 ns (at most 0.32), u_copy/_29967_/B 0.3329 ns (at most 0.32)
+   FAIL  record       17 of 19 items passed, 0 s
+           fail core_area_um2: 16356, recorded as 15807 (within 316)
+           fail die_area_um2: 16429, recorded as 15879 (within 318)
+   SIGNOFF FAIL dcmp_lane (not signed off): 27 passed; failed: electrical, record
+
+The record check fails because the outline changed on purpose; the lane's
+next sign-off run records its figures again (``SIGNOFF_ARGS=--record``).
+
+=================  ============  ============  ============
+figure             lane-route-5  lane-route-6  limit
+=================  ============  ============  ============
+setup func SS      +11.7 ps      +10.4 ps      0
+setup func TT      +112.7 ps     +118.2 ps     0
+setup func FF      +147.0 ps     +164.7 ps     0
+setup shift SS     +8,945 ps     +8,944 ps     0
+hold SS            +36.6 ps      +33.9 ps      0
+hold TT            +21.9 ps      +20.2 ps      0
+hold FF            +9.9 ps       +6.2 ps       0
+port skew SS       (passed)      18.0 ps       53.3 ps
+clock slew TT      (passed)      16.6 ps       60 ps
+IR VDDL            0.252%        0.281%        0.4%
+IR VSS             0.204%        0.153%        0.4%
+utilization        55.9%         54.1%         54% (within 1 point)
+=================  ============  ============  ============
+
+The slew misses are the ECO's: its ``repair_design`` runs inside the
+incremental global route and reads the global router's parasitics, on
+which it found 2 slew misses where OpenRCX read 32::
+
+   before  setup WNS 4.2 ps, TNS 0.0 ps, hold WNS 5.2 ps, slew violations 32, capacitance violations 0
+   [INFO RSZ-0034] Found 2 slew violations.
+   after   setup WNS 5.5 ps, TNS 0.0 ps, hold WNS 6.2 ps, slew violations 32, capacitance violations 0
+
+The ECO now repairs slew to 15% under the limit, and hold with 12 ps of
+margin, since flat timing reads a lane's hold 4 to 6 ps worse than the lane
+alone and +6.2 ps at FF leaves too little.
+
+The top's placement
+-------------------
+
+Three placements of the top, each from its own synthesis:
+
+============  ==========================================  ========  ===========  ========  =========  ============
+run           change                                      die (um)  func SS      flow SS   shift SS   hold FF
+============  ==========================================  ========  ===========  ========  =========  ============
+top-place-13  new lane, 10 um channels, C-1's max delay   583.200   -28.4 ps     -163.9    +4,293.4   -0.7 ps
+              and gated scan outputs                      x 291.600
+top-place-14  channels of 11.664 um                       587.952   +16.7 ps     -163.9    n/a        -0.8 ps
+                                                          x 293.760
+top-place-15  scan ports on the test clock's periods in   587.952   -238.5 ps    -1.0      +4,306.3   -0.8 ps
+              the flow                                    x 293.760
+top-route-7   lane chain inputs gated by ``test_mode``    587.952   see below
+                                                          x 293.760
+============  ==========================================  ========  ===========  ========  =========  ============
+
+Setup at SS and hold at FF with ideal clocks and placement parasitics;
+"func SS" under sign-off's ``func`` constraints, "flow SS" under the flow's
+own. The die of top-place-14 on is 172,717 um2, within its goal of
+176,500 um2. With the wider channels the spine is 38.22 um (36.06 um
+before).
+
+In top-place-14 the flow's worst path was one that sign-off never times so:
+a clamp enable through the clamp to ``scan_out[14]`` at a tenth of the
+period (-163.9 ps), because the flow leaves ``test_mode`` free. The flow's
+constraints now give the scan ports the whole periods of the capturing
+clock that fit in the 10 ns test clock, as they did for ``scan_en`` and
+``test_mode``. Top-place-15 then showed the same kind of path in the other
+direction in ``func``: ``scan_in[6]`` to ``u_lane3`` at -238.5 ps, timed
+by the lane's view whatever ``scan_en`` holds. The lane chains' inputs are
+gated by ``test_mode`` like their outputs (commit e0840f9).
+
+C-1: the flow's constraints
+---------------------------
+
+``make compare-endpoints-dcmp`` lists the 100 worst setup endpoints at SS
+under the flow's SDC and under ``func.sdc`` on one database, and fails when
+fewer than 90 are shared or the flow's worst is more than 5 ps below
+func's. On top-place-14's database, with three versions of the flow's
+SDC:
+
+=======================================  =======  ===========  ===========  ======
+flow SDC                                 shared   worst, flow  worst, func  result
+=======================================  =======  ===========  ===========  ======
+before C-1 (commit e163da6)              96       -163.9 ps    +16.7 ps     FAIL
+C-1's max delay from the test inputs     96       -163.9 ps    +16.7 ps     FAIL
+and the scan ports on the test clock     100      +16.7 ps     +16.7 ps     PASS
+=======================================  =======  ===========  ===========  ======
+
+At placement, with ideal clocks, the ``scan_en`` paths to ``cfg_clk``
+flops are not among the worst, so C-1's max delay does not change this
+table; the scan outputs do. The max delay of one ``clk`` period between
+the clocks outranks the two-period multicycle on ``scan_en`` to
+``cfg_clk``, as the path reports of top-route-5 and top-route-6 showed after
+global routing (``u_regs/reg_rdata[5]`` SE at -35.9 ps). A max delay from
+the test ports to ``cfg_clk`` is more specific than the one between the
+clocks and now replaces it on those paths.
+
+Global routing at the lanes' pin edge
+-------------------------------------
+
+The first global route of this run (on top-place-15's successor with the
+gated chain inputs) ran its 30 extra iterations and stopped::
+
+   M3             1579773        505440           31.99%             0 /  1 /  9
+   M5             1099049        112321           10.22%             0 /  2 / 81
+   M6              865609        288424           33.32%             2 /  0 / 85
+   M7             3211583        171828            5.35%             1 /  1 / 27
+   Total          9197869       1950129           21.20%             3 /  4 / 202
+   [ERROR GRT-0116] Global routing finished with congestion. Check the congestion regions in the DRC Viewer.
+
+Every one of the 176 congested GCells in its report lies on the north row's
+pin edge (GCells from y = 159.60 to 161.31 um), each with one net from a
+lane pin::
+
+   violation type: Horizontal congestion
+   	srcs: net:g_boundary\[1\].u_iso.lane_line_entry\[2\]
+   	comment: capacity:0 usage:1 overflow:1
+   	bbox = (289.5600, 160.1700) - (290.1300, 160.7400) on Layer -
+
+The global router's GCells are 0.57 um square, and a GCell inside a lane
+has no capacity on the lane's layers. With the wider channels the die grew
+to 293.76 um, and the north row's south edge came to y = 160.11 um, 0.06 um
+below a GCell boundary: the GCell of the pins (0 to 0.192 um above the
+edge) then lay wholly inside the lanes. In top-route-6 the same edge lay
+0.06 um above a boundary, so nine tenths of that GCell were inside and its
+global route needed ten extra iterations. The lane placement now moves the
+north row down by whole rows until the pins' GCell reaches at least
+0.24 um below the lanes' edge (``flow/scripts/top_macros.tcl``).
+
+C-3: the incremental ECO, tried on the lane
+-------------------------------------------
+
+``flow/scripts/top_eco.tcl`` extracts in a child session, repairs inside an
+incremental global route, legalises only the changed cells with the rest
+locked, removes the wires of the nets on changed cells alone, and routes
+those. It was first run on lane-route-6's routed and filled lane (in a
+scratch copy, four threads)::
+
+   before  setup WNS 4.2 ps, TNS 0.0 ps, hold WNS 5.2 ps, slew violations 32, capacitance violations 0
+   changed or new instances 5, nets touched 14, wires removed 10
+       Completing 100% with 0 violations.
+   after   setup WNS 4.5 ps, TNS 0.0 ps, hold WNS 5.2 ps, slew violations 0, capacitance violations 0
+
+It took 18 minutes from start to its second extraction, of which the
+detailed router's first iteration over the whole lane took about six; the
+lane's own ECO (``eco.tcl``), which routes all 33,194 nets again, takes
+about as long on eight threads. The slew misses that OpenRCX read went from
+32 to none with two buffers, and the router ended with no violation. The
+lane keeps its own ECO in this run; the top runs this one.

@@ -10,72 +10,15 @@ hardened partitions on VDDL, which the SoC switches off between streaming
 bursts behind clamps and a four-phase power handshake. The target is ASAP7 at
 937.5 MHz, with 32 SRAM macros.
 
-![routed lane](runs/dcmp_lane_routed.png)
+`NUM_LANES` is 8. Six lanes would come nearer the specification's 202,000 cells,
+but each lane would then have to sustain 5.3 bytes a cycle for one write beat
+per cycle, against the 4 bytes a cycle that a lane is planned for.
 
-The picture is the routed lane (run lane-route-4, signal routing without the
-supply grid): the two window banks at the east and west sides, the input SRAM
-in the south-west corner and the line SRAM beside the pin row along the south
-edge. Its congestion map is `runs/dcmp_lane_congestion.png`. The placed top is
-`runs/dcmp_placed.png`: lanes 0 to 3 in the north row and 4 to 7 in the south
-row, the spine between them, the AXI port registers in the north strip and
-the other ports in the west strip.
+![routed top, top-route-4](runs/dcmp_routed.png)
 
-## Status
-
-The first full pass from a clean build (`make signoff`) ran on the frozen RTL.
-
-- The lane reached GDS and its hand-off views (lane-route-2). Its sign-off run
-  passed 24 checks, rtl, equiv, gatesim, drc, lvs, coverage and mutants among
-  them, and failed three: setup at SS by 22.0 ps on the `rst_n` paths, the
-  slew limit on 43 pins, and VDDL drop at 0.450% against 0.4%.
-- An ECO stage on the routed database (`flow/scripts/eco.tcl`, part of `make`)
-  extracts the routed wires with OpenRCX, repairs slew, setup with a 10 ps
-  margin and hold, and routes the signal nets again. After it the lane meets
-  setup (+1.1 ps at SS), hold, the slew limit, the routing rules, DRC and LVS
-  in sign-off: 26 checks pass and only VDDL drop stays open (lane-route-4).
-- The top was placed, and its clock tree built against the lane's routed
-  views. Its first global route overflowed (71,706 overflows, top-route-1)
-  because the global router gave M7 no capacity over the lanes. With the
-  lanes read as plain cells while it routes, the top's global route has no
-  overflow on any layer at 21.8% usage (top-route-2), so review finding DR-4
-  is met at global route (congestion map `runs/dcmp_congestion.png`).
-- The top's detailed routing came down from 57,237 violations to 67 in
-  twelve iterations and about four hours, and was then stopped by the
-  machine running out of memory, because the lane's routing ran beside it
-  (top-route-3). The top has no GDS and no sign-off run yet, so the own
-  checks that read the top's final netlist (power-off proof, flat timing,
-  targets, the top's scan chains) did not run.
-- The lane's VDDL drop was traced to a row beside the line SRAM whose first
-  via to the grid lay 4.7 um in. With M5 straps every 2.7 um the lane was
-  rebuilt by `make` and its sign-off run gave SIGNOFF PASS: VDDL drop 0.252%,
-  VSS 0.204%, setup +11.7 ps at SS and hold +9.9 ps at FF (lane-route-5).
-- The top reached GDS (top-route-4): detailed routing ran its 64
-  iterations in five hours and left five violations against lane abstracts,
-  and `make handoff` wrote the hand-off views of both levels. Its first
-  sign-off run passed 18 checks, LVS, equivalence, rtl, gatesim, power and
-  coverage among them, and failed on setup (-200.0 ps at SS), hold
-  (-100.0 ps at FF), port skew (120.3 ps against 53.3), slew at the lane
-  clamps, IR drop (VDD 2.60% and VSS 2.21% against 2%), unlisted crossings
-  and unlisted constant outputs and unread inputs. Its repair after global
-  routing had stopped with DRT-0073 in hold repair, so this run went
-  without it, and its ECO stage passes the routed database on (a change
-  there means a second detailed routing of about four hours).
-- The top's next run (top-route-5) gave the registers above the north row's
-  middle a clock tree of their own, tapped from the main tree where the two
-  mean arrivals meet, and repaired setup after global routing (-165.0 ps to
-  -39.2 ps, the rest on scan-enable pins). It ended in detailed routing when
-  its machine was shut down, so it has no sign-off run.
-- Since then each lane's clamps have an enable register of their own and
-  sit at their lane pins (top-place-11), the top's M5 straps come every
-  2.7 um and the bumps were moved for the drop (top-route-5's record gives
-  the trials). On a new machine both levels were rebuilt from an empty
-  build folder (top-route-6): the lane repeated lane-route-5's figures and
-  passed sign-off again, and the top's global route had no overflow at
-  22.35% usage, with setup at -35.9 ps on global-routing parasitics after
-  repair, the rest on scan-enable pins. The top has not been routed with
-  these changes, so its sign-off figures below are still top-route-4's.
-
-The design is not signed off. `signoff/pending` lists every known miss.
+The picture is the routed top of run top-route-4, with lanes 0 to 3 in the
+north row, lanes 4 to 7 in the south row and the spine between them, the AXI
+port registers in the north strip and the other ports in the west strip.
 
 ## Targets and results
 
@@ -116,16 +59,53 @@ on the routed level.
 | static IR drop at the top, VDD, VDDL, VSS | at most 3% at 1.25 times peak, of which 2% at the top (sign-off's limit) | sign-off: VDD 2.60%, VSS 2.21%, VDDL within; at 1.25 times peak with the lane's drop added: VDD 3.253%, VSS 3.011%, VDDL 1.493% (`make check-targets`) | top-route-4 |
 | power-off proof, reset, scan, flat timing on final netlists | pass | power-off, reset and scan pass; flat timing fails on the top's misses (func SS setup -199.9 ps, func FF hold -117.5 ps) | top-route-4 |
 
-`NUM_LANES` is 8. The first synthesis of each level gave the lane 23,386 cells
-and the top 61,245 (Yosys with ABC). Taking out waste brought the top to
-51,246, and pipelining for the clock took it to 53,344. The plan's 202,000
-cells would be met more nearly with six lanes, but then each lane would have
-to sustain 5.3 bytes a cycle for one write beat per cycle, against the 4 bytes
-a cycle that a lane is planned for, so the count stays at eight. The top's
-synthesized netlist from the flow holds 93,478 cells, above the 54,000 that
-the size check allows, because each of its 17,024 flip-flops is a DFFHQNx1
-with an inverter on its output (the scan flops have only an inverted output). It is listed in
-`signoff/pending`.
+## Status
+
+The design is not signed off. The lane passes sign-off (lane-route-5) and the
+top fails it (top-route-4). Every open item is listed in `signoff/pending`
+with its figure and cause. The figures in this README come from the runs named
+in the table above. The top has not been routed since its clamps, supply grid
+and bumps were changed, so its sign-off figures are still those of
+top-route-4 (top-route-6 took it as far as global routing). Every run is
+listed in Runs (`runs/index.rst`), and the runs from the first synthesis on
+are told in order in History of runs (`runs/history.rst`).
+
+The top's synthesized netlist from the flow holds 93,478 cells, above the
+54,000 that the size check allows, because each of its 17,024 flip-flops is a
+DFFHQNx1 with an inverter on its output (the scan flops have only an inverted
+output). It is listed in `signoff/pending`.
+
+## Commands
+
+| command | what it does |
+| --- | --- |
+| `bash .ci/run` | the test command: model tests, lock, design, testbench, coverage and mutants at both levels, the lane through placement with its floorplan check, the lane views, top synthesis and the early constraint checks |
+| `make cases` | regenerates `tests/cases` from the reference model |
+| `make model` | runs both Murphi models (outside CI, about 2.5 minutes) |
+| `make lane-place`, `make lane-views`, `make top-place` | the flow through placement, each stage redone when its inputs change |
+| `make bench` | lock, design and testbench at both levels |
+| `make signoff` | both levels from the RTL to GDS, the lane's hand-off views, `signoff run` at each level and the project's own checks; each step's exit status and log in `build/signoff/status`, and a summary that fails if any step failed |
+| `make handoff` | the block's hand-off views in `build/handoff` (GDS, abstracts, Liberty per corner, netlists, SPEF from the sign-off runs, SDC, UPF); needs `make signoff` first |
+| `make check-scan`, `check-power-off`, `check-reset-x`, `check-flat-timing`, `check-targets` | the project's own checks on the final netlists and sign-off reports; each has a `-bad` twin that must fail |
+| `make pictures` | layout pictures and congestion maps in `runs/` |
+
+`build/` holds every result and is not committed.
+
+`make pictures` also writes the routed lane (lane-route-4, signal routing
+without the supply grid) to `runs/dcmp_lane_routed.png`. It shows the two
+window banks at the east and west sides, the input SRAM in the south-west
+corner and the line SRAM beside the pin row along the south edge. Its
+congestion map is `runs/dcmp_lane_congestion.png`, and the placed top is
+`runs/dcmp_placed.png`.
+
+## Tools
+
+The project needs the tools installed on this kind of machine: OpenROAD and
+OpenROAD-flow-scripts with the ASAP7 platform (`$FLOW_HOME`), Yosys with
+read_slang, Verilator, Icarus Verilog, KLayout, Python 3 with pytest and
+docutils, Rumur (Debian package `rumur`, for `make model`) and the sign-off
+command `signoff`, which is the project's sign-off: only its SIGNOFF PASS
+counts.
 
 ## RTL freeze
 
@@ -145,6 +125,7 @@ freeze (top-place-9, top-route-4).
 | `doc/integration.rst` | notes for chip integration |
 | `doc/design_review.rst` | the review table with each finding's test or run |
 | `runs/index.rst` | the table of runs and a record of each run that decided something |
+| `runs/history.rst` | the runs from the first synthesis on, in order, with their figures |
 
 ## Layout of the repository
 
@@ -160,28 +141,3 @@ freeze (top-place-9, top-route-4).
 | `upf` | power intent |
 | `signoff` | sign-off configurations; the `*.limits.toml` files are the specification's locked limits |
 | `designs` | design descriptions read by the sign-off command |
-
-## Tools
-
-The project needs the tools installed on this kind of machine: OpenROAD and
-OpenROAD-flow-scripts with the ASAP7 platform (`$FLOW_HOME`), Yosys with
-read_slang, Verilator, Icarus Verilog, KLayout, Python 3 with pytest and
-docutils, Rumur (Debian package `rumur`, for `make model`) and the sign-off
-command `signoff`, which is the project's sign-off: only its SIGNOFF PASS
-counts.
-
-## Commands
-
-| command | what it does |
-| --- | --- |
-| `bash .ci/run` | the test command: model tests, lock, design, testbench, coverage and mutants at both levels, the lane through placement with its floorplan check, the lane views, top synthesis and the early constraint checks |
-| `make cases` | regenerates `tests/cases` from the reference model |
-| `make model` | runs both Murphi models (outside CI, about 2.5 minutes) |
-| `make lane-place`, `make lane-views`, `make top-place` | the flow through placement, each stage redone when its inputs change |
-| `make bench` | lock, design and testbench at both levels |
-| `make signoff` | both levels from the RTL to GDS, the lane's hand-off views, `signoff run` at each level and the project's own checks; each step's exit status and log in `build/signoff/status`, and a summary that fails if any step failed |
-| `make handoff` | the block's hand-off views in `build/handoff` (GDS, abstracts, Liberty per corner, netlists, SPEF from the sign-off runs, SDC, UPF); needs `make signoff` first |
-| `make check-scan`, `check-power-off`, `check-reset-x`, `check-flat-timing`, `check-targets` | the project's own checks on the final netlists and sign-off reports; each has a `-bad` twin that must fail |
-| `make pictures` | layout pictures and congestion maps in `runs/` |
-
-`build/` holds every result and is not committed.

@@ -8,8 +8,8 @@ channels of 11.664 um between the lanes, the scan ports gated by
 times, and an incremental ECO at the top. Findings C-1 to C-5 are answered
 below where this run decides them.
 
-The lane (lane-route-6)
------------------------
+The lane (lane-route-6 and lane-route-7)
+----------------------------------------
 
 The lane's core is sized from the synthesized netlist with its standard
 cells counted 8% larger, the growth from placement to the routed lane in
@@ -37,23 +37,6 @@ The lane's die is 135.216 x 121.5 um, 16,429 um2, within its goal of
 The record check fails because the outline changed on purpose; the lane's
 next sign-off run records its figures again (``SIGNOFF_ARGS=--record``).
 
-=================  ============  ============  ============
-figure             lane-route-5  lane-route-6  limit
-=================  ============  ============  ============
-setup func SS      +11.7 ps      +10.4 ps      0
-setup func TT      +112.7 ps     +118.2 ps     0
-setup func FF      +147.0 ps     +164.7 ps     0
-setup shift SS     +8,945 ps     +8,944 ps     0
-hold SS            +36.6 ps      +33.9 ps      0
-hold TT            +21.9 ps      +20.2 ps      0
-hold FF            +9.9 ps       +6.2 ps       0
-port skew SS       (passed)      18.0 ps       53.3 ps
-clock slew TT      (passed)      16.6 ps       60 ps
-IR VDDL            0.252%        0.281%        0.4%
-IR VSS             0.204%        0.153%        0.4%
-utilization        55.9%         54.1%         54% (within 1 point)
-=================  ============  ============  ============
-
 The slew misses are the ECO's: its ``repair_design`` runs inside the
 incremental global route and reads the global router's parasitics, on
 which it found 2 slew misses where OpenRCX read 32::
@@ -64,30 +47,67 @@ which it found 2 slew misses where OpenRCX read 32::
 
 The ECO now repairs slew to 15% under the limit, and hold with 12 ps of
 margin, since flat timing reads a lane's hold 4 to 6 ps worse than the lane
-alone and +6.2 ps at FF leaves too little.
+alone and +6.2 ps at FF leaves too little. ``make`` ran the lane's ECO
+again on the same routed lane (lane-route-7)::
+
+   [INFO RSZ-0034] Found 10 slew violations.
+   [INFO RSZ-0032] Inserted 5 hold buffers.
+   changed or new instances 56, nets routed again 33194
+   after   setup WNS 10.4 ps, TNS 0.0 ps, hold WNS 11.7 ps, slew violations 0, capacitance violations 0
+
+``make signoff-lane SIGNOFF_JOBS=8 SIGNOFF_ARGS=--record`` then passed and
+recorded the new figures in ``runs/signoff.csv``::
+
+   SIGNOFF PASS dcmp_lane: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+===============  ============  ============  ============  ==================
+figure           lane-route-5  lane-route-6  lane-route-7  limit
+===============  ============  ============  ============  ==================
+setup func SS    +11.7 ps      +10.4 ps      +15.0 ps      0
+setup func TT    +112.7 ps     +118.2 ps     +116.3 ps     0
+setup func FF    +147.0 ps     +164.7 ps     +163.0 ps     0
+setup shift SS   +8,945 ps     +8,944 ps     +8,948 ps     0
+hold SS          +36.6 ps      +33.9 ps      +34.4 ps      0
+hold TT          +21.9 ps      +20.2 ps      +20.0 ps      0
+hold FF          +9.9 ps       +6.2 ps       +11.7 ps      0
+slew, worst      (passed)      0.333 ns      0.277 ns      0.32 ns
+port skew SS     (passed)      18.0 ps       18.0 ps       53.3 ps
+clock slew TT    (passed)      16.6 ps       16.2 ps       60 ps
+IR VDDL          0.252%        0.281%        0.281%        0.4%
+IR VSS           0.204%        0.153%        0.153%        0.4%
+utilization      55.9%         54.1%         54.1%         54% within 1 point
+power, workload  24.10 mW      24.11 mW      24.10 mW
+===============  ============  ============  ============  ==================
+
+Utilization is sign-off's ``utilisation_pct`` (cells, taps and macros over
+the core). The lane's die is 135.216 x 121.5 um (16,429 um2), within its
+goal of 16,500 um2. The targets check holds the routed lane to 54% within
+one point; ``make check-targets-selftest`` shows the rule failing on
+lane-route-5's 55.95% (finding C-5).
 
 The top's placement
 -------------------
 
-Three placements of the top, each from its own synthesis:
+Four placements of the top, each from its own synthesis:
 
-============  ==========================================  ========  ===========  ========  =========  ============
-run           change                                      die (um)  func SS      flow SS   shift SS   hold FF
-============  ==========================================  ========  ===========  ========  =========  ============
-top-place-13  new lane, 10 um channels, C-1's max delay   583.200   -28.4 ps     -163.9    +4,293.4   -0.7 ps
-              and gated scan outputs                      x 291.600
-top-place-14  channels of 11.664 um                       587.952   +16.7 ps     -163.9    n/a        -0.8 ps
-                                                          x 293.760
-top-place-15  scan ports on the test clock's periods in   587.952   -238.5 ps    -1.0      +4,306.3   -0.8 ps
-              the flow                                    x 293.760
-top-route-7   lane chain inputs gated by ``test_mode``    587.952   see below
-                                                          x 293.760
-============  ==========================================  ========  ===========  ========  =========  ============
+============  ==========================================  ================  =========  =========  =========  =======
+run           change                                      die (um)          func SS    flow SS    shift SS   hold FF
+============  ==========================================  ================  =========  =========  =========  =======
+top-place-13  new lane, 10 um channels, C-1's max delay,  583.2 x 291.6     -28.4 ps   -28.4 ps   +4,293 ps  -0.7 ps
+              gated scan outputs
+top-place-14  channels of 11.664 um                       587.952 x 293.76  +16.7 ps   -163.9 ps  n/a        -0.8 ps
+top-place-15  scan ports on the test clock's periods in   587.952 x 293.76  -238.5 ps  -1.0 ps    +4,306 ps  -0.8 ps
+              the flow
+top-place-16  lane chain inputs gated by ``test_mode``,   587.952 x 293.76  +18.2 ps   +18.2 ps   +4,303 ps  -0.7 ps
+              north row moved for global routing
+============  ==========================================  ================  =========  =========  =========  =======
 
 Setup at SS and hold at FF with ideal clocks and placement parasitics;
 "func SS" under sign-off's ``func`` constraints, "flow SS" under the flow's
-own. The die of top-place-14 on is 172,717 um2, within its goal of
-176,500 um2. With the wider channels the spine is 38.22 um (36.06 um
+own. ``lanes_off`` read as ``func`` in top-place-16 (+18.2 ps). Top-place-16 is
+the placement of top-route-7, with 86,007 placed cells. The die of
+top-place-14 on is 172,717 um2, within its goal of
+176,500 um2. With the wider channels the spine is 37.95 um once the north row moved (36.06 um
 before).
 
 In top-place-14 the flow's worst path was one that sign-off never times so:

@@ -452,7 +452,8 @@ were narrow, the window's 32 entries and the eight landing queues as logic
 rather than as registers of 256 bits and more, and every flip-flop as one
 cell, where the library's scan flop has only an inverted output and each
 register is a flip-flop with an inverter behind it (17,024 and 17,254 of
-them). The locked limit on the top's cells is 80,000.
+them). Without buffers and ties the netlist holds 78,446 cells, which
+sign-off's size check counts against the locked limit of 80,000 (top-route-7).
 
 ==================================  ======  ===================================
 top unit                            cells   main content

@@ -146,6 +146,50 @@ global routing (``u_regs/reg_rdata[5]`` SE at -35.9 ps). A max delay from
 the test ports to ``cfg_clk`` is more specific than the one between the
 clocks and now replaces it on those paths.
 
+On top-place-16, the placement of top-route-7, the comparison passes::
+
+   PASS endpoints: 100 of the flow's 100 worst are among func's 100 worst (at least 90); worst slack flow 18.2 ps (u_axi_rd/g_entry[4].next[140]$_DFF_P_/D), func 18.2 ps (u_axi_rd/g_entry[4].next[140]$_DFF_P_/D)
+
+After global routing the flow's worst endpoints are now functional ones,
+where top-route-5 and top-route-6 ended on scan-enable pins::
+
+   final |  2 | 101 |  6 |  7 | 41 | +0.0% | -10.291 | -136113.4 | -471.7 | 101 | u_axi_wr/u_w/out_data\[287\]$_DFF_P_/D
+
+Clock tree
+----------
+
+The north strip's tree took 3,890 registers and was tapped from the main
+tree's ``delaynet_9_clk``::
+
+   clock strip: tapped from clk, main 12978 registers at 618.4 / 344.7 ps, strip 3890 at 647.9 / 378.7 ps (late / early); wanted at the root 223.2 / 123.5
+   clock strip: root driven from delaynet_9_clk, strip mean 13.7 ps from the main mean
+
+Repair after the tree met setup (+0.2 ps on placement parasitics) and
+brought hold from -80.5 ps (6,249 endpoints, the worst at ``u_cmd``'s
+table and at ``u_axi_rd/desc_data`` behind ``axir_rdata``) to within its
+15 ps margin less 14.4 ps. The stage's summary line read only 19 hold
+buffers (``RSZ-0032``), while its progress table passed 5,948 before its
+count restarted; the database after the tree holds 7,842 cells named
+``hold*`` (5,748 in top-route-6), out of 106,158 instances. The
+hold buffers were not cut at the tree in this run: the input-port hold
+misses come from registers clocked after the mean arrival that the port
+budgets count from, and the strip's mean lies 13.7 ps from the main one.
+
+Global routing
+--------------
+
+With the north row moved, the global route needed 13 extra iterations and
+ended with no overflow::
+
+   M2             1225158        436779           35.65%             0 /  0 /  0
+   M5             1107886        127444           11.50%             0 /  0 /  0
+   M6              858928        288857           33.63%             0 /  0 /  0
+   Total          9201756       1932462           21.00%             0 /  0 /  0
+
+Repair then took setup from -29.96 ps (2,754 endpoints) to -10.3 ps
+(101 endpoints) on global-routing parasitics, the rest on the write
+master's W buffer (``u_axi_wr/u_w/out_data``). The stage took 28 minutes.
+
 Global routing at the lanes' pin edge
 -------------------------------------
 

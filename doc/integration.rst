@@ -1,7 +1,7 @@
 wadena-dcmp integration notes
 =============================
 
-wadena-dcmp is delivered as one hard macro of 574.56 x 287.28 um for the I/O
+wadena-dcmp is delivered as one hard macro of 587.952 x 293.76 um for the I/O
 complex.
 It contains the top level ``dcmp`` on VDD and eight hardened lanes
 (``dcmp_lane``) on VDDL, a rail that the chip switches off between streaming
@@ -20,31 +20,48 @@ view           content
 GDS            the block with both levels merged, lanes and SRAMs included
 LEF            abstract of ``dcmp`` for the chip floorplan, and the lane
                abstract ``dcmp_lane`` that the top level was built with
-Liberty        ``dcmp`` and ``dcmp_lane`` at SS (0.63 V, 100 C) and FF
-               (0.77 V, 0 C)
+Liberty        ``dcmp`` and ``dcmp_lane`` at SS (0.63 V, 100 C), TT (0.7 V,
+               25 C) and FF (0.77 V, 0 C)
 netlist        Verilog of ``dcmp`` with the eight lane instances, and of
                ``dcmp_lane``
-SPEF           both levels at each corner
+SPEF           both levels at each corner, from sign-off's extraction
 SDC            ``dcmp`` in the modes ``func``, ``lanes_off`` and ``shift``, and
                ``dcmp_lane`` in ``func`` and ``shift``
 UPF            both power domains, the supply states and the clamps
 =============  ===============================================================
 
-The SRAM macros have typical views only. Timing through them is derated in
-sign-off, and any IR or power figure that rests on them is an estimate. The
-margins reached on each rail and in each mode are recorded with the runs in
-the repository.
+Each Liberty view is written from the routed level with its extracted
+parasitics and propagated clock, one corner per session, because with several
+corners loaded the fast view takes the slow clock-to-output. The lane's views
+are written from an SDC that defines the clock alone and has no
+``set_driving_cell``, since a driving cell on the clock port would be counted
+into every arc. Uncertainty and derating are left to the tool that reads the
+views. The SPEF is copied from the sign-off runs, so the hand-off target
+follows ``make signoff``.
+
+The margins reached on each rail and in each mode are recorded with the runs
+in the repository.
 
 Outline, pins and layers
 ------------------------
 
-The block is 574.56 um wide and 287.28 um high. Both AXI masters are on the
+The block is 587.952 um wide and 293.76 um high (172,717 um2, top-route-7),
+within the goal of 176,500 um2. Both AXI masters are on the
 north edge (682 pins on M5 and M7). The clocks, resets, command, completion,
 register, power handshake and scan ports are on the west edge (319 pins on M4
 and M6). The east and south edges have no pins.
 
 Signals inside the block route on M1 to M7, and M8 and M9 carry its power
 mesh. The block takes all layers up to M9, so chip routing must go around it.
+
+Inside the block the lanes stand in two rows of four around a horizontal spine
+of top logic, with channels of 11.664 um between neighbouring lanes and strips
+of 12 um along the west and north edges for the port registers. Each lane is
+135.216 x 121.5 um (16,429 um2), with a core of 135.216 x 120.96 um that is
+54.1% utilized once routed (lane-route-7). The north row is placed 0.27 um
+lower than the strip arithmetic gives, so that the global router's cells along
+the lanes' pin edge reach outside the lanes. This leaves a spine of 37.8 um
+between the rows (top-route-7).
 
 Supplies and bumps
 ------------------
@@ -68,13 +85,32 @@ Supplies and bumps
      - common ground of both
 
 The block contains no power switch and no level shifter. Supply enters from
-50 um bumps. Each rail has a separate array at a 50 um pitch: VSS over the
-whole block, VDD in one row along the spine centre line (137.8 um from the
-south edge), and VDDL over the two lane rows. VDD and VDDL bumps are offset from
-the VSS bumps by half a pitch in each direction.
+50 um bumps at a 50 um pitch. VSS has an array over the whole block. VDD and
+VDDL share a second array, offset from the VSS array by half a pitch in each
+direction, with one row on the spine centre line about 141 um from the south
+edge. Its bumps over a lane serve VDDL and the others VDD. Two exceptions
+lower the drop. Every second bump in the VSS row nearest the north edge
+serves VDD, because the north strip has no other VDD bump nearby, and a lane
+bump whose pad reaches into a channel serves VSS. Each lane keeps four VDDL
+bumps.
 
-Static IR drop inside the block, from its bumps to the cells, is held within
-3% at 1.25 times peak load on each rail, which is 2.4% at peak. Peak load is
+====  =====
+rail  bumps
+====  =====
+VDD   21
+VDDL  32
+VSS   74
+====  =====
+
+These counts are those of the sign-off power sources, which the bump script
+generates from the top's floorplan and which are committed with the sign-off
+settings. That file lists each bump's feed points on its rail's M9 straps.
+``make top-bumps`` writes the full bump table, with every bump's rail and
+centre, and ``make top-bumps-check`` fails when the committed power sources
+differ from the floorplan.
+
+The budget for static IR drop inside the block, from its bumps to the cells,
+is 3% at 1.25 times peak load on each rail, which is 2.4% at peak. Peak load is
 all lanes copying with the write master saturated. The drop in the package and
 the chip's bump supply comes on top of that and is the chip's budget. The
 peak current on each rail is taken from the sign-off power over the steady
@@ -123,11 +159,13 @@ ports                                clock    external delay
 ``cmd_*``, ``cpl_*``                 clk      430 ps
 ``reg_*``                            cfg_clk  2.0 ns
 ``pwr_off_req``                      none     synchronised in the block
-``scan_*``                           shift    5.0 ns
+``scan_*``                           shift    5.0 ns (half the period)
 ===================================  =======  ======================
 
-All outputs come straight from flip-flops, and all inputs go to flip-flops
-through little or no logic.
+All outputs except ``scan_out`` come straight from flip-flops, and all inputs
+go to flip-flops through little or no logic. Each ``scan_out`` bit leaves
+through its ``test_mode`` gate, which follows the chain's last flip-flop (and
+a lane chain's clamp).
 
 Resets
 ------
@@ -187,8 +225,9 @@ Scan
    * - ``scan_en``
      - shift enable, 0 in functional operation
    * - ``test_mode``
-     - 1 in test, which holds the lane clamps transparent and lets the lane
-       clocks follow ``scan_en``, and 0 in functional operation
+     - 1 in test, which holds the lane clamps transparent, lets the lane
+       clocks follow ``scan_en`` and opens the gates on the scan ports, and 0
+       in functional operation
    * - ``scan_in[2*L]``, ``scan_in[2*L+1]``
      - the two chains of lane ``L``, with ``scan_out`` of the same index
    * - ``scan_in[18:16]``
@@ -197,10 +236,20 @@ Scan
      - the top's ``cfg_clk`` chain
 
 Chains shift at 100 MHz on both clocks. No chain crosses from one clock or
-power domain to another. VDDL must be on whenever ``test_mode`` is 1, because
-the clamps then pass the lane outputs through. Capture at the shift frequency
-is slower than functional timing on the same paths and needs no constraint of
-its own.
+power domain to another.
+
+Every ``scan_out`` bit is gated by ``test_mode`` inside the block (an AND
+gate), and so is the input of each lane chain. While ``test_mode`` is low,
+every ``scan_out`` bit is held low and the lane chains ignore ``scan_in``. The
+chip must therefore hold ``test_mode`` high for both shift and capture. In
+functional operation the scan ports carry nothing.
+
+The block's constraints hold ``scan_en`` and ``test_mode`` low by case
+analysis in ``func`` and ``lanes_off``. In ``shift`` both are held high and
+the clocks run at the 10 ns test period. VDDL must be on whenever
+``test_mode`` is 1, because the clamps then pass the lane outputs through.
+Capture at the shift frequency is slower than functional timing on the same
+paths and needs no constraint of its own.
 
 AXI usage
 ---------
@@ -243,3 +292,18 @@ specification, sections AXI4 read master and AXI4 write master. In short:
 For the full rate of one write beat per cycle, read data should return within
 about 270 cycles of its request and B responses within about 60 cycles of
 their burst. Longer latencies are legal and only lower the throughput.
+
+What was not checked
+--------------------
+
+- The top is not signed off. Its open items are listed, each with its figure
+  and cause, in the pending list kept with the sign-off settings.
+- The lane is signed off on lane-route-7 (SIGNOFF PASS, 28 checks passed).
+- Antenna rules are not checked, because the PDK has none.
+- The SRAM macros have typical views only, so SRAM timing at SS and FF is an
+  estimate. Sign-off derates it, and any IR or power figure that rests on the
+  SRAMs is an estimate as well.
+- Two sets of shapes lie just outside their outline and have not been removed
+  yet. The obstruction in the lane abstract reaches 0.023 um above the lane's
+  outline (lane-route-7), and the top's VSS straps on M5 reach 0.023 um above
+  the die's north edge (top-route-7).

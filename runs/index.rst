@@ -25,7 +25,10 @@ top to GDS, hand-off and its first sign-off run). Then came top-route-5
 (top-route-4's placement with a new clock tree, which ended in detailed
 routing when its machine was shut down) and top-route-6 (both levels rebuilt
 on a new machine, the lane signed off again and the top taken to global
-route). Records of each are in
+route). Top-route-7 rebuilt both levels with the lane sized for 54% once
+routed (lane-route-6, and lane-route-7 after the lane's ECO was given slew
+and hold margins), wider channels and the scan ports gated by
+``test_mode`` (top-place-13 to top-place-16). Records of each are in
 this folder under the run's name
 (``lane-eco.rst`` holds both ECO runs). Sign-off figures name the check that
 gave them; the others are the flow's own.
@@ -49,6 +52,11 @@ top-place-10  commit b0cf647 (the placement of top-route-4 and top-route-5)
 top-place-11  commit b3316de, one clamp enable register per lane
 top-place-12  commit b3316de's RTL, with the grid of commit b0c2b38
               (top-route-6)
+top-place-13  commit 1137959, the scan outputs gated by ``test_mode``
+top-place-14  commit 1137959's RTL, channels of 11.664 um
+top-place-15  commit 1137959's RTL, scan ports on the test clock's periods
+top-place-16  commit e0840f9, the lane chain inputs gated as well
+              (top-route-7)
 ============  ===============================================================
 
 .. list-table::
@@ -364,6 +372,76 @@ top-place-12  commit b3316de's RTL, with the grid of commit b0c2b38
      - n/a
      - 574.56 x 286.74
      - 85.2%
+   * - lane-route-6
+     - lane
+     - outline for 54% routed, ECO without slew margin, sign-off FAIL (18 slew pins)
+     - +10.4 (sign-off)
+     - 0
+     - +6.2 (sign-off, FF)
+     - 0
+     - 0
+     - 135.216 x 120.96
+     - 54.1%
+   * - lane-route-7
+     - lane
+     - ECO again with slew and hold margins, signed off (PASS, 28 passed)
+     - +15.0 (sign-off)
+     - 0
+     - +11.7 (sign-off, FF)
+     - 0
+     - 0
+     - 135.216 x 120.96
+     - 54.1%
+   * - top-place-13
+     - top
+     - placed, new lane, 10 um channels, gated scan outputs
+     - -28.4
+     - -946.8
+     - -0.7
+     - n/a
+     - n/a
+     - 583.20 x 291.06
+     - 85.3%
+   * - top-place-14
+     - top
+     - placed, channels of 11.664 um
+     - +16.7
+     - 0
+     - -0.8
+     - n/a
+     - n/a
+     - 587.952 x 293.22
+     - 84.0%
+   * - top-place-15
+     - top
+     - placed, scan ports on the test clock's periods in the flow
+     - -238.5
+     - -591.4
+     - -0.8
+     - n/a
+     - n/a
+     - 587.952 x 293.22
+     - 84.0%
+   * - top-place-16
+     - top
+     - placed, lane chain inputs gated, north row moved (top-route-7)
+     - +18.2
+     - 0
+     - -0.7
+     - n/a
+     - n/a
+     - 587.952 x 293.22
+     - 84.0%
+   * - top-route-7
+     - top
+     - global route with no overflow, detailed route (see its record)
+     - -10.3 (global-routing parasitics, after repair)
+     - -471.7
+     - +0.6 (after the tree, placement parasitics)
+     - 0
+     - see its record
+     - 587.952 x 293.22
+     - 84.0%
 
 CI flow steps
 -------------

@@ -107,7 +107,7 @@ Setup at SS and hold at FF with ideal clocks and placement parasitics;
 own. ``lanes_off`` read as ``func`` in top-place-16 (+18.2 ps). Top-place-16 is
 the placement of top-route-7, with 86,007 placed cells. The die of
 top-place-14 on is 172,717 um2, within its goal of
-176,500 um2. With the wider channels the spine is 37.95 um once the north row moved (36.06 um
+176,500 um2. With the wider channels the spine is 37.80 um once the north row moved (36.06 um
 before).
 
 In top-place-14 the flow's worst path was one that sign-off never times so:

@@ -242,3 +242,43 @@ lane's own ECO (``eco.tcl``), which routes all 33,194 nets again, takes
 about as long on eight threads. The slew misses that OpenRCX read went from
 32 to none with two buffers, and the router ended with no violation. The
 lane keeps its own ECO in this run; the top runs this one.
+
+Detailed routing (C-4)
+----------------------
+
+Detailed routing ran its 20 iterations on 14 threads in 88 minutes (193
+minutes to the same point in top-route-4, on the earlier machine) and left
+121 violations::
+
+   Completing 100% with 48883 violations.      (iteration 0)
+   Completing 100% with 14680 violations.      (iteration 1)
+   Completing 100% with 195 violations.        (iteration 15)
+   Completing 100% with 121 violations.        (iteration 20)
+
+From iteration 5 on it spent about a minute an iteration on 200 to 400
+violations. The report after iteration 15 (195 violations) places them in
+three groups:
+
+==========================================  ==========  ===================================
+place                                       violations  kind
+==========================================  ==========  ===================================
+north row's pin edge (y = 159.8 um)         105         M5 and M6 shorts with the lane
+                                                        abstract, M7 spacing to VSS straps
+north die edge, AXI read pins on M5         62          shorts and spacing to VDD M5 straps
+west die edge, command and completion       25          M4 spacing and shorts to VDD
+pins on M4
+other lane edges                            3           M2 and M4 spacing to lane 6
+==========================================  ==========  ===================================
+
+None of them lies in the spine or the channels, where the logic is. Each
+group is a clash between pins or edges and the grid, read from the report
+and the floorplan but not yet tried: the north row was moved down 0.27 um
+in this run for global routing, so the top's M6 and M7 straps stand
+differently against the lanes' pin row than they did; the AXI pins on the
+north edge meet the M5 straps, which come every 2.7 um since b0c2b38; and
+the west pins on M4 meet VDD within 0.4 um of the west edge, where the
+first M5 strap (0.3 um from the edge) has its via stack. The next route
+needs pins placed between straps and straps phased to the lanes' pin row
+(finding C-4). Separately, the top's VSS M5 straps reach 0.023 um above
+the die's north edge, as the lane abstract's obstruction reaches 0.023 um
+above the lane.

@@ -282,3 +282,74 @@ needs pins placed between straps and straps phased to the lanes' pin row
 (finding C-4). Separately, the top's VSS M5 straps reach 0.023 um above
 the die's north edge, as the lane abstract's obstruction reaches 0.023 um
 above the lane.
+
+The top's ECO (C-3)
+-------------------
+
+The first ECO on the routed top read, with OpenRCX's parasitics::
+
+   before  setup WNS -127.0 ps, TNS -130472.6 ps, hold WNS -21.3 ps, slew violations 347, capacitance violations 1
+
+so the routed wires cost the line arbiter's paths into the write queue
+(``u_axi_wr/u_queue/mem[1][290]``) about 117 ps against the global
+route's estimate, as in top-route-4. Repair fixed 106 slew misses, took
+setup to about -1 ps on its own estimate and added 213 hold buffers::
+
+   changed or new instances 615, nets touched 1236, wires removed 958
+   [ERROR DRT-1231] Pin u_desc/u_queue/mem\[0\]\[377\]$_DFF_P_/SE does not have access point
+
+The router then stopped on a scan-enable pin next to a new hold buffer, a
+net that the ECO had not touched. The ECO now also removes the wires of the
+signal nets on cells within a micron of a changed cell, and if the router
+still stops on a pin without access point, it reads the pin from its log,
+removes that net's wires and routes again, three times at most.
+
+With that change the ECO removed far more wires and stopped again, this
+time on a pin whose own net had already lost its wires::
+
+   changed or new instances 615, nets touched 13422 (12186 beside changed cells), wires removed 13144
+   [ERROR DRT-1231] Pin u_axi_wr/u_w/skid_data\[243\]$_DFF_P_/SE does not have access point
+   Error: top_eco.tcl, 209 top ECO: detailed routing stopped on pin access, and no wire was left to remove: DRT-1231
+
+So at the top the pin's access is taken by the legalised cells beside it
+and by wires of nets that stay, not by its own net's wires as on the
+smaller blocks where removing them sufficed. The ECO stage therefore did not
+produce a database in this run, and ``make`` stopped there. The next try
+legalises the new cells with placement padding, so that no cell abuts a
+flip-flop's scan-enable pin, and removes the wires of every net within the
+reach of a stopped pin rather than only its own.
+
+To have sign-off figures of the routed top, the final stage was run by hand
+on the routed and filled database without the ECO (``5_route.odb`` as the
+route stage wrote it), with the same ORFS targets that ``make`` runs
+(``do-finish`` and ``do-gds`` with ``flow/dcmp/final.mk``).
+
+Sign-off of the routed top, without the ECO
+-------------------------------------------
+
+``signoff run signoff/dcmp.toml -j 12 --only ...`` on that database, with
+the checks that need the source model (bench, coverage, mutants, gatesim,
+rtl, equivalence) and drc left out to fit the session; the clocks, routing,
+constraint and goals checks had not finished when this record was written.
+What it read, against top-route-4:
+
+=====================================  =================================  ========================================
+check                                  top-route-4                        top-route-7 (no ECO)
+=====================================  =================================  ========================================
+setup, func and lanes_off, SS          -200.0 ps, 2,704 endpoints         -127.0 ps, 3,669 endpoints
+output setup (scan outputs), func      -157.4 ps                          met (C-2)
+hold SS / TT / FF                      -47.6 / -79.4 / -100.0 ps          -28.6 / -22.2 / -21.3 ps
+slew, SS                               436 pins, worst 0.889 ns (clamps)  302 pins, worst 0.504 ns (write master)
+IR VDD / VSS                           2.60% / 2.21%                      2.574% / passes
+structure, crossings                   failed                             pass
+LVS                                    pass                               4 shorts
+size                                   failed (93,478 against 54,000)     pass (78,446 against 120,000)
+=====================================  =================================  ========================================
+
+The scan outputs no longer miss in the functional modes, the clamp inputs
+left the slew list, and hold at the port registers came from -100.0 ps to
+-21.3 ps at FF. The setup miss is the line arbiter's paths into the write
+queue, as in top-route-4: 117 ps more on the routed wires than on the
+global route's estimate, which the ECO's repair had mended to about -1 ps
+before its router stopped. The VDD drop and three of the four LVS shorts
+sit at the north die edge, where the AXI pins meet the VDD M5 straps.

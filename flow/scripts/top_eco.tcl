@@ -134,34 +134,78 @@ foreach inst $changed {
     }
   }
 }
+# A changed cell can take the access points of its neighbours' pins, and the
+# router then stops with DRT-1231 on a net that was not touched (top-route-7,
+# first try, on a scan-enable pin next to a hold buffer). The signal nets of
+# cells within a micron of a changed cell go too; clock nets keep their
+# wires.
+set reach [expr {round(1.0 * [$block getDbUnitsPerMicron])}]
+set rows {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isCore]} {
+    dict lappend rows [[$inst getBBox] yMin] $inst
+  }
+}
+set neighbours 0
+foreach inst $changed {
+  set box [$inst getBBox]
+  foreach y [dict keys $rows] {
+    if {$y < [$box yMin] - $reach || $y > [$box yMax] + $reach} {
+      continue
+    }
+    foreach other [dict get $rows $y] {
+      set near [$other getBBox]
+      if {[$near xMax] < [$box xMin] - $reach || [$near xMin] > [$box xMax] + $reach} {
+        continue
+      }
+      foreach iterm [$other getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && ![dict exists $touched [$net getName]]} {
+          dict set touched [$net getName] $net
+          incr neighbours
+        }
+      }
+    }
+  }
+}
 set cleared [eco_clear_nets [dict values $touched]]
 global_route -end_incremental
 
-set line "changed or new instances [llength $changed], nets touched [dict size $touched], wires removed $cleared"
+set line "changed or new instances [llength $changed], nets touched [dict size $touched] ($neighbours beside changed cells), wires removed $cleared"
 puts $line
 puts $eco_report $line
 
-if {[llength $changed] > 0} {
+# The router names a pin without access point in its log only, so the log
+# is read after a stop, those nets lose their wires, and it runs again.
+set log_file [file join $::env(LOG_DIR) 5_4_eco.log]
+set attempt 0
+while {[llength $changed] > 0} {
   set status [catch {detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt \
                        -droute_end_iter $eco_route_iterations -verbose 1} message]
-  if {$status} {
-    # DRT-1231 names the instance terminal without access; clear its net
-    set nets {}
-    foreach {match term} [regexp -all -inline {DRT-1231\]?[^\n]*?([A-Za-z0-9_\\\[\]\.\$/]+/[A-Za-z0-9_]+)} $message] {
-      set iterm [$block findITerm $term]
-      if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
-        lappend nets [$iterm getNet]
-      }
-    }
-    if {![llength $nets]} {
-      error "top ECO: detailed routing stopped: $message"
-    }
-    set line "detailed routing stopped on pin access; wires of [eco_clear_nets $nets] more nets removed"
-    puts $line
-    puts $eco_report $line
-    detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt \
-      -droute_end_iter $eco_route_iterations -verbose 1
+  if {!$status} {
+    break
   }
+  incr attempt
+  if {$attempt > 3 || ![string match *DRT-1231* $message] || ![file exists $log_file]} {
+    error "top ECO: detailed routing stopped: $message"
+  }
+  set handle [open $log_file]
+  set text [read $handle]
+  close $handle
+  set nets {}
+  foreach {match pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text] {
+    set iterm [$block findITerm [string map {\\ ""} $pin]]
+    if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+      lappend nets [$iterm getNet]
+    }
+  }
+  set count [eco_clear_nets $nets]
+  if {$count == 0} {
+    error "top ECO: detailed routing stopped on pin access, and no wire was left to remove: $message"
+  }
+  set line "detailed routing stopped on pin access; wires of $count more nets removed"
+  puts $line
+  puts $eco_report $line
 }
 filler_placement $::env(FILL_CELLS)
 global_connect

@@ -329,8 +329,8 @@ Sign-off of the routed top, without the ECO
 
 ``signoff run signoff/dcmp.toml -j 12 --only ...`` on that database, with
 the checks that need the source model (bench, coverage, mutants, gatesim,
-rtl, equivalence) and drc left out to fit the session; the clocks, routing,
-constraint and goals checks had not finished when this record was written.
+rtl, equivalence) and drc left out to fit the session; the routing and
+goals checks had not finished when this record was written.
 What it read, against top-route-4:
 
 =====================================  =================================  ========================================
@@ -343,6 +343,9 @@ slew, SS                               436 pins, worst 0.889 ns (clamps)  302 pi
 IR VDD / VSS                           2.60% / 2.21%                      2.574% / passes
 structure, crossings                   failed                             pass
 LVS                                    pass                               4 shorts
+port skew, SS                          120.3 ps, 339 of 793 over          57.1 ps, 22 of 789 over
+clock slew, TT                         129.8 ps, 3 pins                   73.7 ps, 1 pin
+sdc, constrained, exceptions           (passed)                           pass
 size                                   failed (93,478 against 54,000)     pass (78,446 against 120,000)
 =====================================  =================================  ========================================
 

@@ -69,7 +69,8 @@ top-route-7, but its ECO stage stopped on pin access, so `make` does not yet
 carry it to GDS; its final stage and a partial sign-off run (without the
 source-model checks and drc) were run by hand on the routed database
 without the ECO. That run read setup -127.0 ps at SS, hold -21.3 ps at FF,
-302 slew pins, VDD drop 2.574% and four LVS shorts, and passed size,
+302 slew pins, port skew 57.1 ps at SS, VDD drop 2.574% and four LVS
+shorts, and passed size,
 structure, crossings, grid, macros, power and corners. The top rows of the
 table above that name top-route-4 are not yet replaced by a full sign-off
 run. Every open item is listed in `signoff/pending` with its figure and

@@ -40,22 +40,22 @@ LANE_RTL = $(if $(LANE_VERILOG),$(LANE_VERILOG),$(wildcard $(DCMP_ROOT)/rtl/lane
 TOP_RTL = $(if $(TOP_VERILOG),$(TOP_VERILOG),$(wildcard $(DCMP_ROOT)/rtl/top/*.sv $(DCMP_ROOT)/rtl/lib/*.sv))
 dcmp_lane_verilog = $(LANE_VERILOG)
 dcmp_verilog = $(TOP_VERILOG)
-SCAN_SCRIPTS = $(FLOW_SCRIPTS)/scan_swap.tcl $(FLOW_SCRIPTS)/scan_stitch.tcl
+SCAN_SCRIPTS = $(FLOW_SCRIPTS)/scan_swap.tcl $(FLOW_SCRIPTS)/scan_stitch.tcl $(FLOW_SCRIPTS)/clock_root.tcl
 
 # Stage inputs per level. Synthesis and the stages after it read flow.sdc and
 # the files that it sources, while the mode files are read only by the placed
 # reports.
 FLOW_SDC_FILES = flow.sdc clocks.sdc derate.sdc ports.sdc
 dcmp_lane_synth_inputs = $(LANE_RTL) $(addprefix $(DCMP_ROOT)/constraints/dcmp_lane/,$(FLOW_SDC_FILES)) \
-  $(DCMP_ROOT)/flow/dcmp_lane/config.mk
-dcmp_lane_floorplan_inputs = $(FLOW_SCRIPTS)/lane_size.tcl $(FLOW_SCRIPTS)/lane_floorplan.tcl \
+  $(DCMP_ROOT)/flow/dcmp_lane/config.mk $(DCMP_ROOT)/flow/common.mk
+dcmp_lane_floorplan_inputs = $(FLOW_SCRIPTS)/lane_size.tcl $(FLOW_SCRIPTS)/lane_floorplan.tcl $(FLOW_SCRIPTS)/pin_groups.tcl \
   $(FLOW_SCRIPTS)/lane_macros.tcl $(FLOW_SCRIPTS)/lane_pdn.tcl $(SCAN_SCRIPTS)
 dcmp_lane_place_inputs = $(SCAN_SCRIPTS)
 dcmp_lane_modes = func shift
 dcmp_synth_inputs = $(TOP_RTL) $(addprefix $(DCMP_ROOT)/constraints/dcmp/,$(FLOW_SDC_FILES)) \
-  $(DCMP_ROOT)/flow/dcmp/config.mk \
+  $(DCMP_ROOT)/flow/dcmp/config.mk $(DCMP_ROOT)/flow/common.mk \
   $(LANE_VIEWS)/dcmp_lane.lef $(LANE_VIEWS)/dcmp_lane_slow.lib $(LANE_VIEWS)/dcmp_lane_fast.lib
-dcmp_floorplan_inputs = $(FLOW_SCRIPTS)/top_size.tcl $(FLOW_SCRIPTS)/top_floorplan.tcl \
+dcmp_floorplan_inputs = $(FLOW_SCRIPTS)/top_size.tcl $(FLOW_SCRIPTS)/top_floorplan.tcl $(FLOW_SCRIPTS)/pin_groups.tcl \
   $(FLOW_SCRIPTS)/top_macros.tcl $(FLOW_SCRIPTS)/top_pdn.tcl $(FLOW_SCRIPTS)/layer_rc.tcl $(FLOW_SCRIPTS)/bumps.py $(SCAN_SCRIPTS)
 dcmp_place_inputs = $(SCAN_SCRIPTS) $(FLOW_SCRIPTS)/top_clamps.tcl
 dcmp_modes = func lanes_off shift
@@ -214,7 +214,7 @@ handoff: $(FLOW_BUILD)/dcmp/handoff.stamp
 	mkdir -p $(HANDOFF)/spef $(HANDOFF)/sdc $(HANDOFF)/upf
 	cp $(TOP_RESULTS)/6_final.gds $(HANDOFF)/dcmp.gds
 	cp $(TOP_RESULTS)/6_final.v $(HANDOFF)/dcmp.v
-	cp $(LANE_HANDOFF)/dcmp_lane.lef $(LANE_HANDOFF)/dcmp_lane.v $(LANE_HANDOFF)/dcmp_lane_*.lib $(HANDOFF)/
+	cp $(LANE_HANDOFF)/dcmp_lane.lef $(LANE_HANDOFF)/dcmp_lane.v $(LANE_HANDOFF)/dcmp_lane.gds $(LANE_HANDOFF)/dcmp_lane_*.lib $(HANDOFF)/
 	for level in dcmp dcmp_lane; do \
 	  for spef in $(DCMP_ROOT)/build/signoff/$$level/parasitics/*.spef; do \
 	    test -f $$spef || { echo "handoff: no sign-off parasitics of $$level; run make signoff first" >&2; exit 1; }; \
@@ -223,7 +223,20 @@ handoff: $(FLOW_BUILD)/dcmp/handoff.stamp
 	done
 	cp -r $(DCMP_ROOT)/constraints/dcmp $(DCMP_ROOT)/constraints/dcmp_lane $(HANDOFF)/sdc/
 	cp $(DCMP_ROOT)/upf/dcmp.upf $(HANDOFF)/upf/
-	ls -l $(HANDOFF) $(HANDOFF)/spef
+	cp $(FLOW_BUILD)/dcmp/bumps.tsv $(HANDOFF)/bumps.tsv
+	@missing=0; for view in $(HANDOFF_VIEWS); do \
+	  test -s $(HANDOFF)/$$view || { echo "handoff: view $$view is missing or empty" >&2; missing=1; }; \
+	done; test $$missing -eq 0
+	cd $(HANDOFF) && { echo "commit $$(git -C $(DCMP_ROOT) rev-parse HEAD)$$(git -C $(DCMP_ROOT) diff --quiet HEAD || echo ' with uncommitted changes')"; \
+	  sha256sum $(HANDOFF_VIEWS); } > MANIFEST
+	cat $(HANDOFF)/MANIFEST
+
+# Every view that the hand-off must hold; make fails on one missing
+HANDOFF_VIEWS = dcmp.gds dcmp.v dcmp.lef dcmp_slow.lib dcmp_fast.lib dcmp_typical.lib \
+  dcmp_lane.lef dcmp_lane.gds dcmp_lane.v dcmp_lane_slow.lib dcmp_lane_fast.lib dcmp_lane_typical.lib \
+  $(foreach level,dcmp dcmp_lane,$(foreach corner,SS TT FF,spef/$(level)_$(corner).spef)) \
+  $(foreach mode,func lanes_off shift,sdc/dcmp/$(mode).sdc) $(foreach mode,func shift,sdc/dcmp_lane/$(mode).sdc) \
+  upf/dcmp.upf bumps.tsv
 
 # Lane views for the top, one corner a session, from the placed lane with an
 # ideal clock

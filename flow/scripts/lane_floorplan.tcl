@@ -13,35 +13,11 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
 
-proc bit_order {name} {
-  if {[regexp {^(.*)\[([0-9]+)\]$} $name -> base bit]} {
-    return [format "%s %05d" $base $bit]
-  }
-  return "$name 00000"
-}
+source [file join [file dirname [info script]] pin_groups.tcl]
 
 set groups {src_* chunk_* flush_* {clk rst_n} scan_* done_* line_*}
-set placed {}
-set ordered {}
-foreach group $groups {
-  set names {}
-  foreach bterm [$block getBTerms] {
-    set name [$bterm getName]
-    if {[[$bterm getNet] getSigType] in {POWER GROUND} || $name in $placed} {
-      continue
-    }
-    foreach pattern $group {
-      if {[string match $pattern $name]} {
-        lappend names [list [bit_order $name] $name]
-        break
-      }
-    }
-  }
-  foreach entry [lsort -index 0 $names] {
-    lappend ordered [lindex $entry 1]
-    lappend placed [lindex $entry 1]
-  }
-}
+set ordered [ports_in_groups $groups]
+set placed $ordered
 foreach bterm [$block getBTerms] {
   if {[$bterm getName] ni $placed && [[$bterm getNet] getSigType] ni {POWER GROUND}} {
     error "lane pins: [$bterm getName] belongs to no pin group"

@@ -11,38 +11,7 @@ set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
 set band [expr {10 * $dbu}]
 
-proc clock_port {iterm} {
-  for {set depth 0} {$depth < 64} {incr depth} {
-    set net [$iterm getNet]
-    if {$net eq "NULL"} {
-      return ""
-    }
-    foreach bterm [$net getBTerms] {
-      if {[$bterm getIoType] eq "INPUT"} {
-        return [$bterm getName]
-      }
-    }
-    set driver ""
-    foreach candidate [$net getITerms] {
-      if {[$candidate isOutputSignal]} {
-        set driver $candidate
-      }
-    }
-    if {$driver eq ""} {
-      return ""
-    }
-    set inst [$driver getInst]
-    set master [[$inst getMaster] getName]
-    if {[string match ICG* $master]} {
-      set iterm [$inst findITerm CLK]
-    } elseif {[regexp {^(BUF|INV|CKINV|HB)} $master]} {
-      set iterm [$inst findITerm A]
-    } else {
-      return ""
-    }
-  }
-  return ""
-}
+source [file join [file dirname [info script]] clock_root.tcl]
 
 # Remove the tie-off (and any port buffer after it) that fed a scan output
 proc remove_unloaded {net} {
@@ -80,7 +49,7 @@ set flops [dict create]
 foreach inst [$block getInsts] {
   if {[string match SDFH* [[$inst getMaster] getName]]} {
     lassign [$inst getLocation] x y
-    dict lappend flops [clock_port [$inst findITerm CLK]] [list [$inst getName] $x $y]
+    dict lappend flops [clock_root [$inst findITerm CLK]] [list [$inst getName] $x $y]
   }
 }
 

@@ -11,40 +11,7 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 set async_inputs {pwr_off_req}
 
-# Clock root of a register: the port reached by stepping back through
-# buffers, inverters and clock gates
-proc clock_root {iterm} {
-  for {set depth 0} {$depth < 64} {incr depth} {
-    set net [$iterm getNet]
-    if {$net eq "NULL"} {
-      return ""
-    }
-    foreach bterm [$net getBTerms] {
-      if {[$bterm getIoType] eq "INPUT"} {
-        return [$bterm getName]
-      }
-    }
-    set driver ""
-    foreach candidate [$net getITerms] {
-      if {[$candidate isOutputSignal]} {
-        set driver $candidate
-      }
-    }
-    if {$driver eq ""} {
-      return ""
-    }
-    set inst [$driver getInst]
-    set master [[$inst getMaster] getName]
-    if {[string match ICG* $master]} {
-      set iterm [$inst findITerm CLK]
-    } elseif {[regexp {^(BUF|INV|CKINV|HB)} $master]} {
-      set iterm [$inst findITerm A]
-    } else {
-      return ""
-    }
-  }
-  return ""
-}
+source [file join [file dirname [info script]] clock_root.tcl]
 
 proc is_register {inst} {
   return [regexp {^(DFF|SDF)} [[$inst getMaster] getName]]

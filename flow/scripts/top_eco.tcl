@@ -12,11 +12,15 @@
 #     capacitance, setup with a margin and hold with a margin, inside an
 #     incremental global route.
 #  3. Every cell that repair did not change is locked while the new and
-#     resized cells are legalised, so nothing else moves.
-#  4. Only the wires of nets on a changed or new cell are removed, the
+#     resized cells are legalised, each with a free site on either side, so
+#     nothing else moves and no changed cell abuts another's pins.
+#  4. The wires go of every net on a changed or new cell, of every net whose
+#     pins changed (repair swaps the inputs of unchanged cells too), and of
+#     the signal nets on cells within a micron of a changed cell. The
 #     incremental global route gives them guides, and the detailed router
-#     routes them. Should the router find a pin without access on a net that
-#     was not touched (DRT-1231), that net's wires go too, and it runs again.
+#     routes them. Should the router stop on a pin without access point
+#     (DRT-1231), that net's wires go too and it runs again; after two such
+#     stops every signal wire goes and the router routes the whole block.
 #  5. Fill, and a second child session extracts the result for the figures
 #     after.
 #
@@ -83,6 +87,22 @@ array set before {}
 foreach inst [$block getInsts] {
   set before([$inst getName]) [eco_state $inst]
 }
+# The pins of each signal net: repair also swaps the inputs of unchanged
+# cells (252 in top-route-7's first ECO), and such a net keeps wires that end
+# on a pin which is no longer its own.
+proc eco_net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  return [lsort $pins]
+}
+array set net_pins_before {}
+foreach net [$block getNets] {
+  if {![$net isSpecial]} {
+    set net_pins_before([$net getName]) [eco_net_pins $net]
+  }
+}
 
 remove_fillers
 global_route -start_incremental
@@ -104,7 +124,17 @@ foreach inst [$block getInsts] {
     lappend changed $inst
   }
 }
+# A new or resized cell abutting a flip-flop took the access of the flop's
+# scan-enable pin in top-route-7 (DRT-1231 twice, the second time on a pin
+# whose own net had no wire left). Each changed cell keeps one site free on
+# either side while it is legalised.
+foreach inst $changed {
+  dpl::set_padding_inst $inst 1 1
+}
 detailed_placement
+foreach inst $changed {
+  dpl::set_padding_inst $inst 0 0
+}
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
@@ -126,6 +156,14 @@ proc eco_clear_nets {nets} {
   return $cleared
 }
 set touched [dict create]
+set rewired 0
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {![$net isSpecial] && (![info exists net_pins_before($name)] || $net_pins_before($name) ne [eco_net_pins $net])} {
+    dict set touched $name $net
+    incr rewired
+  }
+}
 foreach inst $changed {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
@@ -171,14 +209,18 @@ foreach inst $changed {
 set cleared [eco_clear_nets [dict values $touched]]
 global_route -end_incremental
 
-set line "changed or new instances [llength $changed], nets touched [dict size $touched] ($neighbours beside changed cells), wires removed $cleared"
+set line "changed or new instances [llength $changed], nets touched [dict size $touched] ($rewired with other pins, $neighbours more beside changed cells), wires removed $cleared"
 puts $line
 puts $eco_report $line
 
 # The router names a pin without access point in its log only, so the log
 # is read after a stop, those nets lose their wires, and it runs again.
+# After two such stops every signal wire goes and the router routes the
+# whole block from the incremental route's guides, as the lane's ECO does:
+# a full detailed route in time, but the stage then ends with a database.
 set log_file [file join $::env(LOG_DIR) 5_4_eco.log]
 set attempt 0
+set full_route 0
 while {[llength $changed] > 0} {
   set status [catch {detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt \
                        -droute_end_iter $eco_route_iterations -verbose 1} message]
@@ -186,24 +228,29 @@ while {[llength $changed] > 0} {
     break
   }
   incr attempt
-  if {$attempt > 3 || ![string match *DRT-1231* $message] || ![file exists $log_file]} {
+  if {$full_route || ![string match *DRT-1231* $message] || ![file exists $log_file]} {
     error "top ECO: detailed routing stopped: $message"
   }
-  set handle [open $log_file]
-  set text [read $handle]
-  close $handle
-  set nets {}
-  foreach {match pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text] {
-    set iterm [$block findITerm [string map {\\ ""} $pin]]
-    if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
-      lappend nets [$iterm getNet]
+  set count 0
+  if {$attempt <= 2} {
+    set handle [open $log_file]
+    set text [read $handle]
+    close $handle
+    set nets {}
+    foreach {match pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text] {
+      set iterm [$block findITerm [string map {\\ ""} $pin]]
+      if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+        lappend nets [$iterm getNet]
+      }
     }
+    set count [eco_clear_nets $nets]
+    set line "detailed routing stopped on pin access; wires of $count more nets removed"
   }
-  set count [eco_clear_nets $nets]
   if {$count == 0} {
-    error "top ECO: detailed routing stopped on pin access, and no wire was left to remove: $message"
+    set count [eco_clear_nets [$block getNets]]
+    set full_route 1
+    set line "detailed routing stopped on pin access again; every signal wire removed ($count nets), full detailed route"
   }
-  set line "detailed routing stopped on pin access; wires of $count more nets removed"
   puts $line
   puts $eco_report $line
 }

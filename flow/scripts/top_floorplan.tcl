@@ -15,44 +15,21 @@ set die [$block getDieArea]
 set die_width [expr {[$die dx] / double($dbu)}]
 set die_height [expr {[$die dy] / double($dbu)}]
 
-proc bit_order {name} {
-  if {[regexp {^(.*)\[([0-9]+)\]$} $name -> base bit]} {
-    return [format "%s %05d" $base $bit]
-  }
-  return "$name 00000"
-}
+source [file join [file dirname [info script]] pin_groups.tcl]
 
-# Signal ports matching the groups, in group order
-proc ports_in_groups {groups} {
-  set ordered {}
-  foreach group $groups {
-    set names {}
-    foreach bterm [[ord::get_db_block] getBTerms] {
-      set name [$bterm getName]
-      if {[[$bterm getNet] getSigType] in {POWER GROUND} || $name in $ordered} {
-        continue
-      }
-      foreach pattern $group {
-        if {[string match $pattern $name]} {
-          lappend names [list [bit_order $name] $name]
-          break
-        }
-      }
-    }
-    foreach entry [lsort -index 0 $names] {
-      lappend ordered [lindex $entry 1]
-    }
-  }
-  return $ordered
-}
-
-# Spread pins evenly from one point to another on the given tracks. On M5,
-# tracks under the grid's strap pairs (offset 0.3 um, pitch 5.4 um, 0.312 um
-# for both straps and their gap) and one track either side stay free: a pin
-# there cuts the strap short of the edge rail, which then has no via.
+# Spread pins evenly from one point to another on the given tracks. On M5
+# no pin stands in line with a strap pair of the grid (top_pdn.tcl: centres
+# at 0.3 um from the core's west edge and every 2.7 um, 0.12 um straps
+# 0.072 um apart, so a pair spans 0.06 um west to 0.252 um east of its
+# centre), nor within 0.048 um of one: the pin's wire runs down along the
+# strap's line, and in top-route-7, with the pairs taken as 5.4 um apart and
+# measured from their west edge, six AXI pins shorted to or crowded a
+# strap end at the north edge.
 proc spread_pins {names layer pitch offset from to size horizontal} {
   set block [ord::get_db_block]
-  set die_height [expr {[[$block getDieArea] dy] / double([$block getDbUnitsPerMicron])}]
+  set dbu [$block getDbUnitsPerMicron]
+  set die_height [expr {[[$block getDieArea] dy] / double($dbu)}]
+  set core_x [expr {[[$block getCoreArea] xMin] / double($dbu)}]
   set first [expr {int(ceil(($from - $offset) / $pitch))}]
   set last [expr {int(floor(($to - $offset) / $pitch))}]
   set step [expr {$last >= $first ? 1 : -1}]
@@ -60,8 +37,10 @@ proc spread_pins {names layer pitch offset from to size horizontal} {
   for {set track $first} {$track != $last + $step} {incr track $step} {
     set position [expr {$offset + $track * $pitch}]
     if {$layer eq "M5"} {
-      set phase [expr {fmod($position - 0.3 + 5.4, 5.4)}]
-      if {$phase - 0.012 < 0.312 + $pitch || $phase + 0.012 > 5.4 - $pitch} {
+      # Distance east of the nearest strap pair's centre, from -0.6 to 2.1
+      set phase [expr {fmod($position - $core_x - 0.3 + 0.6 + 27.0, 2.7) - 0.6}]
+      set half [expr {[lindex $size 0] / 2.0}]
+      if {$phase + $half > -0.06 - 0.048 && $phase - $half < 0.252 + 0.048} {
         continue
       }
     }

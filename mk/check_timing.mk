@@ -13,16 +13,17 @@ FLAT_TOP_NETLIST ?= $(FLAT_TOP_RESULTS)/6_final.v
 FLAT_TOP_SPEF ?= $(FLAT_TOP_RESULTS)/6_final.spef
 
 FLAT_MODES ?= func lanes_off shift
-FLAT_CORNERS ?= slow fast
+FLAT_CORNERS ?= slow typical fast
 FLAT_CLOCK_TREE_BUILT ?= 1
 
 # Drivers with loads that may lack parasitics. The routed SPEF should
 # annotate every net, and the few allowed cover nets without wires.
 FLAT_UNANNOTATED_LIMIT ?= 10
 
-# Liberty as the platform names it: WC_NLDM_LIB_FILES is slow and
-# BC_NLDM_LIB_FILES is fast, in LVT, RVT and SLVT. The SRAM views exist
-# at the typical corner only and are read at both.
+# Liberty as the platform names it: WC_NLDM_LIB_FILES is slow,
+# TC_NLDM_LIB_FILES is typical and BC_NLDM_LIB_FILES is fast, in LVT, RVT
+# and SLVT. The SRAM views exist at the typical corner only and are read at
+# every corner.
 FLAT_LIB_DIR = $(FLOW_HOME)/platforms/asap7/lib/NLDM
 FLAT_VT = L R SL
 flat_liberty = $(foreach vt,$(FLAT_VT),$(addprefix $(FLAT_LIB_DIR)/asap7sc7p5t_, \
@@ -30,6 +31,7 @@ flat_liberty = $(foreach vt,$(FLAT_VT),$(addprefix $(FLAT_LIB_DIR)/asap7sc7p5t_,
   OA_$(vt)VT_$(1)_nldm_211120.lib.gz SIMPLE_$(vt)VT_$(1)_nldm_211120.lib.gz \
   SEQ_$(vt)VT_$(1)_nldm_220123.lib))
 FLAT_SLOW_LIBERTY = $(call flat_liberty,SS)
+FLAT_TYPICAL_LIBERTY = $(call flat_liberty,TT)
 FLAT_FAST_LIBERTY = $(call flat_liberty,FF)
 FLAT_SRAM_LIBERTY = $(addprefix $(FLAT_LIB_DIR)/,fakeram_256x128.lib fakeram7_128x64.lib fakeram7_64x256.lib)
 
@@ -39,7 +41,8 @@ FLAT_SIGNOFF_SDC := $(abspath $(dir $(realpath $(shell command -v signoff)))/../
 flat_timing = $(FLAT_DRIVER) --out $(1) --modes '$(FLAT_MODES)' --corners '$(FLAT_CORNERS)' \
   --lane-netlist $(FLAT_LANE_NETLIST) --lane-spef $(FLAT_LANE_SPEF) \
   --top-netlist $(FLAT_TOP_NETLIST) --top-spef $(FLAT_TOP_SPEF) \
-  --slow-liberty '$(FLAT_SLOW_LIBERTY)' --fast-liberty '$(FLAT_FAST_LIBERTY)' \
+  --slow-liberty '$(FLAT_SLOW_LIBERTY)' --typical-liberty '$(FLAT_TYPICAL_LIBERTY)' \
+  --fast-liberty '$(FLAT_FAST_LIBERTY)' \
   --sram-liberty '$(FLAT_SRAM_LIBERTY)' --signoff-sdc $(FLAT_SIGNOFF_SDC) \
   --unannotated-limit $(FLAT_UNANNOTATED_LIMIT) --clock-tree-built $(FLAT_CLOCK_TREE_BUILT) --jobs 2 $(2)
 

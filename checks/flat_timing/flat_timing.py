@@ -12,6 +12,7 @@ from pathlib import Path
 
 HERE = Path(os.path.abspath(__file__)).parent
 ROOT = HERE.parent.parent
+CORNERS = ("slow", "typical", "fast")
 
 
 def shown(path):
@@ -54,12 +55,13 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--out", required=True, type=Path)
     parser.add_argument("--modes", default="func lanes_off shift")
-    parser.add_argument("--corners", default="slow fast")
+    parser.add_argument("--corners", default=" ".join(CORNERS))
     parser.add_argument("--lane-netlist", required=True)
     parser.add_argument("--lane-spef", required=True)
     parser.add_argument("--top-netlist", required=True)
     parser.add_argument("--top-spef", required=True)
     parser.add_argument("--slow-liberty", required=True)
+    parser.add_argument("--typical-liberty", required=True)
     parser.add_argument("--fast-liberty", required=True)
     parser.add_argument("--sram-liberty", required=True)
     parser.add_argument("--signoff-sdc", required=True)
@@ -71,10 +73,11 @@ def main():
 
     modes = args.modes.split()
     corners = args.corners.split()
-    liberty = {"slow": args.slow_liberty.split(), "fast": args.fast_liberty.split()}
+    liberty = {"slow": args.slow_liberty.split(), "typical": args.typical_liberty.split(),
+               "fast": args.fast_liberty.split()}
     args.out.mkdir(parents=True, exist_ok=True)
     for pattern in ("summary.txt", "*.results", "*.rpt", "unannotated_*.txt", "unconstrained_*.txt",
-                    "slow.log", "fast.log"):
+                    *(f"{corner}.log" for corner in CORNERS)):
         for old in args.out.glob(pattern):
             old.unlink()
     problems = []
@@ -167,7 +170,7 @@ def main():
         lines.append("(no mode was timed)")
     order = {name: index for index, name in enumerate(modes)}
     for mode, corner, setup_wns, setup_tns, setup_count, hold_wns, hold_count in sorted(
-            figures, key=lambda entry: (order.get(entry[0], 99), entry[1] != "slow")):
+            figures, key=lambda entry: (order.get(entry[0], 99), CORNERS.index(entry[1]))):
         lines.append(f"{mode:<10} {corner:<7} {setup_wns:>10.1f} {setup_tns:>11.1f} {int(setup_count):>12d}"
                      f" {hold_wns:>9.1f} {int(hold_count):>11d}")
     lines.append("")
@@ -177,7 +180,7 @@ def main():
         lines.append("Clocks are propagated through the built tree.")
     else:
         lines.append("Clocks are ideal, as before the clock tree.")
-    lines.append("The SRAM timing is from the typical-only fakeram Liberty at both corners.")
+    lines.append("The SRAM timing is from the typical-only fakeram Liberty at every corner.")
     if runs:
         lines.append("Run time: " + ", ".join(f"{corner} {runs[corner][1] / 60:.1f} min" for corner in runs))
     lines.append("")

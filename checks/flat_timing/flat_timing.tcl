@@ -189,6 +189,11 @@ proc time_mode {mode} {
     if {$mode eq "shift"} {
       unset_case_analysis [get_ports scan_en]
     }
+
+    # The top's SDC derates every cell by 5%. The SRAMs inside the lanes
+    # have typical views only and take 10%, as in the lane's own derate.
+    set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram*]
+    set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram*]
   }
   foreach clock [all_clocks] {
     note [format "%s: clock %s, period %.1f ps, propagated %s" $mode [get_full_name $clock] \
@@ -219,7 +224,7 @@ proc time_mode {mode} {
   set report [file join $out_dir ${mode}_$corner.rpt]
   set stream [open $report w]
   puts $stream "Flat timing of dcmp, mode $mode, corner $corner (ps, fF)"
-  puts $stream "The SRAM timing is from the typical-only fakeram Liberty at both corners."
+  puts $stream "The SRAM timing is from the typical-only fakeram Liberty at every corner."
   puts $stream [format "Setup WNS %.1f, TNS %.1f, failing endpoints %d" $setup_wns $setup_tns $setup_count]
   puts $stream [format "Hold WNS %.1f, failing endpoints %d" $hold_wns $hold_count]
   puts $stream "Drivers without parasitics: $unannotated with loads, $unloaded without"

@@ -16,9 +16,10 @@
 #     nothing else moves and no changed cell abuts another's pins.
 #  4. The wires go of every net on a changed or new cell, of every net whose
 #     pins changed (repair swaps the inputs of unchanged cells too), and of
-#     the signal nets on cells within a micron of a changed cell. The
-#     incremental global route gives them guides, and the detailed router
-#     routes them. Should the router stop on a pin without access point
+#     the signal nets on cells within a micron of a changed cell. Pin
+#     access runs again, the incremental global route gives those nets
+#     guides, and the detailed router routes them. Should the router stop
+#     on a pin without access point
 #     (DRT-1231), that net's wires go too and it runs again; after two such
 #     stops every signal wire goes and the router routes the whole block.
 #  5. Fill, and a second child session extracts the result for the figures
@@ -207,6 +208,13 @@ foreach inst $changed {
   }
 }
 set cleared [eco_clear_nets [dict values $touched]]
+
+# Pin access again before the incremental route ends, so that its guides
+# reach the access points of the legalised placement. Without it the router
+# stopped twice with DRT-1231 on a flop's scan-enable pin beside changed
+# cells, and a third time with the neighbours' wires removed too
+# (top-route-7); with it the same ECO routed past that pin.
+pin_access
 global_route -end_incremental
 
 set line "changed or new instances [llength $changed], nets touched [dict size $touched] ($rewired with other pins, $neighbours more beside changed cells), wires removed $cleared"

@@ -47,11 +47,12 @@ Outline, pins and layers
 
 The block is 587.952 um wide and 293.76 um high (172,717 um2, top-route-7),
 within the goal of 176,500 um2. Both AXI masters are on the
-north edge (682 pins on M5 and M7). The clocks, resets, command, completion,
-register, power handshake and scan ports are on the west edge (319 pins on M4
-and M6). The east and south edges have no pins.
+north edge (682 pins on M5, each between two pairs of the block's M5 power
+straps). The clocks, resets, command, completion, register, power handshake
+and scan ports are on the west edge (319 pins on M4). The east and south
+edges have no pins.
 
-Signals inside the block route on M1 to M7, and M8 and M9 carry its power
+Signals inside the block route on M2 to M7, and M8 and M9 carry its power
 mesh. The block takes all layers up to M9, so chip routing must go around it.
 
 Inside the block the lanes stand in two rows of four around a horizontal spine

@@ -22,11 +22,11 @@
 #     on a pin without access point
 #     (DRT-1231), that net's wires go too and it runs again; after two such
 #     stops every signal wire goes and the router routes the whole block.
-#  5. Fill, and a second child session extracts the result for the figures
-#     after.
+#  5. Fill. The figures after repair are the resizer's, on the extracted
+#     wires of unchanged nets; those of the routed result are sign-off's.
 #
 # Input 5_3_fillcell.odb, output 5_route.odb and its SDC; figures before and
-# after go to reports/.../eco.rpt.
+# after repair go to reports/.../eco.rpt.
 
 # Setup margin (ps) for the difference between OpenRCX and sign-off's
 # extraction; hold margin (ps) so that later changes keep the fast corner.
@@ -110,6 +110,7 @@ global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100
 repair_timing -hold -hold_margin $eco_hold_margin
+eco_figures repaired
 
 # Legalise only what changed: the rest is locked meanwhile
 set changed {}
@@ -269,10 +270,4 @@ check_placement
 orfs_write_db $::env(RESULTS_DIR)/5_route.odb
 orfs_write_sdc $::env(RESULTS_DIR)/5_route.sdc
 
-set after_spef $::env(RESULTS_DIR)/eco_after.spef
-eco_extract $::env(RESULTS_DIR)/5_route.odb $after_spef
-foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $after_spef
-}
-eco_figures after
 close $eco_report

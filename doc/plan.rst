@@ -709,8 +709,8 @@ Pins
 =====  ========================================================  ====  ======
 edge   ports                                                     pins  layers
 =====  ========================================================  ====  ======
-north  ``axiw_`` (AW 59, W 291, B 8), ``axir_`` (AR 59, R 265)   682   M5, M7
-west   clocks and resets 4, ``cmd_`` 130, ``cpl_`` 66, ``reg_``  319   M4, M6
+north  ``axiw_`` (AW 59, W 291, B 8), ``axir_`` (AR 59, R 265)   682   M5
+west   clocks and resets 4, ``cmd_`` 130, ``cpl_`` 66, ``reg_``  319   M4
        75, ``pwr_`` 2, scan 42
 =====  ========================================================  ====  ======
 
@@ -719,12 +719,23 @@ master's pins are centred over the central channel, where the root merge comes
 up, and the read master's sit beside them. The W buffer's flip-flops are placed
 as one group beside ``axiw_wready``. The command and completion pins lie near
 the west end of the spine, and the register and power pins near the register
-file. Pins are placed by script from this data flow.
+file. Pins are placed by script from this data flow. No north pin stands in
+line with a pair of the top's M5 straps or within 0.048 um of one, because
+its wire runs down along the strap's line to the strap's end. In
+top-route-7, 73 pins stood there and six of them shorted to or crowded a
+VDD strap after routing; none does from top-route-8 on.
+
+Along each lane's pin edge the top keeps a band of M6 free of routing, 0.5 um
+wide and outside the lane. A net that crosses the north row on M7 then
+leaves M6 away from the edge and meets its lane pin on M5. Without the band,
+the vias of such nets came down at the edge itself, and their pads reached
+into the lane abstract (105 of the 121 violations left by detailed routing in
+top-route-7).
 
 Supplies and routing layers
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Lanes route on M1 to M6 and the top on M1 to M7. Top signals cross the lanes
+Lanes route on M2 to M6 and the top on M2 to M7. Top signals cross the lanes
 on M7. M8 and M9 carry only power. Each lane's grid has M1 and M2 rails, M5
 and M6 straps (with VDDL straps over its SRAMs) and its supply pins on M6. The
 top adds M7 straps and an M8 and M9 mesh to the bumps. The SRAMs block M1 to

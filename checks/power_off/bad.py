@@ -69,11 +69,7 @@ def move_enable(top_path, out_path, lane=ENABLE_LANE, pin=ENABLE_PIN, unit=ENABL
         raise netlist.NetlistError(f"no flip-flop of {unit} in {top_path}")
 
     with open(top_path) as handle:
-        text = handle.read()
-    start = text.index(f"{clamp.cell} {netlist.reference(clamp.name)}")
-    end = text.index(";", start)
-    replacement = f".{enable}({netlist.reference(source.pins['QN'][0])})"
-    block = re.sub(rf"\.{enable}\([^()]*\)", lambda _: replacement, text[start:end])
+        text, _ = netlist.reconnect(handle.read(), clamp, enable, netlist.reference(source.pins["QN"][0]))
     with open(out_path, "w") as handle:
-        handle.write(text[:start] + block + text[end:])
+        handle.write(text)
     return netlist.plain(clamp.name), netlist.plain(source.name)

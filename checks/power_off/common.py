@@ -1,5 +1,6 @@
 # Helpers shared by the netlist checks: item report, tool runs, cell models
 
+import argparse
 import json
 import os
 import re
@@ -12,6 +13,7 @@ import netlist
 
 HERE = os.path.dirname(os.path.abspath(__file__))
 ROOT = os.path.dirname(os.path.dirname(HERE))
+INCLUDE = os.path.join(ROOT, "checks", "include")
 
 
 class Report:
@@ -62,6 +64,23 @@ def need_files(report, *paths):
     return not missing
 
 
+def netlist_options(description):
+    parser = argparse.ArgumentParser(description=description)
+    parser.add_argument("--top", required=True, help="top netlist")
+    parser.add_argument("--lane", required=True, help="lane netlist")
+    parser.add_argument("--out", required=True, help="build folder")
+    return parser
+
+
+def parse_options(parser):
+    """Options with the netlists and the build folder as absolute paths"""
+    arguments = parser.parse_args()
+    arguments.top = os.path.abspath(arguments.top)
+    arguments.lane = os.path.abspath(arguments.lane)
+    arguments.out = os.path.abspath(arguments.out)
+    return arguments
+
+
 def run(command, log, timeout):
     """Exit status, or None after the time-out"""
     with open(log, "w") as handle:
@@ -73,6 +92,24 @@ def run(command, log, timeout):
             process.kill()
             process.wait()
             return None
+
+
+def compile_bench(report, label, command, log):
+    if run(command, log, 1200) != 0:
+        with open(log) as handle:
+            report.fail(f"{label}: " + " ".join(handle.read().split())[-600:])
+        return False
+    return True
+
+
+def run_bench(report, label, command, log, timeout):
+    """Exit status and output of a simulation, or None for both after the time-out"""
+    status = run(command, log, timeout)
+    if status is None:
+        report.fail(f"{label}: no result within {timeout} s")
+        return None, None
+    with open(log, errors="replace") as handle:
+        return status, handle.read()
 
 
 def cell_models(report, folder, netlists):

@@ -240,3 +240,12 @@ def plain(name):
 def reference(name):
     """A name as it must be written in a Verilog hierarchical reference"""
     return name + " " if name.startswith("\\") else name
+
+
+def reconnect(text, instance, pin, net):
+    """Netlist text with one pin of an instance moved to another net, and the
+    number of connections of that pin that were changed"""
+    start = text.index(f"{instance.cell} {reference(instance.name)}")
+    end = text.index(";", start)
+    block, count = re.subn(rf"\.{pin}\([^()]*\)", lambda _: f".{pin}({net})", text[start:end])
+    return text[:start] + block + text[end:], count

@@ -3,8 +3,9 @@
 
 module dcmp_power_off_tb;
 
-  localparam real CLK_PERIOD = 1.0667;
-  localparam real CFG_PERIOD = 4.0;
+  `include "clock.vh"
+  `include "dcmp_tb.vh"
+
   localparam int WORDS = 131072;
   localparam int RESET_CYCLES = 20;
   localparam int BEATS_BEFORE_OFF = 150;
@@ -16,107 +17,33 @@ module dcmp_power_off_tb;
 
   `include "flops.vh"
 
-  logic         clk = 0;
-  logic         cfg_clk = 0;
   logic         rst_n = 0;
   logic         cfg_rst_n = 0;
   logic         cmd_valid = 0;
-  logic         cmd_ready;
   logic [127:0] cmd_data = '0;
-  logic         cpl_valid;
   logic         cpl_ready = 1;
-  logic [63:0]  cpl_data;
   logic         reg_req = 0;
   logic         reg_we = 0;
   logic [7:0]   reg_addr = '0;
   logic [31:0]  reg_wdata = '0;
-  logic         reg_ack;
-  logic [31:0]  reg_rdata;
   logic         pwr_off_req = 0;
-  logic         pwr_off_ack;
-  logic         axir_arvalid;
   logic         axir_arready = 0;
-  logic [39:0]  axir_araddr;
-  logic [3:0]   axir_arid;
-  logic [7:0]   axir_arlen;
-  logic [2:0]   axir_arsize;
-  logic [1:0]   axir_arburst;
   logic         axir_rvalid = 0;
-  logic         axir_rready;
   logic [255:0] axir_rdata = '0;
   logic [3:0]   axir_rid = '0;
   logic [1:0]   axir_rresp = '0;
   logic         axir_rlast = 0;
-  logic         axiw_awvalid;
   logic         axiw_awready = 0;
-  logic [39:0]  axiw_awaddr;
-  logic [3:0]   axiw_awid;
-  logic [7:0]   axiw_awlen;
-  logic [2:0]   axiw_awsize;
-  logic [1:0]   axiw_awburst;
-  logic         axiw_wvalid;
   logic         axiw_wready = 0;
-  logic [255:0] axiw_wdata;
-  logic [31:0]  axiw_wstrb;
-  logic         axiw_wlast;
   logic         axiw_bvalid = 0;
-  logic         axiw_bready;
   logic [3:0]   axiw_bid = '0;
   logic [1:0]   axiw_bresp = '0;
-  logic [19:0]  scan_out;
 
   dcmp dut (
-    .clk          (clk),
-    .rst_n        (rst_n),
-    .cfg_clk      (cfg_clk),
-    .cfg_rst_n    (cfg_rst_n),
-    .cmd_valid    (cmd_valid),
-    .cmd_ready    (cmd_ready),
-    .cmd_data     (cmd_data),
-    .cpl_valid    (cpl_valid),
-    .cpl_ready    (cpl_ready),
-    .cpl_data     (cpl_data),
-    .reg_req      (reg_req),
-    .reg_we       (reg_we),
-    .reg_addr     (reg_addr),
-    .reg_wdata    (reg_wdata),
-    .reg_ack      (reg_ack),
-    .reg_rdata    (reg_rdata),
-    .pwr_off_req  (pwr_off_req),
-    .pwr_off_ack  (pwr_off_ack),
-    .axir_arvalid (axir_arvalid),
-    .axir_arready (axir_arready),
-    .axir_araddr  (axir_araddr),
-    .axir_arid    (axir_arid),
-    .axir_arlen   (axir_arlen),
-    .axir_arsize  (axir_arsize),
-    .axir_arburst (axir_arburst),
-    .axir_rvalid  (axir_rvalid),
-    .axir_rready  (axir_rready),
-    .axir_rdata   (axir_rdata),
-    .axir_rid     (axir_rid),
-    .axir_rresp   (axir_rresp),
-    .axir_rlast   (axir_rlast),
-    .axiw_awvalid (axiw_awvalid),
-    .axiw_awready (axiw_awready),
-    .axiw_awaddr  (axiw_awaddr),
-    .axiw_awid    (axiw_awid),
-    .axiw_awlen   (axiw_awlen),
-    .axiw_awsize  (axiw_awsize),
-    .axiw_awburst (axiw_awburst),
-    .axiw_wvalid  (axiw_wvalid),
-    .axiw_wready  (axiw_wready),
-    .axiw_wdata   (axiw_wdata),
-    .axiw_wstrb   (axiw_wstrb),
-    .axiw_wlast   (axiw_wlast),
-    .axiw_bvalid  (axiw_bvalid),
-    .axiw_bready  (axiw_bready),
-    .axiw_bid     (axiw_bid),
-    .axiw_bresp   (axiw_bresp),
     .scan_en      (1'b0),
     .test_mode    (1'b0),
     .scan_in      (20'd0),
-    .scan_out     (scan_out)
+    .*
   );
 
   // the power controller's view of the rail
@@ -128,14 +55,6 @@ module dcmp_power_off_tb;
   // run locks up within 50 cycles of the first data beat.
   logic flop_init = 1;
   initial #0.1 flop_init = 0;
-
-  // clocks
-  always #(CLK_PERIOD / 2.0) clk = ~clk;
-
-  initial begin
-    #0.37;
-    forever #(CFG_PERIOD / 2.0) cfg_clk = ~cfg_clk;
-  end
 
   int cycle = 0;
   always @(posedge clk) cycle <= cycle + 1;

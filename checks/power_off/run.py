@@ -2,7 +2,6 @@
 """Power-off proof on the top netlist: clamp structure and a four-state run
 with the lane outputs unknown while VDDL is off"""
 
-import argparse
 import json
 import os
 import re
@@ -58,7 +57,6 @@ def write_bench(folder, top, cells, outputs):
 
 def simulate(report, folder, arguments, models):
     binary = os.path.join(folder, "power_off.vvp")
-    log = os.path.join(folder, "compile.log")
     if arguments.lane_model == "rtl":
         lane = common.lane_rtl_model(report, folder)
         if not lane:
@@ -66,20 +64,15 @@ def simulate(report, folder, arguments, models):
     else:
         lane = arguments.lane
     command = ["iverilog", "-g2012", "-DDCMP_FLOP_INIT=dcmp_power_off_tb.flop_init", "-o", binary,
-               "-s", "dcmp_power_off_tb", "-I", folder,
+               "-s", "dcmp_power_off_tb", "-I", folder, "-I", common.INCLUDE,
                os.path.join(common.HERE, "power_off_tb.sv"), models, arguments.top, lane]
     command += common.macro_models()
-    if common.run(command, log, 1200) != 0:
-        with open(log) as handle:
-            report.fail("compile: " + " ".join(handle.read().split())[-600:])
+    if not common.compile_bench(report, "compile", command, os.path.join(folder, "compile.log")):
         return None
-    log = os.path.join(folder, "sim.log")
-    status = common.run(["vvp", "-n", binary, f"+case={arguments.case}", f"+limit={arguments.cycles}"],
-                        log, arguments.timeout)
-    with open(log, errors="replace") as handle:
-        text = handle.read()
-    if status is None:
-        report.fail(f"simulation: no result within {arguments.timeout} s")
+    status, text = common.run_bench(report, "simulation",
+                                    ["vvp", "-n", binary, f"+case={arguments.case}", f"+limit={arguments.cycles}"],
+                                    os.path.join(folder, "sim.log"), arguments.timeout)
+    if text is None:
         return None
     if status != 0 or "DONE" not in text.split():
         tail = " ".join(line for line in text.splitlines()[-6:])
@@ -193,11 +186,16 @@ def prove(report, arguments, folder):
             f"lanes simulated from their {arguments.lane_model}"]
 
 
+def proof_failures(arguments, name, folder):
+    """FAIL lines of the proof on a bad copy, which writes its own result"""
+    proof = common.Report(name, folder)
+    prove(proof, arguments, proof.folder)
+    proof.finish()
+    return [line for passed, line in proof.items if not passed]
+
+
 def main():
-    parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--top", required=True, help="top netlist")
-    parser.add_argument("--lane", required=True, help="lane netlist")
-    parser.add_argument("--out", required=True, help="build folder")
+    parser = common.netlist_options(__doc__)
     parser.add_argument("--case", default="tests/cases/power/")
     parser.add_argument("--cycles", type=int, default=40000, help="cycle limit of the run")
     parser.add_argument("--timeout", type=int, default=900, help="seconds for the run")
@@ -205,10 +203,8 @@ def main():
                         help="lanes in the run: their RTL (fast) or their netlist")
     parser.add_argument("--structure-only", action="store_true")
     parser.add_argument("--bad", action="store_true", help="prove a copy of the top with one clamp bypassed")
-    arguments = parser.parse_args()
-    arguments.top = os.path.abspath(arguments.top)
-    arguments.lane = os.path.abspath(arguments.lane)
-    folder = os.path.abspath(arguments.out)
+    arguments = common.parse_options(parser)
+    folder = arguments.out
 
     if not arguments.bad:
         report = common.Report("check-power-off", folder)
@@ -228,12 +224,10 @@ def main():
     report.add(True, f"bad input: the clamp {clamp} of {output} bypassed in {os.path.relpath(copy, common.ROOT)}")
     arguments.top_good = arguments.top
     arguments.top = copy
-    proof = common.Report("power-off proof on the bad input", os.path.join(folder, "proof"))
-    prove(proof, arguments, proof.folder)
-    proof.finish()
-    structure = [line for passed, line in proof.items if not passed and line.startswith(f"FAIL clamp {output}:")]
+    failures = proof_failures(arguments, "power-off proof on the bad input", os.path.join(folder, "proof"))
+    structure = [line for line in failures if line.startswith(f"FAIL clamp {output}:")]
     report.add(bool(structure), f"bad input: the clamp check {'names' if structure else 'misses'} {output}")
-    unknown = [line for passed, line in proof.items if not passed and line.startswith(("FAIL flops", "FAIL port"))]
+    unknown = [line for line in failures if line.startswith(("FAIL flops", "FAIL port"))]
     report.add(bool(unknown), f"bad input: the run finds {len(unknown)} unit(s) or port(s) unknown with the lanes off"
                + (f", first {unknown[0][5:200]}" if unknown else ""))
 
@@ -247,12 +241,9 @@ def main():
     report.add(True, f"bad input: the enable of {clamp} driven by {source} in {os.path.relpath(copy, common.ROOT)}")
     arguments.top = copy
     arguments.structure_only = True
-    proof = common.Report("clamp check on the moved enable", os.path.join(folder, "enable"))
-    prove(proof, arguments, proof.folder)
-    proof.finish()
+    failures = proof_failures(arguments, "clamp check on the moved enable", os.path.join(folder, "enable"))
     lane = bad.ENABLE_LANE[len("u_lane"):]
-    caught = [line for passed, line in proof.items
-              if not passed and line.startswith(f"FAIL clamp enable lane {lane}:") and source in line]
+    caught = [line for line in failures if line.startswith(f"FAIL clamp enable lane {lane}:") and source in line]
     report.add(bool(caught), f"bad input: the enable check {'names' if caught else 'misses'} {source} "
                              f"on lane {lane}")
     return report.finish()

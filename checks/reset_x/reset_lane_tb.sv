@@ -3,12 +3,13 @@
 
 module dcmp_reset_lane_tb;
 
-  localparam real CLK_PERIOD = 1.0667;
+  `include "clock.vh"
+  `include "reset_check.vh"
+
   localparam int BEFORE_CYCLES = 5;
   localparam int RESET_CYCLES = 20;
   localparam int AFTER_CYCLES = 300;
 
-  logic         clk = 0;
   logic         rst_n = 1;
   logic         src_free;
   logic         src_credit;
@@ -53,10 +54,6 @@ module dcmp_reset_lane_tb;
     .scan_in      (2'd0),
     .scan_out     (scan_out)
   );
-
-  always #(CLK_PERIOD / 2.0) clk = ~clk;
-
-  `include "reset_check.vh"
 
   int phase = 0;
   int checked = 0;

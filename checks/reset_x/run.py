@@ -2,7 +2,6 @@
 """Four-state reset runs of the lane and top netlists: no control output unknown
 after reset"""
 
-import argparse
 import json
 import os
 import re
@@ -54,18 +53,13 @@ BAD_PORTS = {"top": "pwr_off_ack", "lane": "done_valid"}
 
 def simulate(report, level, folder, sources, top, timeout):
     binary = os.path.join(folder, f"{level}.vvp")
-    log = os.path.join(folder, f"{level}_compile.log")
-    command = ["iverilog", "-g2012", "-o", binary, "-s", top, "-I", HERE] + sources + common.macro_models()
-    if common.run(command, log, 1200) != 0:
-        with open(log) as handle:
-            report.fail(f"{level} compile: " + " ".join(handle.read().split())[-600:])
+    command = ["iverilog", "-g2012", "-o", binary, "-s", top, "-I", HERE, "-I", common.INCLUDE]
+    command += sources + common.macro_models()
+    if not common.compile_bench(report, f"{level} compile", command, os.path.join(folder, f"{level}_compile.log")):
         return None
-    log = os.path.join(folder, f"{level}_sim.log")
-    status = common.run(["vvp", "-n", binary], log, timeout)
-    with open(log, errors="replace") as handle:
-        text = handle.read()
-    if status is None:
-        report.fail(f"{level} simulation: no result within {timeout} s")
+    status, text = common.run_bench(report, f"{level} simulation", ["vvp", "-n", binary],
+                                    os.path.join(folder, f"{level}_sim.log"), timeout)
+    if text is None:
         return None
     if status != 0 or "DONE" not in text.split():
         report.fail(f"{level} simulation: exit status {status}, no DONE line: "
@@ -144,13 +138,9 @@ def float_flop(path, port, out_path, cells, blocks):
     if flop is None:
         raise netlist.NetlistError(f"no flip-flop behind port {port} in {path}")
     with open(path) as handle:
-        text = handle.read()
-    start = text.index(f"{flop.cell} {netlist.reference(flop.name)}")
-    end = text.index(";", start)
-    block, count = re.subn(r"\.D\([^()]*\)", ".D(dcmp_bad_floating)", text[start:end])
+        text, count = netlist.reconnect(handle.read(), flop, "D", "dcmp_bad_floating")
     if count != 1:
         raise netlist.NetlistError(f"{netlist.plain(flop.name)} has no D pin")
-    text = text[:start] + block + text[end:]
     text = text.replace(";\n", ";\n wire dcmp_bad_floating;\n", 1)
     with open(out_path, "w") as handle:
         handle.write(text)
@@ -177,16 +167,11 @@ def check(report, arguments, folder):
 
 
 def main():
-    parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--top", required=True, help="top netlist")
-    parser.add_argument("--lane", required=True, help="lane netlist")
-    parser.add_argument("--out", required=True, help="build folder")
+    parser = common.netlist_options(__doc__)
     parser.add_argument("--timeout", type=int, default=600, help="seconds for each run")
     parser.add_argument("--bad", action="store_true", help="check copies with one output flop floating")
-    arguments = parser.parse_args()
-    arguments.top = os.path.abspath(arguments.top)
-    arguments.lane = os.path.abspath(arguments.lane)
-    folder = os.path.abspath(arguments.out)
+    arguments = common.parse_options(parser)
+    folder = arguments.out
 
     if not arguments.bad:
         report = common.Report("check-reset-x", folder)

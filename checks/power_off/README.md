@@ -27,7 +27,9 @@ lane, and every failing output bit is named.
 
 `power_off_tb.sv` runs the top netlist from `tests/cases/power` with an
 in-order AXI memory, and checks the completions and the written bytes
-against the reference model. The run goes through these steps:
+against the reference model. Its clocks and the declarations of the top's
+outputs are in `checks/include`, which the reset testbenches use too. The run
+goes through these steps:
 
 | step | what happens |
 | --- | --- |

@@ -24,6 +24,11 @@ lanes are released about 22 cycles later. The AXI ready inputs and
 out of reset, which the interface says is acknowledged. The outputs are
 checked for about 400 `clk` cycles after release.
 
+Both testbenches take `clk` from `checks/include/clock.vh`, and the top run
+takes `cfg_clk` and the top's outputs from `checks/include/dcmp_tb.vh`, as the
+power-off run does. The checks that print the lines read by `run.py` are in
+`reset_check.vh`.
+
 ## Rules
 
 Outputs are sampled at every rising edge of their clock. A control output

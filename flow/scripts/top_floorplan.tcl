@@ -17,19 +17,25 @@ set die_height [expr {[$die dy] / double($dbu)}]
 
 source [file join [file dirname [info script]] pin_groups.tcl]
 
-# Spread pins evenly from one point to another on the given tracks. On M5
-# no pin stands in line with a strap pair of the grid (top_pdn.tcl: centres
-# at 0.3 um from the core's west edge and every 2.7 um, 0.12 um straps
-# 0.072 um apart, so a pair spans 0.06 um west to 0.252 um east of its
-# centre), nor within 0.048 um of one: the pin's wire runs down along the
-# strap's line, and in top-route-7, with the pairs taken as 5.4 um apart and
-# measured from their west edge, six AXI pins shorted to or crowded a
-# strap end at the north edge.
+# Spread pins evenly from one point to another on the given tracks, away
+# from the grid. The pin's wire leaves it along its own track, so:
+#  - on M5 no pin stands in line with a strap pair (top_pdn.tcl: centres at
+#    0.3 um from the core's west edge and every 2.7 um, so a pair spans
+#    0.06 um west to 0.252 um east of its centre) or within 0.1 um of one.
+#    In top-route-7, 73 of the 682 north pins stood there, and six shorted
+#    to or crowded a strap end; at 0.048 um, eight still crowded a strap end
+#    after 15 iterations in top-route-8.
+#  - on M4 no pin stands within 0.078 um of a row boundary, where the rails'
+#    via stacks up to the first M5 strap pair have their M4 pads (0.24 to
+#    0.55 um from the west edge). 18 west pins shorted to or crowded those
+#    pads after 15 iterations of detailed routing in top-route-8.
 proc spread_pins {names layer pitch offset from to size horizontal} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set die_height [expr {[[$block getDieArea] dy] / double($dbu)}]
   set core_x [expr {[[$block getCoreArea] xMin] / double($dbu)}]
+  set core_y [expr {[[$block getCoreArea] yMin] / double($dbu)}]
+  set row_height [expr {[[[lindex [$block getRows] 0] getSite] getHeight] / double($dbu)}]
   set first [expr {int(ceil(($from - $offset) / $pitch))}]
   set last [expr {int(floor(($to - $offset) / $pitch))}]
   set step [expr {$last >= $first ? 1 : -1}]
@@ -40,7 +46,13 @@ proc spread_pins {names layer pitch offset from to size horizontal} {
       # Distance east of the nearest strap pair's centre, from -0.6 to 2.1
       set phase [expr {fmod($position - $core_x - 0.3 + 0.6 + 27.0, 2.7) - 0.6}]
       set half [expr {[lindex $size 0] / 2.0}]
-      if {$phase + $half > -0.06 - 0.048 && $phase - $half < 0.252 + 0.048} {
+      if {$phase + $half > -0.06 - 0.1 && $phase - $half < 0.252 + 0.1} {
+        continue
+      }
+    }
+    if {$layer eq "M4"} {
+      set rail [expr {fmod($position - $core_y + 100 * $row_height, $row_height)}]
+      if {$rail < 0.078 || $row_height - $rail < 0.078} {
         continue
       }
     }

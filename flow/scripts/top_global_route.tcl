@@ -17,61 +17,6 @@ if {[ord::get_db_block] ne "NULL"} {
   source [file join [file dirname [info script]] route_layers.tcl]
 }
 
-# A band of M6 along each lane's pin edge, outside the lane, is kept free
-# of routing. In top-route-7 the nets that cross the north row on M7 came
-# down to the lanes' pins at the pin edge itself, and the M6 and M5 pads of
-# their vias reached 0.001 to 0.011 um into the abstract's obstruction: 105
-# of the 121 violations after 20 iterations were there. With the band, such
-# a net leaves M6 at least half a micron out and meets its pin on M5, along
-# the pin's own line.
-proc dcmp_pin_edge_bands {width} {
-  set block [ord::get_db_block]
-  set dbu [$block getDbUnitsPerMicron]
-  set layer [[$block getTech] findLayer M6]
-  set band [expr {round($width * $dbu)}]
-  set existing {}
-  foreach obstruction [$block getObstructions] {
-    set box [$obstruction getBBox]
-    lappend existing [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-  }
-  set added 0
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ne "dcmp_lane"} {
-      continue
-    }
-    set lane [$inst getBBox]
-    set centre [expr {([$lane yMin] + [$lane yMax]) / 2}]
-    set south 0
-    set north 0
-    foreach iterm [$inst getITerms] {
-      if {[$iterm isInputSignal] || [$iterm isOutputSignal]} {
-        if {[[$iterm getBBox] yMin] < $centre} {
-          incr south
-        } else {
-          incr north
-        }
-      }
-    }
-    if {$south > 0 && $north > 0} {
-      error "lane [$inst getName] has signal pins on both its south and north edges"
-    }
-    if {$south > 0} {
-      set box [list [$lane xMin] [expr {[$lane yMin] - $band}] [$lane xMax] [$lane yMin]]
-    } else {
-      set box [list [$lane xMin] [$lane yMax] [$lane xMax] [expr {[$lane yMax] + $band}]]
-    }
-    if {[list M6 {*}$box] in $existing} {
-      continue
-    }
-    odb::dbObstruction_create $block $layer {*}$box
-    incr added
-  }
-  puts "top global route: $added pin-edge bands of M6, [expr {$width}] um wide"
-}
-if {[ord::get_db_block] ne "NULL"} {
-  dcmp_pin_edge_bands 0.5
-}
-
 # The clamps behind the lane outputs are kept from repair as well. Their
 # inputs are on nets that repair must not touch, and repair_timing's pin swap
 # on a clamp stopped the top's repair after global routing with ODB-0372.

@@ -28,6 +28,7 @@ SPEF           both levels at each corner, from sign-off's extraction
 SDC            ``dcmp`` in the modes ``func``, ``lanes_off`` and ``shift``, and
                ``dcmp_lane`` in ``func`` and ``shift``
 UPF            both power domains, the supply states and the clamps
+bump plan      location and rail of every bump (``bumps.tsv``)
 =============  ===============================================================
 
 Each Liberty view is written from the routed level with its extracted
@@ -39,8 +40,25 @@ into every arc. Uncertainty and derating are left to the tool that reads the
 views. The SPEF is copied from the sign-off runs, so the hand-off target
 follows ``make signoff``.
 
-The margins reached on each rail and in each mode are recorded with the runs
-in the repository.
+``make handoff`` fails when a view is missing or empty, and writes a
+manifest with the commit and a checksum of every view. ASAP7 has one set of
+extraction rules, so the three SPEF files of a level are the same.
+
+The views delivered so far are not signed off at the top:
+
+==============================  ============  =======  ====================================
+views                           run           commit   note
+==============================  ============  =======  ====================================
+top GDS, netlist, LEF, Liberty  top-route-7   6b056e9  final stage by hand on the routed
+and SPEF                                               database without the ECO
+lane LEF, GDS, netlist,         lane-route-7  0cef02d  signed off
+Liberty and SPEF
+SDC, UPF and bump plan          top-route-7   bf8ecb2  as committed
+==============================  ============  =======  ====================================
+
+The hand-off was built by ``make handoff`` at commit 7ef9250 from those
+databases. The margins reached on each rail and in each mode are given in
+the margin note (Margins).
 
 Outline, pins and layers
 ------------------------

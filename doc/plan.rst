@@ -719,18 +719,15 @@ master's pins are centred over the central channel, where the root merge comes
 up, and the read master's sit beside them. The W buffer's flip-flops are placed
 as one group beside ``axiw_wready``. The command and completion pins lie near
 the west end of the spine, and the register and power pins near the register
-file. Pins are placed by script from this data flow. No north pin stands in
-line with a pair of the top's M5 straps or within 0.048 um of one, because
-its wire runs down along the strap's line to the strap's end. In
-top-route-7, 73 pins stood there and six of them shorted to or crowded a
-VDD strap after routing; none does from top-route-8 on.
-
-Along each lane's pin edge the top keeps a band of M6 free of routing, 0.5 um
-wide and outside the lane. A net that crosses the north row on M7 then
-leaves M6 away from the edge and meets its lane pin on M5. Without the band,
-the vias of such nets came down at the edge itself, and their pads reached
-into the lane abstract (105 of the 121 violations left by detailed routing in
-top-route-7).
+file. Pins are placed by script from this data flow, and each pin's wire
+leaves it along its own track, so the pins keep clear of the grid. No north
+pin stands in line with a pair of the top's M5 straps or within 0.1 um of
+one, and no west pin on M4 stands within 0.078 um of a row boundary, where
+the rails' via stacks to the first M5 straps have their M4 pads. In
+top-route-7, 73 north pins stood by a strap and six of them shorted to or
+crowded its end after routing, and in top-route-8, with 0.048 um of
+clearance and no rule for the west edge, eight north pins and 18 west pins
+still did.
 
 Supplies and routing layers
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~

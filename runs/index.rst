@@ -28,7 +28,10 @@ on a new machine, the lane signed off again and the top taken to global
 route). Top-route-7 rebuilt both levels with the lane sized for 54% once
 routed (lane-route-6, and lane-route-7 after the lane's ECO was given slew
 and hold margins), wider channels and the scan ports gated by
-``test_mode`` (top-place-13 to top-place-16). Records of each are in
+``test_mode`` (top-place-13 to top-place-16). Top-route-8 placed the top
+again on top-route-7's synthesis with the pins moved clear of the grid, and
+its detailed routing was stopped by the machine's memory in its 15th
+iteration. Records of each are in
 this folder under the run's name
 (``lane-eco.rst`` holds both ECO runs). Sign-off figures name the check that
 gave them; the others are the flow's own.
@@ -57,6 +60,8 @@ top-place-14  commit 1137959's RTL, channels of 11.664 um
 top-place-15  commit 1137959's RTL, scan ports on the test clock's periods
 top-place-16  commit e0840f9, the lane chain inputs gated as well
               (top-route-7)
+top-route-8   commit e0840f9's RTL, top-route-7's netlist, pins clear of
+              the straps (commit 772c1ea)
 ============  ===============================================================
 
 .. list-table::
@@ -440,6 +445,17 @@ top-place-16  commit e0840f9, the lane chain inputs gated as well
      - +0.6 (after the tree, placement parasitics)
      - 0
      - see its record
+     - 587.952 x 293.22
+     - 84.0%
+   * - top-route-8
+     - top
+     - global route with no overflow; detailed route stopped by memory in
+       iteration 15 (see its record)
+     - -10.4 (global-routing parasitics, after repair)
+     - n/a
+     - -0.7 (placed); hold not repaired after the tree
+     - 0
+     - 76 after iteration 14
      - 587.952 x 293.22
      - 84.0%
 

@@ -356,3 +356,37 @@ queue, as in top-route-4: 117 ps more on the routed wires than on the
 global route's estimate, which the ECO's repair had mended to about -1 ps
 before its router stopped. The VDD drop and three of the four LVS shorts
 sit at the north die edge, where the AXI pins meet the VDD M5 straps.
+
+Own checks on the final netlists
+--------------------------------
+
+The project's own checks were run later (in the session of top-route-8) on
+this run's final netlists, written by the final stage by hand without the
+ECO, with the lane of lane-route-7:
+
+=====================================  ========================================================
+check                                  result
+=====================================  ========================================================
+``make check-power-off``               PASS, 163 of 163 (two windows, 3 of 3 completions
+                                       right)
+``make check-reset-x``                 FAIL, 37 of 38: ``cmd_ready`` not low in reset at
+                                       7000 ps, the second ``clk`` edge after reset
+``make check-scan``                    PASS, lane 2 of 2 chains, top 20 chains in 11,304
+                                       cycles
+``make check-flat-timing``             FAIL: setup -127.0 ps at SS in func and lanes_off,
+                                       hold -27.6 ps SS, -24.3 ps TT, -23.5 ps FF in func
+``make check-targets``                 FAIL: VDD 3.218% at 1.25 times peak; VDDL 1.515% and
+                                       VSS 1.217% pass
+``make handoff``                       every view present (manifest written)
+=====================================  ========================================================
+
+The reset miss is X-pessimism in the synthesized logic rather than a
+register left without reset. ``u_cmd/cmd_ready`` is reset synchronously,
+and synthesis folded the reset into its next-state logic so that in reset
+its D input is the AND of two terms, one holding ``occupancy[3]`` and the
+other its complement. Both registers are unknown until the first edge in
+reset, so the four-state simulation gives X for one more cycle than the RTL,
+where silicon gives 0. The check stays failing and is listed.
+
+Flat timing agrees with sign-off on this database: the same setup miss at
+SS (3,720 endpoints flat against 3,669), and hold 1.0 to 2.2 ps apart.

@@ -48,35 +48,34 @@ on the routed level.
 | top placed setup at SS | no worse than -53 ps | func +18.2 ps, lanes_off +18.2 ps, shift +4,303 ps | top-place-16 |
 | top setup and hold after the tree | | setup +0.9 ps, hold -50.9 ps after repair (flow's estimate) | top-route-1 |
 | top global route overflow (DR-4) | none | none on any layer, 21.0% usage | top-route-7 |
-| top setup and hold, signed off | at least 0 | setup -200.0 ps SS (func, lanes_off), output setup -157.4 ps; hold -47.6 ps SS, -79.4 ps TT, -100.0 ps FF | top-route-4 |
-| top port-register skew | at most 53.3 ps | 120.3 ps at SS (339 of 793 over) | top-route-4 |
-| top DRC and LVS | clean | LVS passes; router left 5 violations against lane abstracts | top-route-4 |
+| top setup and hold, signed off | at least 0 | setup -127.0 ps SS (func, lanes_off), output setup met; hold -28.6 ps SS, -22.2 ps TT, -21.3 ps FF (partial sign-off by hand, no ECO) | top-route-7 |
+| top port-register skew | at most 53.3 ps | 57.1 ps at SS (22 of 789 over); clock slew 73.7 ps at TT on one pin (at most 60) | top-route-7 |
+| top DRC and LVS | clean | router left 121 violations after 20 iterations, LVS 4 shorts (drc not run); top-route-8 stopped by memory in iteration 15 with 76 | top-route-7, top-route-8 |
 | lane utilization | 54%, within one point | 54.1% routed (55.9% in lane-route-5) | lane-route-7 |
 | SLVT share | at most 35% | lane 23.1%, top 22.4% | lane-place-6, top-place-7 |
 | outline | 2:1, die at most 176,500 um2, lane at most 16,500 um2 | die 587.952 x 293.76 um (172,717 um2), lane 135.216 x 121.5 um (16,429 um2) | top-route-7, lane-route-7 |
 | channels between lanes | at most 12 um | 11.664 um | top-route-7 |
 | cells, lane (estimate 23,000) | | 32,582 synthesized, 32,664 routed | lane-route-7 |
 | cells, top | at most 120,000 synthesized without buffers and ties (1.5 times the 80,000 planned) | 78,446 (93,513 with them), 86,007 placed | top-route-7 |
-| sign-off at both levels, all modes | SIGNOFF PASS | lane PASS (28 passed); top FAIL, see its record | lane-route-7, top-route-4 |
-| static IR drop at the top, VDD, VDDL, VSS | at most 3% at 1.25 times peak, of which 2% at the top (sign-off's limit) | sign-off: VDD 2.60%, VSS 2.21%, VDDL within; at 1.25 times peak with the lane's drop added: VDD 3.253%, VSS 3.011%, VDDL 1.493% (`make check-targets`) | top-route-4 |
-| power-off proof, reset, scan, flat timing on final netlists | pass | power-off, reset and scan pass; flat timing fails on the top's misses (func SS setup -199.9 ps, func FF hold -117.5 ps) | top-route-4 |
+| sign-off at both levels, all modes | SIGNOFF PASS | lane PASS (28 passed); top not signed off: partial run by hand without the ECO, see its record | lane-route-7, top-route-7 |
+| static IR drop at the top, VDD, VDDL, VSS | at most 3% at 1.25 times peak, of which 2% at the top (sign-off's limit) | sign-off: VDD 2.574%, VDDL and VSS within; at 1.25 times peak with the lane's drop added: VDD 3.218%, VDDL 1.515%, VSS 1.217% (`make check-targets`); see the margin note | top-route-7 |
+| power-off proof, reset, scan, flat timing on final netlists | pass | top-route-7 without the ECO: power-off passes (163 of 163), scan passes (2 lane and 20 top chains); reset fails 37 of 38 (`cmd_ready` X one cycle longer than the RTL, from X-pessimism in its synthesized reset logic); flat timing fails: setup -127.0 ps at SS (func, lanes_off), hold -27.6 ps SS, -24.3 ps TT, -23.5 ps FF (func) | top-route-7 |
 
 ## Status
 
-The design is not signed off. The lane passes sign-off on its new outline
-(lane-route-7, 28 checks passed). The top was rebuilt and routed in
-top-route-7, but its ECO stage stopped on pin access, so `make` does not yet
-carry it to GDS; its final stage and a partial sign-off run (without the
-source-model checks and drc) were run by hand on the routed database
-without the ECO. That run read setup -127.0 ps at SS, hold -21.3 ps at FF,
-302 slew pins, port skew 57.1 ps at SS, VDD drop 2.574% and four LVS
-shorts, and passed size,
-structure, crossings, grid, macros, power and corners. The top rows of the
-table above that name top-route-4 are not yet replaced by a full sign-off
-run. Every open item is listed in `signoff/pending` with its figure and
-cause. Every run is listed in Runs (`runs/index.rst`), top-route-7's record
-gives the figures above, and the runs from the first synthesis on are told
-in order in History of runs (`runs/history.rst`).
+The design is not signed off. The lane passes sign-off on its outline
+(lane-route-7, 28 checks passed). The top's latest sign-off figures are
+top-route-7's, from a partial run by hand on its routed database without
+the ECO: setup -127.0 ps at SS, hold -21.3 ps at FF, 302 slew pins, port
+skew 57.1 ps at SS, VDD drop 2.574% and four LVS shorts; size, structure,
+crossings, grid, macros, power and corners passed. Top-route-8 placed the
+top again with its pins clear of the grid, and its detailed routing was
+stopped by the machine's memory in the 15th iteration (76 violations), so
+it has no sign-off figures. Every open item is listed in
+`signoff/pending` with its figure and cause. These figures come from
+commit 508e135 (top-route-7) and commit 772c1ea (top-route-8).
+Every run is listed in Runs (`runs/index.rst`), and the runs from the first
+synthesis on are told in order in History of runs (`runs/history.rst`).
 
 ## Commands
 
@@ -126,6 +125,7 @@ freeze (top-place-9, top-route-4).
 | `doc/plan.rst` | the specification: operation, units, throughput, floorplan, clocking, budgets, power intent, verification plan and model checking |
 | `doc/interface.rst` | ports, formats, registers, request rules, AXI usage, resets and the lane boundary |
 | `doc/integration.rst` | notes for chip integration |
+| `doc/margins.rst` | the margin note: IR and timing margin of each rail and mode, generated by `doc/margins.py` from one run's reports |
 | `doc/design_review.rst` | the review table with each finding's test or run |
 | `runs/index.rst` | the table of runs and a record of each run that decided something |
 | `runs/history.rst` | the runs from the first synthesis on, in order, with their figures |

@@ -62,6 +62,8 @@ top-place-16  commit e0840f9, the lane chain inputs gated as well
               (top-route-7)
 top-route-8   commit e0840f9's RTL, top-route-7's netlist, pins clear of
               the straps (commit 772c1ea)
+top-route-9   commit e0840f9's RTL, both levels rebuilt from synthesis at
+              commit 7ef9250 (pins 0.1 um from the straps and off the rail rows)
 ============  ===============================================================
 
 .. list-table::
@@ -456,6 +458,17 @@ top-route-8   commit e0840f9's RTL, top-route-7's netlist, pins clear of
      - -0.7 (placed); hold not repaired after the tree
      - 0
      - 76 after iteration 14
+     - 587.952 x 293.22
+     - 84.0%
+   * - top-route-9
+     - top
+     - placed; the lane rebuilt to its hand-off, the top's tree and routing
+       not reached in this session
+     - +17.6
+     - 0
+     - -0.8
+     - n/a
+     - n/a
      - 587.952 x 293.22
      - 84.0%
 

@@ -50,11 +50,17 @@ VSS straps 1.5 and 6.4 um above the edge::
    Short M6 369.0130 166.2080 369.7710 166.2400 net:u_axi_wr/net20048 net:VSS
 
 The band is withdrawn (commit 7ef9250). A cause that this run points to but
-did not test is the phase of the top's M5 straps against the lanes' pins:
-the lanes stand at x = 12.096 um plus multiples of 146.88 um, which is not a
-multiple of the 2.7 um strap pitch, so below a lane some of its pins lie in
-line with a top strap, and their nets cannot reach them on M5 from the
-spine.
+did not test is the phase of the top's M5 straps against the lanes' pins.
+The lanes stand at x = 12.096 um plus multiples of 146.88 um, which is not
+a multiple of the 2.7 um strap pitch, so the lanes' pins, which keep clear
+of the lanes' own straps, do not keep clear of the top's. A query of
+top-route-9's floorplan finds 734 of the 5,104 lane signal pins in line with
+a top M5 strap within 2 um of the pin edge (59 to 105 a lane). The top's
+straps end 1.3 um short of the north row's edge, so those nets must reach
+their pins on M4 or M6 within that 1.3 um, which is where the router's
+violations gather. Placing the lanes on the strap pitch (a lane pitch of
+145.8 um, channels of 10.584 um) or ending the straps further from the pin
+edges are the two cures to try.
 
 Placement, tree and global route
 --------------------------------

@@ -58,9 +58,12 @@ top-route-9's floorplan finds 734 of the 5,104 lane signal pins in line with
 a top M5 strap within 2 um of the pin edge (59 to 105 a lane). The top's
 straps end 1.3 um short of the north row's edge, so those nets must reach
 their pins on M4 or M6 within that 1.3 um, which is where the router's
-violations gather. Placing the lanes on the strap pitch (a lane pitch of
-145.8 um, channels of 10.584 um) or ending the straps further from the pin
-edges are the two cures to try.
+violations gather. The lanes cannot simply move onto the strap pitch: they
+also stay on the 0.432 um grid where the site and the M3 tracks meet, so
+every lane in phase with the straps needs a lane pitch that is a multiple
+of 10.8 um (140.4 or 151.2 um, channels of 5.184 or 15.984 um). The cure to
+try next is to end the top's M5 straps further from the lanes' pin edges,
+so that the nets reach those pins on M5 over a longer clear stretch.
 
 Placement, tree and global route
 --------------------------------

@@ -462,7 +462,7 @@ top-route-9   commit e0840f9's RTL, both levels rebuilt from synthesis at
      - 84.0%
    * - top-route-9
      - top
-     - placed; the lane rebuilt to its hand-off, the top's tree and routing
+     - placed; the lane rebuilt to its hand-off, identical to lane-route-7; the top's tree and routing
        not reached in this session
      - +17.6
      - 0

@@ -1,0 +1,40 @@
+top-route-9
+===========
+
+Both levels rebuilt by ``make`` from synthesis at commit 7ef9250, because
+the shared settings and procedures of commit 80a74f6 changed the input
+hashes of every stage. The top's pins stand 0.1 um from the M5 straps and
+off the rail rows, and the M6 band of top-route-8 is gone.
+
+The lane
+--------
+
+The lane came out the same as lane-route-7. Its hand-off views, written
+again by ``make`` from the rebuilt lane, have the checksums of the views in
+the hand-off manifest of lane-route-7::
+
+   d0f98426...  dcmp_lane_slow.lib
+   9d1b184f...  dcmp_lane_fast.lib
+   3671a0ba...  dcmp_lane_typical.lib
+   7755e2aa...  dcmp_lane.v
+   a0e94734...  dcmp_lane.lef
+
+The GDS differs, since its header carries the time it was written; it was
+not compared further. The lane's sign-off was not run again, and its
+figures remain lane-route-7's.
+
+The top's placement
+-------------------
+
+================================  ============  ============
+figure                            top-route-8   top-route-9
+================================  ============  ============
+placed cells                      86,048        85,974
+setup func and lanes_off, SS      +9.1 ps       +17.6 ps
+setup shift, SS                   +4,306 ps     +4,306 ps
+hold FF                           -0.7 ps       -0.8 ps
+utilization                       84.0%         84.0%
+================================  ============  ============
+
+The clock tree, global and detailed routing were not reached in this
+session. The stages that finished are cached in the build folder.

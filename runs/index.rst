@@ -462,9 +462,9 @@ top-route-9   commit e0840f9's RTL, both levels rebuilt from synthesis at
      - 84.0%
    * - top-route-9
      - top
-     - placed; the lane rebuilt to its hand-off, identical to lane-route-7; the top's tree and routing
-       not reached in this session
-     - +17.6
+     - clock tree (8,606 hold buffers); the lane rebuilt to its hand-off,
+       identical to lane-route-7; routing not reached in this session
+     - +17.6 (placed)
      - 0
      - -0.8
      - n/a

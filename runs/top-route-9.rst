@@ -36,5 +36,25 @@ hold FF                           -0.7 ps       -0.8 ps
 utilization                       84.0%         84.0%
 ================================  ============  ============
 
-The clock tree, global and detailed routing were not reached in this
-session. The stages that finished are cached in the build folder.
+The clock tree
+--------------
+
+The strip's tree was tapped 10.9 ps from the main tree's mean arrival. Hold
+repair after the tree met its 15 ps margin this time::
+
+   final |       0 |    8606 |            0 |    +0.4% |  15.001 |   0.000 | u_axi_wr/u_queue/mem[0][224]$_DFF_P_/SI
+   [INFO RSZ-0032] Inserted 8606 hold buffers.
+
+=====================================  ===========  ===========  ===========
+after the tree                         top-route-7  top-route-8  top-route-9
+=====================================  ===========  ===========  ===========
+hold endpoints under the margin                     6,377        6,678
+hold buffers inserted                  7,842        1            8,606
+setup after repair (flow's estimate)   +0.2 ps      +0.6 ps      +0.5 ps
+=====================================  ===========  ===========  ===========
+
+So top-route-8's one buffer came from that run's placement, not from the
+repair step, and the count of hold buffers is back where the closure
+issue asks for a cut at the tree. Global and detailed routing were not
+reached in this session. The stages that finished are cached in the build
+folder.

@@ -101,9 +101,13 @@ $(eval $(call level_stages,dcmp))
 # settings of the tree and routing), and final.mk for the final report and
 # GDS. The top reads the lane's hand-off views. Detailed routing and the ECO
 # take a fixed number of threads per level, since the router's result depends
-# on it: eight on the lane, fourteen on the top, which routes alone.
+# on it: eight on each level. The top ran at fourteen up to top-route-13,
+# whose router held 19.4 GB through its optimization iterations and passed
+# 48 GB in its first guides-tiles iteration, where every worker spans the
+# guides of its nets; at eight, such an iteration holds about half as many
+# workers at a time.
 dcmp_lane_route_cores = 8
-dcmp_route_cores = 14
+dcmp_route_cores = 8
 
 # The top's detailed routing ends with its 10th iteration. In top-route-4
 # iterations 0 to 20 took 193 minutes and left 22 violations, and the 43

@@ -61,6 +61,44 @@ set ::dcmp_side_guard_inside 0.4
 # their VSS and VDDL straps 1.0 to 1.6 um above the edge.
 set ::dcmp_edge_guard_depth 0.1
 
+# The routing grid is moved up by 0.33 um. Its cells are 0.57 um square
+# from the die's corner, so the cell row at the north row's pin edge
+# (y = 159.30) lay 0.27 um outside the lanes and 0.30 um inside. The nets
+# from the spine to the north strip cross those lanes on M7 and leave it in
+# that row, where their stacks down to M3 had 0.27 um of room beside the
+# lanes' pins: all 96 violations left at that edge in top-route-12 were on
+# such nets (29 of the 30 nets, none of them on a lane pin). The south row's
+# pin edge (y = 122.04), whose row lay 0.51 um outside, had none. With the
+# grid moved, the row at the north edge lies 0.51 um outside and 0.06 um
+# inside, and the one at the south edge 0.27 um outside, as the north edge's
+# was; the south edge has pins only, which routed clean there at 0.27 um.
+set ::dcmp_gcell_size 570
+set ::dcmp_grid_origin {0 330}
+set ::dcmp_edge_cell_inside {north 60 south 300}
+
+proc dcmp_check_grid {} {
+  set block [ord::get_db_block]
+  set ys [[$block getGCellGrid] getGridY]
+  set step [expr {[lindex $ys 2] - [lindex $ys 1]}]
+  if {$step != $::dcmp_gcell_size} {
+    error "routing grid: cells of $step dbu, expected $::dcmp_gcell_size"
+  }
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "dcmp_lane"} { continue }
+    set box [$inst getBBox]
+    set side [expr {[$inst getOrient] eq "R0" ? "north" : "south"}]
+    set edge [expr {$side eq "north" ? [$box yMin] : [$box yMax]}]
+    # the grid lines on either side of the pin edge
+    set below [lindex $ys 0]
+    foreach y $ys { if {$y <= $edge} { set below $y } }
+    set inside [expr {$side eq "north" ? ($below + $step - $edge) % $step : $edge - $below}]
+    if {$inside != [dict get $::dcmp_edge_cell_inside $side]} {
+      error "routing grid: [$inst getName] pin edge at $edge, cell row $inside dbu inside the lane"
+    }
+  }
+  puts "routing grid: origin $::dcmp_grid_origin, cells of $step dbu; pin-edge rows inside the lanes (dbu): $::dcmp_edge_cell_inside"
+}
+
 # Obstructions on one layer, made once: boxes already in the database (the
 # ECO stage reads the routed one) are counted as found
 proc dcmp_guard_strips {layer_name strips} {
@@ -119,8 +157,14 @@ if {[info commands ::dcmp_global_route] eq ""} {
     }
     set lane [[ord::get_db] findMaster dcmp_lane]
     $lane setType CORE
+    if {[lsearch -exact $args -grid_origin] < 0} {
+      lappend args -grid_origin $::dcmp_grid_origin
+    }
     set status [catch {uplevel 1 [list ::dcmp_global_route {*}$args]} result options]
     $lane setType BLOCK
+    if {$status == 0 && [lsearch -exact $args -start_incremental] < 0} {
+      dcmp_check_grid
+    }
     return -options $options $result
   }
 }

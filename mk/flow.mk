@@ -101,27 +101,25 @@ $(eval $(call level_stages,dcmp))
 # settings of the tree and routing), and final.mk for the final report and
 # GDS. The top reads the lane's hand-off views. Detailed routing and the ECO
 # take a fixed number of threads per level, since the router's result depends
-# on it: eight on each level. The top ran at fourteen up to top-route-13,
-# whose router held 19.4 GB through its optimization iterations and passed
-# 48 GB in its first guides-tiles iteration, where every worker spans the
-# guides of its nets; at eight, such an iteration holds about half as many
-# workers at a time.
+# on it: eight on the lane and ten on the top, which leaves room for four
+# more on this machine's fifteen cores.
 dcmp_lane_route_cores = 8
-dcmp_route_cores = 8
+dcmp_route_cores = 10
 
-# The top's detailed routing ends with its 10th iteration. In top-route-4
-# iterations 0 to 20 took 193 minutes and left 22 violations, and the 43
-# after them took 105 minutes more to bring those down to 5. In top-route-12
-# iterations 9 and 10 both ended at 97, and the 11th, a guides-tiles
-# iteration, took the router past 48 GB and was killed. In top-route-13 the
-# router began such an iteration after its 5th (92 violations) and was
-# killed the same way, so the limit alone does not keep it within memory.
-dcmp_route_iterations = 10
-# The top's ECO runs both rounds (top_eco.tcl): the first one repairs and
-# routes again, which costs a full detailed route; "swap" runs the second
-# one alone, with threshold-voltage swaps on the routed wires and no routing,
-# for a run that has no time for that route.
-TOP_ECO_ROUNDS ?= both
+# The top's detailed routing ends after its 6th iteration. Once fewer than
+# 100 violations are left, the router switches to guides-tiles iterations,
+# whose workers span the guides of their nets: in top-route-12 (after
+# iteration 10, 97 left) and top-route-13 (after iteration 5, 92 left) the
+# first such iteration took the router from 19.4 GB to past this machine's
+# 48 GB at once, at fourteen threads, and it was killed. Iterations 5 to 10
+# of top-route-12 took the count only from 113 to 97, 96 of those at the
+# north row's pin edge, so the later iterations gain little there.
+dcmp_route_iterations = 6
+# The top's ECO runs its second round alone by default (top_eco.tcl):
+# threshold-voltage swaps on the routed wires, with no routing. Its first
+# round repairs and routes again, which costs a full detailed route of about
+# 75 minutes; "both" runs it too.
+TOP_ECO_ROUNDS ?= swap
 dcmp_eco_rounds = $(TOP_ECO_ROUNDS)
 LANE_HANDOFF = $(FLOW_BUILD)/dcmp_lane/handoff
 LANE_RESULTS = $(FLOW_BUILD)/dcmp_lane/results/asap7/dcmp_lane/base
@@ -174,7 +172,8 @@ $(FLOW_BUILD)/$(1)/eco.hash: $(FLOW_BUILD)/$(1)/route.stamp FORCE
 
 $(FLOW_BUILD)/$(1)/eco.stamp: $(FLOW_BUILD)/$(1)/eco.hash
 	$$(call orfs_route,$(1),run RUN_SCRIPT=$$($(1)_eco_script) RUN_LOG_NAME_STEM=5_4_eco NUM_CORES=$$($(1)_route_cores) \
-	  $$(if $$($(1)_eco_rounds),DCMP_ECO_ROUNDS=$$($(1)_eco_rounds)))
+	  $$(if $$($(1)_eco_rounds),DCMP_ECO_ROUNDS=$$($(1)_eco_rounds)) \
+	  $$(if $$($(1)_route_iterations),DETAILED_ROUTE_END_ITERATION=$$($(1)_route_iterations)))
 	cp $$< $$@
 
 $(FLOW_BUILD)/$(1)/final.hash: $(FLOW_BUILD)/$(1)/eco.stamp FORCE

@@ -36,7 +36,8 @@
 # extraction; hold margin (ps) so that later changes keep the fast corner.
 set eco_setup_margin 10
 set eco_hold_margin 5
-set eco_route_iterations 20
+# as many router iterations as the flow's detailed route
+set eco_route_iterations $::env(DETAILED_ROUTE_END_ITERATION)
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_3_fillcell.odb 5_1_grt.sdc

@@ -49,55 +49,16 @@ proc dcmp_keep_clamps {} {
 # finds it in the routed database.
 set ::dcmp_side_guard_outside 0.1
 set ::dcmp_side_guard_inside 0.4
-# M6 is also kept off a strip 0.1 um deep in front of the north row's pin
-# edges. Top-route-12's detailed route left 96 violations there after ten
-# iterations, all within 40 nm of the edge: M6 wires on the last track
-# below it (36 nm clear, too little against the lane's obstruction) and the
-# M5 ends and M7 vias of their stacks. The strip takes that track and the
-# next, so a via from M7 lands lower. The lane pins are on M5 and keep their
-# access. The south row's pin edges had no violation and get no strip.
-# In top-route-13 the strip did not clear the edge: after five iterations 58
-# of the 92 violations were M6 shorts just inside the north row's lanes, to
-# their VSS and VDDL straps 1.0 to 1.6 um above the edge.
-set ::dcmp_edge_guard_depth 0.1
-
-# The routing grid is moved up by 0.33 um. Its cells are 0.57 um square
-# from the die's corner, so the cell row at the north row's pin edge
-# (y = 159.30) lay 0.27 um outside the lanes and 0.30 um inside. The nets
-# from the spine to the north strip cross those lanes on M7 and leave it in
-# that row, where their stacks down to M3 had 0.27 um of room beside the
-# lanes' pins: all 96 violations left at that edge in top-route-12 were on
-# such nets (29 of the 30 nets, none of them on a lane pin). The south row's
-# pin edge (y = 122.04), whose row lay 0.51 um outside, had none. With the
-# grid moved, the row at the north edge lies 0.51 um outside and 0.06 um
-# inside, and the one at the south edge 0.27 um outside, as the north edge's
-# was; the south edge has pins only, which routed clean there at 0.27 um.
-set ::dcmp_gcell_size 570
-set ::dcmp_grid_origin {0 330}
-set ::dcmp_edge_cell_inside {north 60 south 300}
-
-proc dcmp_check_grid {} {
-  set block [ord::get_db_block]
-  set ys [[$block getGCellGrid] getGridY]
-  set step [expr {[lindex $ys 2] - [lindex $ys 1]}]
-  if {$step != $::dcmp_gcell_size} {
-    error "routing grid: cells of $step dbu, expected $::dcmp_gcell_size"
-  }
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ne "dcmp_lane"} { continue }
-    set box [$inst getBBox]
-    set side [expr {[$inst getOrient] eq "R0" ? "north" : "south"}]
-    set edge [expr {$side eq "north" ? [$box yMin] : [$box yMax]}]
-    # the grid lines on either side of the pin edge
-    set below [lindex $ys 0]
-    foreach y $ys { if {$y <= $edge} { set below $y } }
-    set inside [expr {$side eq "north" ? ($below + $step - $edge) % $step : $edge - $below}]
-    if {$inside != [dict get $::dcmp_edge_cell_inside $side]} {
-      error "routing grid: [$inst getName] pin edge at $edge, cell row $inside dbu inside the lane"
-    }
-  }
-  puts "routing grid: origin $::dcmp_grid_origin, cells of $step dbu; pin-edge rows inside the lanes (dbu): $::dcmp_edge_cell_inside"
-}
+# The north row's pin edges get no strip of their own. Top-route-12's
+# detailed route left 96 violations there after ten iterations, all on nets
+# from the spine to the north strip that leave M7 in the routing-grid row
+# across the edge (0.27 um of it outside the lanes), against none at the
+# south row's pin edges (0.51 um outside). An M6 strip 0.1 um deep in front
+# of the edge (top-route-13) moved those stacks into the lanes: after five
+# iterations 58 of 92 violations were M6 shorts to the lanes' VSS and VDDL
+# straps 1.0 to 1.6 um above the edge. The router's -grid_origin does not
+# move its grid: it shifts only the guides that it writes, so the grid row
+# cannot be moved that way either.
 
 # Obstructions on one layer, made once: boxes already in the database (the
 # ECO stage reads the routed one) are counted as found
@@ -126,25 +87,18 @@ proc dcmp_lane_guards {} {
   set dbu [$block getDbUnitsPerMicron]
   set out [expr {round($::dcmp_side_guard_outside * $dbu)}]
   set in [expr {round($::dcmp_side_guard_inside * $dbu)}]
-  set depth [expr {round($::dcmp_edge_guard_depth * $dbu)}]
   set sides {}
-  set edges {}
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ne "dcmp_lane"} { continue }
     set box [$inst getBBox]
     lappend sides [list [expr {[$box xMin] - $out}] [$box yMin] [expr {[$box xMin] + $in}] [$box yMax]] \
       [list [expr {[$box xMax] - $in}] [$box yMin] [expr {[$box xMax] + $out}] [$box yMax]]
-    if {[$inst getOrient] eq "R0"} {
-      lappend edges [list [$box xMin] [expr {[$box yMin] - $depth}] [$box xMax] [$box yMin]]
-    }
   }
-  if {[llength $sides] != 16 || [llength $edges] != 4} {
-    error "lane guards: expected 8 lanes, 4 of them in the north row"
+  if {[llength $sides] != 16} {
+    error "lane guards: expected 8 lanes"
   }
   set made [dcmp_guard_strips M7 $sides]
   puts "lane side guards: $made M7 strips made, [expr {16 - $made}] found"
-  set made [dcmp_guard_strips M6 $edges]
-  puts "north edge guards: $made M6 strips made, [expr {4 - $made}] found"
 }
 
 if {[info commands ::dcmp_global_route] eq ""} {
@@ -157,14 +111,8 @@ if {[info commands ::dcmp_global_route] eq ""} {
     }
     set lane [[ord::get_db] findMaster dcmp_lane]
     $lane setType CORE
-    if {[lsearch -exact $args -grid_origin] < 0} {
-      lappend args -grid_origin $::dcmp_grid_origin
-    }
     set status [catch {uplevel 1 [list ::dcmp_global_route {*}$args]} result options]
     $lane setType BLOCK
-    if {$status == 0 && [lsearch -exact $args -start_incremental] < 0} {
-      dcmp_check_grid
-    }
     return -options $options $result
   }
 }

@@ -115,10 +115,10 @@ dcmp_route_cores = 10
 # of top-route-12 took the count only from 113 to 97, 96 of those at the
 # north row's pin edge, so the later iterations gain little there.
 dcmp_route_iterations = 6
-# The top's ECO runs its second round alone by default (top_eco.tcl):
-# threshold-voltage swaps on the routed wires, with no routing. Its first
-# round repairs and routes again, which costs a full detailed route of about
-# 75 minutes; "both" runs it too.
+# The top's ECO runs its swap round alone by default (top_eco.tcl):
+# threshold-voltage swaps on the routed wires, with no routing. "repair swap"
+# runs the repair round ahead of it, whose touched nets are routed with every
+# other net held.
 TOP_ECO_ROUNDS ?= swap
 dcmp_eco_rounds = $(TOP_ECO_ROUNDS)
 LANE_HANDOFF = $(FLOW_BUILD)/dcmp_lane/handoff
@@ -138,7 +138,7 @@ dcmp_grt_inputs = $(FLOW_SCRIPTS)/top_global_route.tcl
 dcmp_lane_eco_script = $(FLOW_SCRIPTS)/eco.tcl
 dcmp_eco_script = $(FLOW_SCRIPTS)/top_eco.tcl
 dcmp_lane_eco_inputs = $(FLOW_SCRIPTS)/eco.tcl
-dcmp_eco_inputs = $(FLOW_SCRIPTS)/top_eco.tcl $(FLOW_SCRIPTS)/eco_extract.tcl $(FLOW_SCRIPTS)/eco_swap.tcl $(FLOW_SCRIPTS)/eco_apply_swaps.tcl $(FLOW_SCRIPTS)/top_global_route.tcl $(FLOW_SCRIPTS)/route_layers.tcl
+dcmp_eco_inputs = $(FLOW_SCRIPTS)/top_eco.tcl $(FLOW_SCRIPTS)/eco_route.tcl $(FLOW_SCRIPTS)/eco_splice.tcl $(FLOW_SCRIPTS)/eco_hold.tcl $(FLOW_SCRIPTS)/eco_extract.tcl $(FLOW_SCRIPTS)/eco_swap.tcl $(FLOW_SCRIPTS)/eco_apply_swaps.tcl $(FLOW_SCRIPTS)/top_global_route.tcl $(FLOW_SCRIPTS)/route_layers.tcl
 dcmp_lane_final_inputs = $(DCMP_ROOT)/flow/dcmp_lane/final.mk
 dcmp_final_inputs = $(DCMP_ROOT)/flow/dcmp/final.mk $(FLOW_SCRIPTS)/layer_rc.tcl $(LANE_HANDOFF)/dcmp_lane.gds
 
@@ -172,7 +172,7 @@ $(FLOW_BUILD)/$(1)/eco.hash: $(FLOW_BUILD)/$(1)/route.stamp FORCE
 
 $(FLOW_BUILD)/$(1)/eco.stamp: $(FLOW_BUILD)/$(1)/eco.hash
 	$$(call orfs_route,$(1),run RUN_SCRIPT=$$($(1)_eco_script) RUN_LOG_NAME_STEM=5_4_eco NUM_CORES=$$($(1)_route_cores) \
-	  $$(if $$($(1)_eco_rounds),DCMP_ECO_ROUNDS=$$($(1)_eco_rounds)) \
+	  $$(if $$($(1)_eco_rounds),DCMP_ECO_ROUNDS='$$($(1)_eco_rounds)') \
 	  $$(if $$($(1)_route_iterations),DETAILED_ROUTE_END_ITERATION=$$($(1)_route_iterations)))
 	cp $$< $$@
 

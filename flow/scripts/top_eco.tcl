@@ -16,15 +16,11 @@
 #     resized cells are legalised, each with a free site on either side.
 #  4. The wires go of every net on a changed or new cell, of every net whose
 #     pins changed, and of the signal nets of cells within a micron of a
-#     changed cell. Pin access runs again, the incremental global route
-#     gives those nets guides, and the detailed router routes them. Should
-#     the router stop on a pin without access point (DRT-1231), that net's
-#     wires go too and it runs again. In a session of its own the router
-#     does not keep the other nets' wires: it routes the whole block from
-#     its guides (track assignment over 466,000 wires and 58,965 violations
-#     in iteration 0 in top-route-10, as in a full route), so this step
-#     costs a full detailed route.
-#  5. Fill, then a second extraction of the routed result.
+#     changed cell. The incremental global route gives those nets guides. A child session then routes them with every
+#     other net held (eco_route.tcl), and another puts the new wires into
+#     the patched database (eco_splice.tcl). A router in this session would
+#     route the held nets again too.
+#  5. Fill ahead of that route, then a second extraction of the routed result.
 #  6. Second round, on the new SPEF: setup by threshold-voltage swaps only.
 #     The variants of a cell differ only in their implant layer, so no wire
 #     changes, and the figures after it are on extracted wires throughout.
@@ -85,9 +81,16 @@ foreach corner $::env(CORNERS) {
 }
 eco_figures before
 
-set eco_first_round [expr {![info exists ::env(DCMP_ECO_ROUNDS)] || $::env(DCMP_ECO_ROUNDS) ne "swap"}]
-if {[info exists ::env(DCMP_ECO_ROUNDS)] && $::env(DCMP_ECO_ROUNDS) ni {both swap}} {
-  error "top ECO: DCMP_ECO_ROUNDS is $::env(DCMP_ECO_ROUNDS), not both or swap"
+# Rounds in order: repair (repair, then route the touched nets) and swap
+set eco_rounds [expr {[info exists ::env(DCMP_ECO_ROUNDS)] ? $::env(DCMP_ECO_ROUNDS) : "swap"}]
+if {$eco_rounds ni {swap {repair swap}}} {
+  error "top ECO: DCMP_ECO_ROUNDS is $eco_rounds, not swap or {repair swap}"
+}
+set eco_first_round [expr {"repair" in $eco_rounds}]
+
+proc eco_child {script} {
+  return [exec $::env(OPENROAD_EXE) -exit -no_splash -threads $::env(NUM_CORES) \
+    [file join [file dirname [info script]] $script] 2>@ stderr]
 }
 
 set block [ord::get_db_block]
@@ -224,65 +227,50 @@ if {$eco_first_round} {
   }
   set cleared [eco_clear_nets [dict values $touched]]
 
-  # Pin access again before the incremental route ends, so that its guides
-  # reach the access points of the legalised placement. Without it the router
-  # stopped twice with DRT-1231 on a flop's scan-enable pin beside changed
-  # cells, and a third time with the neighbours' wires removed too
-  # (top-route-7); with it the same ECO routed past that pin.
-  pin_access
+  # No pin_access here: it writes the database back without any signal wire
+  # (98,799 nets unwired on top-route-14's database), which is why the
+  # router then routed the whole block. The child session's router finds the
+  # access points of the touched nets' pins itself.
   global_route -end_incremental
 
   set line "changed or new instances [llength $changed], nets touched [dict size $touched] ($rewired with other pins, $neighbours more beside changed cells), wires removed $cleared"
   puts $line
   puts $eco_report $line
-
-  # The router names a pin without access point in its log only, so the log
-  # is read after a stop, those nets lose their wires, and it runs again.
-  # After two such stops every signal wire goes and the router routes the
-  # whole block from the incremental route's guides, as the lane's ECO does:
-  # a full detailed route in time, but the stage then ends with a database.
-  set log_file [file join $::env(LOG_DIR) 5_4_eco.log]
-  set attempt 0
-  set full_route 0
-  while {[llength $changed] > 0} {
-    set status [catch {detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt \
-                         -droute_end_iter $eco_route_iterations -verbose 1} message]
-    if {!$status} {
-      break
-    }
-    incr attempt
-    if {$full_route || ![string match *DRT-1231* $message] || ![file exists $log_file]} {
-      error "top ECO: detailed routing stopped: $message"
-    }
-    set count 0
-    if {$attempt <= 2} {
-      set handle [open $log_file]
-      set text [read $handle]
-      close $handle
-      set nets {}
-      foreach {match pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text] {
-        set iterm [$block findITerm [string map {\\ ""} $pin]]
-        if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
-          lappend nets [$iterm getNet]
-        }
-      }
-      set count [eco_clear_nets $nets]
-      set line "detailed routing stopped on pin access; wires of $count more nets removed"
-    }
-    if {$count == 0} {
-      set count [eco_clear_nets [$block getNets]]
-      set full_route 1
-      set line "detailed routing stopped on pin access again; every signal wire removed ($count nets), full detailed route"
-    }
-    puts $line
-    puts $eco_report $line
-  }
   filler_placement $::env(FILL_CELLS)
   global_connect
   check_placement
 
+  # The touched nets are routed in a child session with every other net held
+  # (eco_route.tcl), and their wires then go into this database
+  # (eco_splice.tcl). A router in this session would route the whole block
+  # again from its guides, as a full detailed route does.
+  set patched_odb $::env(RESULTS_DIR)/5_4_eco_patched.odb
+  orfs_write_db $patched_odb
+  set handle [open $::env(RESULTS_DIR)/eco_nets.txt w]
+  foreach net [dict values $touched] {
+    if {![$net isSpecial] && [$net getSigType] in {SIGNAL CLOCK}} {
+      puts $handle [$net getName]
+    }
+  }
+  close $handle
+  set ::env(DCMP_ECO_ODB) $patched_odb
+  set ::env(DCMP_ECO_NETS) $::env(RESULTS_DIR)/eco_nets.txt
+  set ::env(DCMP_ECO_WIRES) $::env(RESULTS_DIR)/eco_wires.txt
+  set ::env(DCMP_ECO_DRC_OUT) $::env(REPORTS_DIR)/5_eco_drc.rpt
+  set ::env(DCMP_ECO_ROUTE_ITERATIONS) $eco_route_iterations
+  set ::env(DCMP_ECO_OUT) $routed_odb
+  set route_log [eco_child eco_route.tcl]
+  puts $route_log
+  set splice_log [eco_child eco_splice.tcl]
+  puts $splice_log
+  foreach line [regexp -all -inline -line {^ECO (?:route|splice): .*$} "$route_log\n$splice_log"] {
+    puts $eco_report $line
+  }
+  if {![regexp -line {^ECO splice: } $splice_log]} {
+    error "top ECO: the routed nets were not put in"
+  }
+
   # Second round on the routed result, in a child session (eco_swap.tcl)
-  orfs_write_db $routed_odb
   eco_extract $routed_odb $routed_spef
   foreach corner $::env(CORNERS) {
     read_spef -corner $corner $routed_spef
@@ -291,7 +279,7 @@ if {$eco_first_round} {
 } else {
   set routed_odb $::env(RESULTS_DIR)/5_3_fillcell.odb
   set routed_spef $before_spef
-  puts $eco_report "first round not run (DCMP_ECO_ROUNDS swap)"
+  puts $eco_report "repair round not run"
 }
 
 set ::env(DCMP_ECO_ODB) $routed_odb
@@ -299,10 +287,6 @@ set ::env(DCMP_ECO_SPEF) $routed_spef
 set ::env(DCMP_ECO_SWAPS) $::env(RESULTS_DIR)/eco_swaps.txt
 set ::env(DCMP_ECO_OUT) $::env(RESULTS_DIR)/5_route.odb
 set ::env(DCMP_ECO_SETUP_MARGIN) $eco_setup_margin
-proc eco_child {script} {
-  return [exec $::env(OPENROAD_EXE) -exit -no_splash -threads $::env(NUM_CORES) \
-    [file join [file dirname [info script]] $script] 2>@ stderr]
-}
 set swap_log [eco_child eco_swap.tcl]
 puts $swap_log
 if {![regexp -line {^swapped .*$} $swap_log line]} {

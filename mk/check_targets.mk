@@ -20,8 +20,12 @@ check-targets-bad:
 	ln -s $(TARGETS_ROOT)/build/flow $(TARGETS_DIR)/bad/flow
 	cp $(TARGETS_ROOT)/build/signoff/dcmp/report.json $(TARGETS_DIR)/bad/signoff/dcmp/
 	cp $(TARGETS_ROOT)/build/signoff/dcmp_lane/power/instances.tsv $(TARGETS_DIR)/bad/signoff/dcmp_lane/power/
-	sed 's|"drop/VDDL", "status": "pass", "text": "[0-9.]* %|"drop/VDDL", "status": "pass", "text": "2.0 %|' \
-	  $(TARGETS_ROOT)/build/signoff/dcmp_lane/report.json > $(TARGETS_DIR)/bad/signoff/dcmp_lane/report.json
+	python3 -c 'import json, re, sys; report = json.load(open(sys.argv[1])); \
+	  items = [item for item in report["checks"]["ir"]["items"] if item["name"] == "drop/VDDL"]; \
+	  assert items, "no drop/VDDL item"; \
+	  items[0]["text"] = re.sub(r"^\s*[0-9.]+ %", "2.0 %", items[0]["text"]); \
+	  json.dump(report, open(sys.argv[2], "w"))' \
+	  $(TARGETS_ROOT)/build/signoff/dcmp_lane/report.json $(TARGETS_DIR)/bad/signoff/dcmp_lane/report.json
 	@if openroad -python -exit $(TARGETS_SCRIPT) $(TARGETS_DIR)/bad $(TARGETS_LIMITS) > $(TARGETS_DIR)/bad/result.txt; then \
 	  echo "check-targets-bad: the check passed with a 2% lane drop" >&2; exit 1; \
 	elif ! grep -q "^FAIL IR VDDL" $(TARGETS_DIR)/bad/result.txt; then \

@@ -142,6 +142,9 @@ def drops(level, report_json):
     found = {}
     for item in check["items"]:
         name, text = item.get("name", ""), item.get("text", "")
+        # sign-off's own item on the pending list holds no drop
+        if name == "pending/*":
+            continue
         match = re.match(r"drop/(\w+)$", name)
         value = re.match(r"\s*([0-9.]+) %", text)
         if not match or not value:

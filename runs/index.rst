@@ -38,9 +38,10 @@ through the ECO to a sign-off run; top-route-11 moved the north row two
 rows down and reached global route. Top-route-12 placed the top again with
 M7 kept clear of the lanes' side edges and was stopped in detailed routing
 by the machine's memory in its 11th iteration; top-route-13 took its
-placement and tree with M6 kept clear of the north row's pin edges, through
-a detailed route of ten iterations and the ECO's swap round alone, to a
-sign-off run without drc. Records of each are in
+placement and tree with M6 kept clear of the north row's pin edges into
+detailed routing, where it was killed by memory after its 5th iteration.
+Top-route-14 routed top-route-12's tree again, stopping after the 6th
+iteration, and went through the swap ECO to sign-off and the own checks. Records of each are in
 this folder under the run's name
 (``lane-eco.rst`` holds both ECO runs). Sign-off figures name the check that
 gave them; the others are the flow's own.

@@ -14,9 +14,9 @@ bursts behind clamps and a four-phase power handshake. The target is ASAP7 at
 but each lane would then have to sustain 5.3 bytes a cycle for one write beat
 per cycle, against the 4 bytes a cycle that a lane is planned for.
 
-![routed top, top-route-7](runs/dcmp_routed.png)
+![routed top, top-route-14](runs/dcmp_routed.png)
 
-The picture is the routed top of run top-route-7 (signal routing, supplies
+The picture is the routed top of run top-route-14 (signal routing, supplies
 left out), with lanes 0 to 3 in the north row, lanes 4 to 7 in the south row
 and the spine between them, the AXI port registers in the north strip and
 the other ports in the west strip. The vertical M7 wires over the north row
@@ -48,40 +48,39 @@ on the routed level.
 | top placed setup at SS | no worse than -53 ps | func +18.2 ps, lanes_off +18.2 ps, shift +4,303 ps | top-place-16 |
 | top setup and hold after the tree | | setup +0.9 ps, hold -50.9 ps after repair (flow's estimate) | top-route-1 |
 | top global route overflow (DR-4) | none | none on any layer, 21.0% usage | top-route-7 |
-| top setup and hold, signed off | at least 0 | setup -109.2 ps SS (func, lanes_off), +32.7 ps TT, +82.3 ps FF; hold +21.1 ps SS, +13.8 ps TT, +6.8 ps FF (sign-off without drc, after the ECO) | top-route-10 |
-| top port-register skew | at most 53.3 ps | 56.2 ps at SS (13 of 789 over), 40.1 ps TT, 30.8 ps FF; clock slew 30.6 ps at TT (at most 60) | top-route-10 |
-| top DRC and LVS | clean | 120 routing violations after the ECO (98 on the north row's pin edge), LVS 4 shorts, drc not run; unfinished routes since: 97 violations after 10 iterations (1 at lane sides), 92 after 5 | top-route-10, top-route-12, top-route-13 |
+| top setup and hold, signed off | at least 0 | setup -25.7 ps SS (func, lanes_off; -132.5 ps before the ECO's threshold-voltage swaps), +59.9 ps TT, +100.5 ps FF; hold -26.6 ps SS, -20.3 ps TT, -19.1 ps FF on port inputs (sign-off without drc, after the swap ECO) | top-route-14 |
+| top port-register skew | at most 53.3 ps | 59.6 ps at SS (52 of 789 over), 42.3 ps TT, 32.4 ps FF; clock slew 115.2 ps at TT on one pin (at most 60) | top-route-14 |
+| top DRC and LVS | clean | 105 routing violations (97 on the north row's pin edge, 29 shorts), LVS 1 short, drc not run | top-route-14 |
 | lane utilization | 54%, within one point | 54.1% routed (55.9% in lane-route-5) | lane-route-7 |
 | SLVT share | at most 35% | lane 23.1%, top 22.4% | lane-place-6, top-place-7 |
 | outline | 2:1, die at most 176,500 um2, lane at most 16,500 um2 | die 587.952 x 293.76 um (172,717 um2), lane 135.216 x 121.5 um (16,429 um2) | top-route-7, lane-route-7 |
 | channels between lanes | at most 12 um | 11.664 um | top-route-7 |
 | cells, lane (estimate 23,000) | | 32,582 synthesized, 32,664 routed | lane-route-7 |
 | cells, top | at most 120,000 synthesized without buffers and ties (1.5 times the 80,000 planned) | 78,446 (93,513 with them), 86,007 placed | top-route-7 |
-| sign-off at both levels, all modes | SIGNOFF PASS | lane PASS (29 passed); top not signed off: sign-off without drc after the ECO fails, see its record | top-route-12 (lane), top-route-10 (top) |
-| static IR drop at the top, VDD, VDDL, VSS | at most 3% at 1.25 times peak, of which 2% at the top (sign-off's limit) | sign-off: VDD 2.574%, VDDL and VSS within; at 1.25 times peak with the lane's drop added: VDD 3.218%, VDDL 1.515%, VSS 1.217% (`make check-targets`); see the margin note | top-route-7 |
-| power-off proof, reset, scan, flat timing on final netlists | pass | top-route-7 without the ECO: power-off passes (163 of 163), scan passes (2 lane and 20 top chains); reset fails 37 of 38 (`cmd_ready` X one cycle longer than the RTL, from X-pessimism in its synthesized reset logic); flat timing fails: setup -127.0 ps at SS (func, lanes_off), hold -27.6 ps SS, -24.3 ps TT, -23.5 ps FF (func) | top-route-7 |
+| sign-off at both levels, all modes | SIGNOFF PASS | lane PASS (29 passed); top not signed off: SIGNOFF FAIL without drc, open on routing, lvs, slack, clocks and electrical | top-route-12 (lane), top-route-14 (top) |
+| static IR drop at the top, VDD, VDDL, VSS | at most 3% at 1.25 times peak, of which 2% at the top (sign-off's limit) | sign-off: VDD 1.19%, VDDL 1.17%, VSS 0.93%; at 1.25 times peak with the lane's drop added: VDD 1.485%, VDDL 1.808%, VSS 1.354% (`make check-targets`) | top-route-14 |
+| power-off proof, reset, scan, flat timing on final netlists | pass | power-off passes (163 of 163), scan passes; reset fails 37 of 38 (`cmd_ready`, X-pessimism in its synthesized reset logic); flat timing fails: setup -72.1 ps at SS in func (the lane reset into `u_lane3`), hold -23.4 ps SS, -23.8 ps TT, -24.3 ps FF | top-route-14 |
 
 ## Status
 
 The design is not signed off. The lane passes sign-off on its outline and
 on the GDS that the current flow writes (SIGNOFF PASS, 29 passed, in
-top-route-12's `make signoff`; lane-route-7's figures). The top's latest
-sign-off figures are still top-route-10's, from `signoff run` without drc on
-its routed database after the ECO (commit 73397bb): SIGNOFF FAIL, with hold
-met at every corner (+6.8 ps at FF), clock slew 30.6 ps, setup -109.2 ps at
-SS in func and lanes_off, port-register skew 56.2 ps at SS, 149 slew pins,
-VDD drop 21.5% on one rail below the north row's pin-edge band, 120 routing
-violations and four LVS shorts. The two routes since then, top-route-12 and
-top-route-13, were both killed by memory in the detailed router's
-guides-tiles iteration (49 GB), so HEAD's fixes are known only from their
-runs' records: the M7 strips along the lanes' side edges took those
-violations from 22 to 1, the north row's pin edge is still open, and the
-ECO's new threshold-voltage round was shown on top-route-10's database
-(-113.4 ps to -18.2 ps with swaps alone, +0.7 ps with sizing). HEAD's
-`make signoff` does not give top-route-10's figures. Every open item is
-listed in `signoff/pending` with its figure and cause.
-Every run is listed in Runs (`runs/index.rst`), and the runs from the first
-synthesis on are told in order in History of runs (`runs/history.rst`).
+top-route-12's `make signoff`; lane-route-7's figures). The top's figures
+come from top-route-14, the flow at commit a00afd4 through the ECO's swap
+round, the final stage and `signoff run` without drc: SIGNOFF FAIL, with
+ir (VDD 1.19%, VDDL 1.17%, VSS 0.93%) and levels met and their pending rows
+now removed, and routing, lvs, slack, clocks and electrical open. Setup
+misses by 25.7 ps at SS, hold by 26.6 ps at SS to 19.1 ps at FF on port
+inputs, port-register skew is 59.6 ps at SS, one clock pin has 115.2 ps of
+slew, 190 pins miss the slew limit, and 105 routing violations remain, 97 of
+them at the north row's pin edge, where three attempts have not cleared it.
+The ECO's repair round, which mends hold and slew, now routes its touched
+nets with every other net held, but its one trial left 583 violations and
+4 open nets, so it is not in the default flow (`TOP_ECO_ROUNDS="repair swap"`
+runs it). Every open item is listed in `signoff/pending` with its
+figure and cause. Every run is listed in Runs (`runs/index.rst`), and the
+runs from the first synthesis on are told in order in History of runs
+(`runs/history.rst`).
 
 ## Commands
 

@@ -48,14 +48,14 @@ SCAN_SCRIPTS = $(FLOW_SCRIPTS)/scan_swap.tcl $(FLOW_SCRIPTS)/scan_stitch.tcl $(F
 FLOW_SDC_FILES = flow.sdc clocks.sdc derate.sdc ports.sdc
 dcmp_lane_synth_inputs = $(LANE_RTL) $(addprefix $(DCMP_ROOT)/constraints/dcmp_lane/,$(FLOW_SDC_FILES)) \
   $(DCMP_ROOT)/flow/dcmp_lane/config.mk $(DCMP_ROOT)/flow/common.mk
-dcmp_lane_floorplan_inputs = $(FLOW_SCRIPTS)/lane_size.tcl $(FLOW_SCRIPTS)/lane_floorplan.tcl $(FLOW_SCRIPTS)/pin_groups.tcl \
+dcmp_lane_floorplan_inputs = $(FLOW_SCRIPTS)/lane_size.tcl $(FLOW_SCRIPTS)/lane_floorplan.tcl $(FLOW_SCRIPTS)/spread_tracks.tcl $(FLOW_SCRIPTS)/pin_groups.tcl \
   $(FLOW_SCRIPTS)/lane_macros.tcl $(FLOW_SCRIPTS)/lane_pdn.tcl $(SCAN_SCRIPTS)
 dcmp_lane_place_inputs = $(SCAN_SCRIPTS)
 dcmp_lane_modes = func shift
 dcmp_synth_inputs = $(TOP_RTL) $(addprefix $(DCMP_ROOT)/constraints/dcmp/,$(FLOW_SDC_FILES)) \
   $(DCMP_ROOT)/flow/dcmp/config.mk $(DCMP_ROOT)/flow/common.mk \
   $(LANE_VIEWS)/dcmp_lane.lef $(LANE_VIEWS)/dcmp_lane_slow.lib $(LANE_VIEWS)/dcmp_lane_fast.lib
-dcmp_floorplan_inputs = $(FLOW_SCRIPTS)/top_size.tcl $(FLOW_SCRIPTS)/top_floorplan.tcl $(FLOW_SCRIPTS)/pin_groups.tcl \
+dcmp_floorplan_inputs = $(FLOW_SCRIPTS)/top_size.tcl $(FLOW_SCRIPTS)/top_floorplan.tcl $(FLOW_SCRIPTS)/spread_tracks.tcl $(FLOW_SCRIPTS)/pin_groups.tcl \
   $(FLOW_SCRIPTS)/top_macros.tcl $(FLOW_SCRIPTS)/top_tapcell.tcl $(FLOW_SCRIPTS)/pin_edge_bands.tcl $(FLOW_SCRIPTS)/top_pdn.tcl $(FLOW_SCRIPTS)/top_pdn_post.tcl $(FLOW_SCRIPTS)/layer_rc.tcl $(FLOW_SCRIPTS)/bumps.py $(SCAN_SCRIPTS)
 dcmp_place_inputs = $(SCAN_SCRIPTS) $(FLOW_SCRIPTS)/top_clamps.tcl
 dcmp_modes = func lanes_off shift
@@ -137,8 +137,8 @@ dcmp_cts_inputs = $(call ROUTE_SCRIPTS,dcmp) $(addprefix $(FLOW_SCRIPTS)/,top_ct
 dcmp_grt_inputs = $(FLOW_SCRIPTS)/top_global_route.tcl
 dcmp_lane_eco_script = $(FLOW_SCRIPTS)/eco.tcl
 dcmp_eco_script = $(FLOW_SCRIPTS)/top_eco.tcl
-dcmp_lane_eco_inputs = $(FLOW_SCRIPTS)/eco.tcl
-dcmp_eco_inputs = $(FLOW_SCRIPTS)/top_eco.tcl $(FLOW_SCRIPTS)/eco_route.tcl $(FLOW_SCRIPTS)/eco_splice.tcl $(FLOW_SCRIPTS)/eco_hold.tcl $(FLOW_SCRIPTS)/eco_extract.tcl $(FLOW_SCRIPTS)/eco_swap.tcl $(FLOW_SCRIPTS)/eco_apply_swaps.tcl $(FLOW_SCRIPTS)/top_global_route.tcl $(FLOW_SCRIPTS)/route_layers.tcl
+dcmp_lane_eco_inputs = $(FLOW_SCRIPTS)/eco.tcl $(FLOW_SCRIPTS)/eco_common.tcl
+dcmp_eco_inputs = $(FLOW_SCRIPTS)/top_eco.tcl $(FLOW_SCRIPTS)/eco_common.tcl $(FLOW_SCRIPTS)/eco_route.tcl $(FLOW_SCRIPTS)/eco_splice.tcl $(FLOW_SCRIPTS)/eco_hold.tcl $(FLOW_SCRIPTS)/eco_extract.tcl $(FLOW_SCRIPTS)/eco_swap.tcl $(FLOW_SCRIPTS)/eco_apply_swaps.tcl $(FLOW_SCRIPTS)/top_global_route.tcl $(FLOW_SCRIPTS)/route_layers.tcl
 dcmp_lane_final_inputs = $(DCMP_ROOT)/flow/dcmp_lane/final.mk
 dcmp_final_inputs = $(DCMP_ROOT)/flow/dcmp/final.mk $(FLOW_SCRIPTS)/layer_rc.tcl $(LANE_HANDOFF)/dcmp_lane.gds
 
@@ -191,7 +191,7 @@ $(eval $(call route_stages,dcmp))
 # Lane hand-off views from the routed lane: Liberty at each corner in a
 # session of its own, the abstract, the netlist and the GDS
 $(FLOW_BUILD)/dcmp_lane/handoff.hash: $(FLOW_BUILD)/dcmp_lane/final.stamp FORCE
-	$(call hash_inputs,$(FLOW_SCRIPTS)/lane_handoff.tcl $<,)
+	$(call hash_inputs,$(FLOW_SCRIPTS)/lane_handoff.tcl $(FLOW_SCRIPTS)/views_common.tcl $<,)
 
 $(FLOW_BUILD)/dcmp_lane/handoff.stamp: $(FLOW_BUILD)/dcmp_lane/handoff.hash
 	rm -rf $(LANE_HANDOFF)
@@ -214,7 +214,7 @@ $(FLOW_BUILD)/dcmp/cts.hash: $(FLOW_BUILD)/dcmp_lane/handoff.stamp
 # UPF. The SPEF comes from the sign-off runs, so this follows make signoff.
 HANDOFF = $(DCMP_ROOT)/build/handoff
 
-$(FLOW_BUILD)/dcmp/handoff.stamp: $(FLOW_BUILD)/dcmp/final.stamp $(FLOW_SCRIPTS)/top_handoff.tcl
+$(FLOW_BUILD)/dcmp/handoff.stamp: $(FLOW_BUILD)/dcmp/final.stamp $(FLOW_SCRIPTS)/top_handoff.tcl $(FLOW_SCRIPTS)/views_common.tcl
 	rm -rf $(HANDOFF)
 	for corner in slow fast typical; do \
 	  $(call orfs_route,dcmp,run RUN_SCRIPT=$(FLOW_SCRIPTS)/top_handoff.tcl RUN_LOG_NAME_STEM=6_handoff_$$corner \
@@ -255,7 +255,7 @@ HANDOFF_VIEWS = dcmp.gds dcmp.v dcmp.lef dcmp_slow.lib dcmp_fast.lib dcmp_typica
 # Lane views for the top, one corner a session, from the placed lane with an
 # ideal clock
 $(FLOW_BUILD)/dcmp_lane/views.hash: $(FLOW_BUILD)/dcmp_lane/place.stamp FORCE
-	$(call hash_inputs,$(FLOW_SCRIPTS)/lane_views.tcl $<,)
+	$(call hash_inputs,$(FLOW_SCRIPTS)/lane_views.tcl $(FLOW_SCRIPTS)/views_common.tcl $<,)
 
 $(FLOW_BUILD)/dcmp_lane/views.stamp: $(FLOW_BUILD)/dcmp_lane/views.hash
 	$(call orfs,dcmp_lane,run RUN_SCRIPT=$(FLOW_SCRIPTS)/lane_views.tcl RUN_LOG_NAME_STEM=3_7_views_slow CORNERS=slow NUM_CORES=2) & \

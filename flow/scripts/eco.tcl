@@ -25,14 +25,7 @@ set eco_hold_margin 12
 # pins up to 0.327 ns against 0.32). It repairs to 15% under the limit.
 set eco_slew_margin 15
 
-source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_3_fillcell.odb 5_1_grt.sdc
-
-set ::clock_tree_built 1
-read_sdc $::env(DCMP_FLOW_SDC)
-if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
-  set_dont_use $::env(DONT_USE_CELLS)
-}
+source [file join [file dirname [info script]] eco_common.tcl]
 
 set eco_report [open $::env(REPORTS_DIR)/eco.rpt w]
 set eco_spef $::env(RESULTS_DIR)/eco.spef
@@ -44,18 +37,6 @@ proc eco_extract {} {
   foreach corner $::env(CORNERS) {
     read_spef -corner $corner $::eco_spef
   }
-}
-
-proc eco_figures {label} {
-  set setup [sta::worst_slack_cmd max]
-  set hold [sta::worst_slack_cmd min]
-  set tns [sta::total_negative_slack_cmd max]
-  set slew_violations [sta::max_slew_violation_count]
-  set cap_violations [sta::max_capacitance_violation_count]
-  set line [format "%-7s setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps, slew violations %d, capacitance violations %d" \
-    $label [expr {$setup * 1e12}] [expr {$tns * 1e12}] [expr {$hold * 1e12}] $slew_violations $cap_violations]
-  puts $line
-  puts $::eco_report $line
 }
 
 eco_extract
@@ -99,16 +80,7 @@ global_route -end_incremental
 # because at the top a second detailed routing takes as long as the first.
 set rerouted 0
 if {$changed > 0} {
-  foreach net [$block getNets] {
-    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
-      continue
-    }
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-      incr rerouted
-    }
-  }
+  set rerouted [eco_clear_nets [$block getNets]]
 }
 set line "changed or new instances $changed, nets routed again $rerouted"
 puts $line

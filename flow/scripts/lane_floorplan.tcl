@@ -45,13 +45,10 @@ for {set track $first} {$track <= $last} {incr track} {
   }
   lappend tracks $x
 }
+source [file join [file dirname [info script]] spread_tracks.tcl]
 set count [llength $ordered]
-if {[llength $tracks] < $count} {
-  error "lane pins: $count pins do not fit on the south edge"
-}
-for {set index 0} {$index < $count} {incr index} {
-  set x [lindex $tracks [expr {int(round($index * ([llength $tracks] - 1) / double($count - 1)))}]]
-  place_pin -pin_name [lindex $ordered $index] -layer M5 -location [list $x 0] \
+foreach name $ordered x [spread_tracks $tracks $count "lane pins on the south edge"] {
+  place_pin -pin_name $name -layer M5 -location [list $x 0] \
     -pin_size {0.024 0.192} -force_to_die_boundary
 }
 puts "Lane pins: $count on the south edge"

@@ -15,10 +15,5 @@ read_spef $::env(RESULTS_DIR)/6_final.spef
 create_clock -name clk -period 1066.7 [get_ports clk]
 set_propagated_clock [all_clocks]
 
-set corner [lindex $::env(CORNERS) 0]
-set out $::env(DCMP_HANDOFF)
-file mkdir $out
-write_timing_model -library_name dcmp_lane_$corner [file join $out dcmp_lane_$corner.lib]
-if {$corner eq "slow"} {
-  write_abstract_lef -bloat_occupied_layers [file join $out dcmp_lane.lef]
-}
+source [file join [file dirname [info script]] views_common.tcl]
+write_level_views dcmp_lane $::env(DCMP_HANDOFF)

@@ -16,9 +16,5 @@ read_sdc [file join $::env(DCMP_CONSTRAINTS) dcmp_lane clocks.sdc]
 source $::env(PLATFORM_DIR)/setRC.tcl
 estimate_parasitics -placement
 
-set corner [lindex $::env(CORNERS) 0]
-file mkdir $::env(DCMP_VIEWS)
-write_timing_model -library_name dcmp_lane_$corner [file join $::env(DCMP_VIEWS) dcmp_lane_$corner.lib]
-if {$corner eq "slow"} {
-  write_abstract_lef -bloat_occupied_layers [file join $::env(DCMP_VIEWS) dcmp_lane.lef]
-}
+source [file join [file dirname [info script]] views_common.tcl]
+write_level_views dcmp_lane $::env(DCMP_VIEWS)

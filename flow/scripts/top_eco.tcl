@@ -35,14 +35,7 @@ set eco_hold_margin 5
 # as many router iterations as the flow's detailed route
 set eco_route_iterations $::env(DETAILED_ROUTE_END_ITERATION)
 
-source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_3_fillcell.odb 5_1_grt.sdc
-
-set ::clock_tree_built 1
-read_sdc $::env(DCMP_FLOW_SDC)
-if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
-  set_dont_use $::env(DONT_USE_CELLS)
-}
+source [file join [file dirname [info script]] eco_common.tcl]
 # The top's global-routing settings (the lanes' M7, the clamps kept from
 # repair); a level without lanes, where the script is tried, keeps its own.
 if {[[ord::get_db] findMaster dcmp_lane] ne "NULL"} {
@@ -62,16 +55,6 @@ proc eco_extract {odb spef} {
   if {![file exists $spef]} {
     error "top ECO: extraction wrote no $spef"
   }
-}
-
-proc eco_figures {label} {
-  set setup [sta::worst_slack_cmd max]
-  set hold [sta::worst_slack_cmd min]
-  set tns [sta::total_negative_slack_cmd max]
-  set line [format "%-7s setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps, slew violations %d, capacitance violations %d" \
-    $label [expr {$setup * 1e12}] [expr {$tns * 1e12}] [expr {$hold * 1e12}] [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
-  puts $line
-  puts $::eco_report $line
 }
 
 set before_spef $::env(RESULTS_DIR)/eco_before.spef
@@ -158,22 +141,8 @@ if {$eco_first_round} {
     $inst setPlacementStatus PLACED
   }
 
-  # The wires of every net on a changed cell go; the incremental global route
-  # then gives those nets guides.
-  proc eco_clear_nets {nets} {
-    set cleared 0
-    foreach net $nets {
-      if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
-        continue
-      }
-      set wire [$net getWire]
-      if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-        incr cleared
-      }
-    }
-    return $cleared
-  }
+  # The wires of every net on a changed cell go (eco_clear_nets); the
+  # incremental global route then gives those nets guides.
   set touched [dict create]
   set rewired 0
   foreach net [$block getNets] {

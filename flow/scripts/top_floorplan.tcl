@@ -29,6 +29,7 @@ source [file join [file dirname [info script]] pin_groups.tcl]
 #    via stacks up to the first M5 strap pair have their M4 pads (0.24 to
 #    0.55 um from the west edge). 18 west pins shorted to or crowded those
 #    pads after 15 iterations of detailed routing in top-route-8.
+source [file join [file dirname [info script]] spread_tracks.tcl]
 proc spread_pins {names layer pitch offset from to size horizontal} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -58,18 +59,13 @@ proc spread_pins {names layer pitch offset from to size horizontal} {
     }
     lappend tracks $position
   }
-  set count [llength $names]
-  if {[llength $tracks] < $count} {
-    error "top pins: $count pins do not fit between $from and $to um"
-  }
-  for {set index 0} {$index < $count} {incr index} {
-    set position [lindex $tracks [expr {int(round($index * ([llength $tracks] - 1) / double($count - 1)))}]]
+  foreach name $names position [spread_tracks $tracks [llength $names] "top pins between $from and $to um"] {
     if {$horizontal} {
       set location [list 0 $position]
     } else {
       set location [list $position $die_height]
     }
-    place_pin -pin_name [lindex $names $index] -layer $layer -location $location \
+    place_pin -pin_name $name -layer $layer -location $location \
       -pin_size $size -force_to_die_boundary
   }
 }

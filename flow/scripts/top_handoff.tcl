@@ -13,10 +13,5 @@ create_clock -name cfg_clk -period 4000 [get_ports cfg_clk]
 set_clock_groups -asynchronous -group clk -group cfg_clk
 set_propagated_clock [all_clocks]
 
-set corner [lindex $::env(CORNERS) 0]
-set out $::env(DCMP_HANDOFF)
-file mkdir $out
-write_timing_model -library_name dcmp_$corner [file join $out dcmp_$corner.lib]
-if {$corner eq "slow"} {
-  write_abstract_lef -bloat_occupied_layers [file join $out dcmp.lef]
-}
+source [file join [file dirname [info script]] views_common.tcl]
+write_level_views dcmp $::env(DCMP_HANDOFF)

@@ -1350,3 +1350,17 @@ Changes after the freeze:
   the scan ports the test clock's periods, ``scan_in[6]`` to ``u_lane3``
   missed setup by 238.5 ps in ``func`` at placement (top-place-15), a path
   that carries no function outside shift.
+* One lane reset register per lane in ``dcmp_pwr``, kept apart in synthesis
+  as the clamp enables are, each loading one lane's ``rst_n``. From one
+  register the lane reset crossed the die through three top buffers
+  (424 ps) before the lane's own reset tree (412 ps), and the flat timing
+  check missed setup by 72.1 ps at SS in ``func`` on it (top-route-14); the
+  lane views do not carry the lane's reset tree to the top's sign-off, which
+  read the path as met.
+* ``dcmp_desc`` hands the window a registered one-hot entry select
+  (``fill_select``) in place of ``fill_valid`` and ``fill_entry``, equal to
+  ``fill_valid && fill_entry == w`` in every cycle. The window decoded the
+  entry ahead of the 32 write selects of its destination and length tables
+  (50 bits each), and that path missed setup by 25.7 ps at SS in ``func``
+  and ``lanes_off`` after the ECO's threshold-voltage swaps (top-route-14,
+  317 endpoints).

@@ -89,7 +89,7 @@ module dcmp #(
   logic lanes_idle;
   logic [NUM_LANES-1:0] clamp_pass;
   logic lane_clk_en;
-  logic lane_rst_n;
+  logic [NUM_LANES-1:0] lane_rst_n;
   logic lane_clear;
   logic lanes_on;
   logic lanes_run;
@@ -280,8 +280,7 @@ module dcmp #(
   logic          desc_beat_valid;
   logic [255:0]  desc_beat_data;
   logic          desc_beat_error;
-  logic          fill_valid;
-  logic [4:0]    fill_entry;
+  logic [31:0]   fill_select;
   logic          fill_finish;
   logic [2:0]    fill_status;
   logic [33:0]   fill_dst;
@@ -316,8 +315,7 @@ module dcmp #(
     .beat_error   (desc_beat_error),
     .entry_cancel (entry_cancel),
     .entry_slot   (entry_slot),
-    .fill_valid   (fill_valid),
-    .fill_entry   (fill_entry),
+    .fill_select  (fill_select),
     .fill_finish  (fill_finish),
     .fill_status  (fill_status),
     .fill_dst     (fill_dst),
@@ -363,8 +361,7 @@ module dcmp #(
     .free           (window_free),
     .occupancy      (window_occupancy),
     .head           (window_head),
-    .fill_valid     (fill_valid),
-    .fill_entry     (fill_entry),
+    .fill_select    (fill_select),
     .fill_finish    (fill_finish),
     .fill_status    (fill_status),
     .fill_dst       (fill_dst),
@@ -628,7 +625,7 @@ module dcmp #(
   // lanes
   dcmp_lane u_lane0 (
     .clk          (lane_clk[0]),
-    .rst_n        (lane_rst_n),
+    .rst_n        (lane_rst_n[0]),
     .chunk_valid  (chunk_valid[0]),
     .chunk_entry  (chunk_entry),
     .chunk_offset (chunk_offset),
@@ -659,7 +656,7 @@ module dcmp #(
 
   dcmp_lane u_lane1 (
     .clk          (lane_clk[1]),
-    .rst_n        (lane_rst_n),
+    .rst_n        (lane_rst_n[1]),
     .chunk_valid  (chunk_valid[1]),
     .chunk_entry  (chunk_entry),
     .chunk_offset (chunk_offset),
@@ -690,7 +687,7 @@ module dcmp #(
 
   dcmp_lane u_lane2 (
     .clk          (lane_clk[2]),
-    .rst_n        (lane_rst_n),
+    .rst_n        (lane_rst_n[2]),
     .chunk_valid  (chunk_valid[2]),
     .chunk_entry  (chunk_entry),
     .chunk_offset (chunk_offset),
@@ -721,7 +718,7 @@ module dcmp #(
 
   dcmp_lane u_lane3 (
     .clk          (lane_clk[3]),
-    .rst_n        (lane_rst_n),
+    .rst_n        (lane_rst_n[3]),
     .chunk_valid  (chunk_valid[3]),
     .chunk_entry  (chunk_entry),
     .chunk_offset (chunk_offset),
@@ -752,7 +749,7 @@ module dcmp #(
 
   dcmp_lane u_lane4 (
     .clk          (lane_clk[4]),
-    .rst_n        (lane_rst_n),
+    .rst_n        (lane_rst_n[4]),
     .chunk_valid  (chunk_valid[4]),
     .chunk_entry  (chunk_entry),
     .chunk_offset (chunk_offset),
@@ -783,7 +780,7 @@ module dcmp #(
 
   dcmp_lane u_lane5 (
     .clk          (lane_clk[5]),
-    .rst_n        (lane_rst_n),
+    .rst_n        (lane_rst_n[5]),
     .chunk_valid  (chunk_valid[5]),
     .chunk_entry  (chunk_entry),
     .chunk_offset (chunk_offset),
@@ -815,7 +812,7 @@ module dcmp #(
   if (NUM_LANES > 6) begin : g_lane6
     dcmp_lane u_lane6 (
       .clk          (lane_clk[6]),
-      .rst_n        (lane_rst_n),
+      .rst_n        (lane_rst_n[6]),
       .chunk_valid  (chunk_valid[6]),
       .chunk_entry  (chunk_entry),
       .chunk_offset (chunk_offset),
@@ -848,7 +845,7 @@ module dcmp #(
   if (NUM_LANES > 7) begin : g_lane7
     dcmp_lane u_lane7 (
       .clk          (lane_clk[7]),
-      .rst_n        (lane_rst_n),
+      .rst_n        (lane_rst_n[7]),
       .chunk_valid  (chunk_valid[7]),
       .chunk_entry  (chunk_entry),
       .chunk_offset (chunk_offset),

@@ -32,8 +32,7 @@ module dcmp_desc #(
 
   input  logic [31:0]      entry_cancel,
   input  logic [31:0][2:0] entry_slot,
-  output logic             fill_valid,
-  output logic [4:0]       fill_entry,
+  output logic [31:0]      fill_select,
   output logic             fill_finish,
   output logic [2:0]       fill_status,
   output logic [33:0]      fill_dst,
@@ -182,6 +181,7 @@ module dcmp_desc #(
   // parse
   logic        parse_valid;
   logic [4:0]  parse_entry;
+  logic [31:0] parse_select;
   logic [39:0] parse_src;
   logic [33:0] parse_dst;
   logic [16:0] parse_clen;
@@ -199,9 +199,11 @@ module dcmp_desc #(
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       parse_valid <= 1'b0;
+      parse_select <= '0;
       fill_ptr <= '0;
     end else begin
       parse_valid <= beat_valid;
+      parse_select <= beat_valid ? 32'd1 << fill_ptr : '0;
       if (beat_valid) begin
         fill_ptr <= fill_ptr + 1'b1;
       end
@@ -224,8 +226,12 @@ module dcmp_desc #(
 
   // A read error wins over a bad descriptor because the beat is garbage then.
   // Descriptors of a cancelled request finish here and are never queued.
-  assign fill_valid = parse_valid;
-  assign fill_entry = parse_entry;
+  // The window entry that the parsed descriptor fills, one-hot, registered
+  // beside parse_valid and parse_entry, and equal to parse_valid &&
+  // parse_entry == w in every cycle. Decoded in the window, the compare sat
+  // ahead of the 32 x 50 write selects of its tables, on a path that missed
+  // setup by 25.7 ps at SS (top-route-14).
+  assign fill_select = parse_select;
   assign fill_finish = parse_desc_err || parse_read_err || entry_cancel[parse_entry];
   assign fill_status = parse_read_err ? STATUS_READ_ERR : (parse_desc_err ? STATUS_DESC_ERR : 3'd0);
   assign fill_dst = parse_dst;

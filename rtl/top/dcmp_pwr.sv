@@ -17,7 +17,7 @@ module dcmp_pwr #(
   input  logic lanes_idle,
   output logic [NUM_LANES-1:0] clamp_pass,
   output logic lane_clk_en,
-  output logic lane_rst_n,
+  output logic [NUM_LANES-1:0] lane_rst_n,
   output logic lane_clear,
   output logic lanes_on,
   output logic lanes_run
@@ -118,7 +118,6 @@ module dcmp_pwr #(
       count <= '0;
       idle <= 1'b0;
       lane_clk_en <= 1'b1;
-      lane_rst_n <= 1'b0;
       lane_clear <= 1'b1;
       pwr_off_ack <= 1'b0;
       lanes_on <= 1'b0;
@@ -128,13 +127,28 @@ module dcmp_pwr #(
       count <= count_next;
       idle <= lanes_idle;
       lane_clk_en <= state_next != OFF;
-      lane_rst_n <= state_next == RESET_RELEASE || state_next == CLAMP_RELEASE
-                    || state_next == ON || state_next == DRAIN || state_next == CLAMP;
       lane_clear <= !(state_next == RESET_RELEASE || state_next == CLAMP_RELEASE
                       || state_next == ON || state_next == DRAIN || state_next == CLAMP);
       pwr_off_ack <= state_next == OFF || (pwr_off_ack && state_next != ON);
       lanes_on <= state_next == ON || state_next == DRAIN;
       lanes_run <= state_next == ON;
+    end
+  end
+
+  // One lane reset register per lane, so that each can be placed beside its
+  // own lane: from one register the reset crossed the die through three
+  // buffers (424 ps) before the lane's own reset tree (412 ps), and flat
+  // timing missed setup by 72.1 ps at SS (top-route-14). keep stops synthesis
+  // from merging them into one.
+  for (genvar l = 0; l < NUM_LANES; l++) begin : g_rst
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        lane_rst_n[l] <= 1'b0;
+      end else begin
+        lane_rst_n[l] <= state_next == RESET_RELEASE || state_next == CLAMP_RELEASE
+                         || state_next == ON || state_next == DRAIN || state_next == CLAMP;
+      end
     end
   end
 

@@ -17,8 +17,7 @@ module dcmp_window #(
   output logic [5:0]                occupancy,
   output logic [4:0]                head,
 
-  input  logic                      fill_valid,
-  input  logic [4:0]                fill_entry,
+  input  logic [31:0]               fill_select,
   input  logic                      fill_finish,
   input  logic [2:0]                fill_status,
   input  logic [33:0]               fill_dst,
@@ -129,11 +128,11 @@ module dcmp_window #(
 
           entry_cancel[w] <= entry_cancel[w] || (live[w] && slot_cancel[entry_slot[w]]);
 
-          if ((fill_valid && fill_entry == 5'(w) && fill_finish) || finish_set[w] || done_hit[w]) begin
+          if ((fill_select[w] && fill_finish) || finish_set[w] || done_hit[w]) begin
             entry_finished[w] <= 1'b1;
           end
 
-          if (fill_valid && fill_entry == 5'(w)) begin
+          if (fill_select[w]) begin
             desc_err[w] <= fill_status == STATUS_DESC_ERR;
             read_err[w] <= fill_status == STATUS_READ_ERR;
           end else if (read_err_valid && read_err_entry == 5'(w)) begin
@@ -263,8 +262,8 @@ module dcmp_window #(
     logic write;
     logic keep;
 
-    assign write = rst_n && fill_valid && fill_entry == 5'(w);
-    assign keep = rst_n && !(fill_valid && fill_entry == 5'(w));
+    assign write = rst_n && fill_select[w];
+    assign keep = rst_n && !fill_select[w];
 
     always_ff @(posedge clk) begin
       dst[w] <= ({34{write}} & fill_dst) | ({34{keep}} & dst[w]);

@@ -138,7 +138,7 @@ dcmp_grt_inputs = $(FLOW_SCRIPTS)/top_global_route.tcl
 dcmp_lane_eco_script = $(FLOW_SCRIPTS)/eco.tcl
 dcmp_eco_script = $(FLOW_SCRIPTS)/top_eco.tcl
 dcmp_lane_eco_inputs = $(FLOW_SCRIPTS)/eco.tcl $(FLOW_SCRIPTS)/eco_common.tcl
-dcmp_eco_inputs = $(FLOW_SCRIPTS)/top_eco.tcl $(FLOW_SCRIPTS)/eco_common.tcl $(FLOW_SCRIPTS)/eco_route.tcl $(FLOW_SCRIPTS)/eco_splice.tcl $(FLOW_SCRIPTS)/eco_hold.tcl $(FLOW_SCRIPTS)/eco_extract.tcl $(FLOW_SCRIPTS)/eco_swap.tcl $(FLOW_SCRIPTS)/eco_apply_swaps.tcl $(FLOW_SCRIPTS)/top_global_route.tcl $(FLOW_SCRIPTS)/route_layers.tcl
+dcmp_eco_inputs = $(FLOW_SCRIPTS)/top_eco.tcl $(FLOW_SCRIPTS)/eco_common.tcl $(FLOW_SCRIPTS)/eco_route.tcl $(FLOW_SCRIPTS)/eco_splice.tcl $(FLOW_SCRIPTS)/eco_hold.tcl $(FLOW_SCRIPTS)/eco_extract.tcl $(FLOW_SCRIPTS)/eco_swap.tcl $(FLOW_SCRIPTS)/eco_hold_swap.tcl $(FLOW_SCRIPTS)/eco_apply_swaps.tcl $(FLOW_SCRIPTS)/top_global_route.tcl $(FLOW_SCRIPTS)/route_layers.tcl
 dcmp_lane_final_inputs = $(DCMP_ROOT)/flow/dcmp_lane/final.mk
 dcmp_final_inputs = $(DCMP_ROOT)/flow/dcmp/final.mk $(FLOW_SCRIPTS)/layer_rc.tcl $(LANE_HANDOFF)/dcmp_lane.gds
 

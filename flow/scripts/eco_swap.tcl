@@ -1,12 +1,14 @@
 # Second round of the top's ECO (top_eco.tcl), in a session of its own:
-# setup by threshold-voltage swaps on the extracted wires of the routed ECO.
+# setup by threshold-voltage swaps on the extracted wires of the routed ECO,
+# then hold by swaps to a slower threshold voltage (eco_hold_swap.tcl).
 # The variants of a cell differ only in their implant layer, so no wire
 # changes. Repair swaps through the global router's callbacks, which remove
 # the wires of every net on a swapped cell (1,200 nets for 535 swaps on
 # top-route-10's database) and stop the first swap when the router was never
 # started (SIGSEGV in addDirtyNet). So this session only finds the swaps and
 # writes them out, and eco_apply_swaps.tcl makes them on the routed database.
-# DCMP_ECO_ODB and DCMP_ECO_SPEF in, DCMP_ECO_SWAPS out.
+# DCMP_ECO_ODB, DCMP_ECO_SPEF and the margins DCMP_ECO_SETUP_MARGIN and
+# DCMP_ECO_HOLD_MARGIN (ps) in, DCMP_ECO_SWAPS out.
 
 source [file join [file dirname [info script]] top_global_route.tcl]
 source $::env(SCRIPTS_DIR)/load.tcl
@@ -32,6 +34,9 @@ foreach inst [[ord::get_db_block] getInsts] {
 global_route -start_incremental
 repair_timing -setup -setup_margin $::env(DCMP_ECO_SETUP_MARGIN) -repair_tns 100 -sequence "vt_swap" \
   -skip_last_gasp -skip_pin_swap -skip_gate_cloning -skip_buffering -skip_buffer_removal -skip_size_down
+# Hold by swaps to a slower threshold voltage, where setup has room
+source [file join [file dirname [info script]] eco_hold_swap.tcl]
+eco_hold_swaps $::env(DCMP_ECO_HOLD_MARGIN) $::env(DCMP_ECO_SETUP_MARGIN)
 
 # Only a change of threshold voltage may leave this session
 set swaps [open $::env(DCMP_ECO_SWAPS) w]

@@ -256,6 +256,7 @@ set ::env(DCMP_ECO_SPEF) $routed_spef
 set ::env(DCMP_ECO_SWAPS) $::env(RESULTS_DIR)/eco_swaps.txt
 set ::env(DCMP_ECO_OUT) $::env(RESULTS_DIR)/5_route.odb
 set ::env(DCMP_ECO_SETUP_MARGIN) $eco_setup_margin
+set ::env(DCMP_ECO_HOLD_MARGIN) $eco_hold_margin
 set swap_log [eco_child eco_swap.tcl]
 puts $swap_log
 if {![regexp -line {^swapped .*$} $swap_log line]} {

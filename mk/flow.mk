@@ -224,7 +224,7 @@ $(FLOW_BUILD)/dcmp/handoff.stamp: $(FLOW_BUILD)/dcmp/final.stamp $(FLOW_SCRIPTS)
 	touch $@
 
 .PHONY: handoff
-handoff: $(FLOW_BUILD)/dcmp/handoff.stamp
+handoff: $(FLOW_BUILD)/dcmp/handoff.stamp $(FLOW_BUILD)/dcmp/bumps.tsv
 	mkdir -p $(HANDOFF)/spef $(HANDOFF)/sdc $(HANDOFF)/upf
 	cp $(TOP_RESULTS)/6_final.gds $(HANDOFF)/dcmp.gds
 	cp $(TOP_RESULTS)/6_final.v $(HANDOFF)/dcmp.v

@@ -1,7 +1,9 @@
 # Sign-off of both levels from the routed databases, and the project's own
-# checks. Each step records its exit status under build/signoff/status, and
-# the summary fails if any step failed, so that one failing step does not
-# hide the rest (run with make -k).
+# checks. Each step records its exit status under build/signoff/status and
+# succeeds, so that the steps after it still run, and the summary fails if
+# any step failed. A failing step used to stop the steps behind it: in
+# top-route-15 the top's sign-off failed and make skipped every own check.
+# signoff-lane and signoff-top alone exit with their step's status.
 
 SIGNOFF_JOBS ?= 6
 # More arguments for both runs: SIGNOFF_ARGS=--record writes a run's figures
@@ -10,25 +12,29 @@ SIGNOFF_JOBS ?= 6
 SIGNOFF_ARGS ?=
 SIGNOFF_STATUS = $(DCMP_ROOT)/build/signoff/status
 
-# $(call record,name,command)
+# $(call record,name,command): the command's log and exit status are kept,
+# and the step succeeds
 define record
 	@mkdir -p $(SIGNOFF_STATUS)
 	@set -o pipefail; ( $(2) ) 2>&1 | tee $(SIGNOFF_STATUS)/$(1).log; \
 	  status=$$?; echo $$status > $(SIGNOFF_STATUS)/$(1).status; \
-	  echo "$(1): exit $$status"; exit $$status
+	  echo "$(1): exit $$status"
 endef
 
-.PHONY: signoff signoff-lane signoff-top signoff-checks signoff-summary
+.PHONY: signoff signoff-lane signoff-top signoff-lane-run signoff-top-run signoff-checks signoff-summary
 
-signoff-lane: $(FLOW_BUILD)/dcmp_lane/handoff.stamp
+signoff-lane-run: $(FLOW_BUILD)/dcmp_lane/handoff.stamp
 	$(call record,signoff-lane,cd $(DCMP_ROOT) && signoff run signoff/dcmp_lane.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS))
 
 # The top's check of levels reads the lane's run
-signoff-top: $(FLOW_BUILD)/dcmp/final.stamp | signoff-lane
+signoff-top-run: $(FLOW_BUILD)/dcmp/final.stamp | signoff-lane-run
 	$(call record,signoff-top,cd $(DCMP_ROOT) && signoff run signoff/dcmp.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS))
 
+signoff-lane signoff-top: %: %-run
+	@exit $$(cat $(SIGNOFF_STATUS)/$*.status)
+
 OWN_CHECKS = check-scan check-power-off check-reset-x check-flat-timing check-targets
-$(addprefix signoff-,$(OWN_CHECKS)): signoff-%: $(FLOW_BUILD)/dcmp/final.stamp | signoff-top
+$(addprefix signoff-,$(OWN_CHECKS)): signoff-%: $(FLOW_BUILD)/dcmp/final.stamp | signoff-top-run
 	$(call record,$*,$(MAKE) --no-print-directory $*)
 
 signoff-checks: $(addprefix signoff-,$(OWN_CHECKS))
@@ -47,5 +53,5 @@ signoff-summary:
 
 signoff:
 	rm -rf $(SIGNOFF_STATUS)
-	-$(MAKE) --no-print-directory -k signoff-lane signoff-top signoff-checks
+	-$(MAKE) --no-print-directory -k signoff-lane-run signoff-top-run signoff-checks
 	$(MAKE) --no-print-directory signoff-summary

@@ -44,26 +44,30 @@ follows ``make signoff``.
 manifest with the commit and a checksum of every view. ASAP7 has one set of
 extraction rules, so the three SPEF files of a level are the same.
 
-The views delivered so far are not signed off at the top:
+The views delivered come from the release run top-route-15 (the lane's part
+of it is lane-route-8), with the flow at commit 9fba0a0. The top is not
+signed off, and its misses are listed in the pending list kept with the
+sign-off settings:
 
 ==============================  ============  =======  ====================================
 views                           run           commit   note
 ==============================  ============  =======  ====================================
-top GDS, netlist, LEF, Liberty  top-route-7   6b056e9  final stage by hand on the routed
-and SPEF                                               database without the ECO
-lane LEF, GDS, netlist,         lane-route-7  0cef02d  signed off
+top GDS, netlist, LEF, Liberty  top-route-15  9fba0a0  routed, ECO, final stage; SIGNOFF
+and SPEF                                               FAIL with its misses listed
+lane LEF, GDS, netlist,         lane-route-8  9fba0a0  signed off (lane-route-7's figures)
 Liberty and SPEF
-SDC, UPF and bump plan          top-route-7   bf8ecb2  as committed
+SDC, UPF and bump plan          top-route-15  9fba0a0  as committed
 ==============================  ============  =======  ====================================
 
-The hand-off was built by ``make handoff`` at commit 7ef9250 from those
-databases. The margins reached on each rail and in each mode are given in
-the margin note (Margins).
+The hand-off was built by ``make handoff`` at commit 1b87da2, which adds to
+9fba0a0 only the make rule that builds the bump table before copying it, so
+its manifest names 1b87da2. The margins reached on each rail and in each
+mode are given in the margin note (Margins).
 
 Outline, pins and layers
 ------------------------
 
-The block is 587.952 um wide and 293.76 um high (172,717 um2, top-route-7),
+The block is 587.952 um wide and 293.76 um high (172,717 um2, top-route-15),
 within the goal of 176,500 um2. Both AXI masters are on the
 north edge (682 pins on M5, each between two pairs of the block's M5 power
 straps). The clocks, resets, command, completion, register, power handshake
@@ -77,10 +81,10 @@ Inside the block the lanes stand in two rows of four around a horizontal spine
 of top logic, with channels of 11.664 um between neighbouring lanes and strips
 of 12 um along the west and north edges for the port registers. Each lane is
 135.216 x 121.5 um (16,429 um2), with a core of 135.216 x 120.96 um that is
-54.1% utilized once routed (lane-route-7). The north row is placed 0.27 um
+54.1% utilized once routed (lane-route-8). The north row is placed 0.27 um
 lower than the strip arithmetic gives, so that the global router's cells along
-the lanes' pin edge reach outside the lanes. This leaves a spine of 37.8 um
-between the rows (top-route-7).
+the lanes' pin edge reach outside the lanes. This leaves a spine of 38.22 um
+between the rows (top-route-15).
 
 Supplies and bumps
 ------------------
@@ -317,7 +321,12 @@ What was not checked
 
 - The top is not signed off. Its open items are listed, each with its figure
   and cause, in the pending list kept with the sign-off settings.
-- The lane is signed off on lane-route-7 (SIGNOFF PASS, 28 checks passed).
+- The lane is signed off on lane-route-8 (SIGNOFF PASS, 29 checks passed with
+  ``--release``).
+- The top's DRC ran on 354 of the die's 1,770 windows, which sign-off draws;
+  the rest of the die was not checked by the deck (top-route-15).
+- The top's LVS traces the GDS's metal and vias to the cells' pins and does
+  not look inside the lanes, since the kit has no LVS deck.
 - Antenna rules are not checked, because the PDK has none.
 - The SRAM macros have typical views only, so SRAM timing at SS and FF is an
   estimate. Sign-off derates it, and any IR or power figure that rests on the

@@ -625,7 +625,8 @@ west ports' registers, the register file and the power sequencer. The spine is
 a placement region of the top, while the gaps between neighbouring lanes are
 channels of 10 um.
 
-These are first sizings, to be redone from the first synthesis.
+The sizings below are the first ones, from the planning estimates. The
+block as built is given under Final floorplan, after Spine and die.
 
 Lane outline
 ~~~~~~~~~~~~
@@ -702,6 +703,36 @@ blocked layers, which made most of its 71,706 overflows. The top's global
 routing hook (``flow/scripts/top_global_route.tcl``) gives the lane's master
 the class CORE while the router runs, for which it applies each obstruction
 to its own layer only, and the detailed router reads the abstract as it is.
+
+Final floorplan
+~~~~~~~~~~~~~~~
+
+The floorplan of the release run (top-route-15, with the lane of
+lane-route-8), as its floorplan stage and sign-off's size and placement
+checks read it:
+
+=============================  ===============================================
+item                           figure
+=============================  ===============================================
+die                            587.952 x 293.76 um, 172,717 um2 (goal at most
+                               176,500 um2), aspect ratio 2.001
+lane outline                   135.216 x 121.5 um, 16,429 um2 (goal at most
+                               16,500 um2); core 135.216 x 120.96 um
+lane utilization               54.1% routed, cells, taps and macros over the
+                               core (target 54%, within one point)
+channels between lanes         11.664 um (at most 12 um)
+west and north strips          12 um each
+north row                      at y = 159.30 um, 0.27 um below the strip
+                               arithmetic, so that the global router's cells
+                               along the lanes' pin edge reach outside them
+spine between the rows         38.22 um
+top utilization                84.0% placed, cells, taps and macros (the
+                               lanes included) over the core
+=============================  ===============================================
+
+The planning table above had a 124 x 110 um lane and a 542 x 271 um die. The
+lane grew with its synthesized size (about 32,600 cells against 23,000) and
+was sized for 54% once routed, and the channels and spine follow from it.
 
 Pins
 ~~~~
@@ -1097,9 +1128,10 @@ Mutant survivors
 
 The mutant check passes at both levels, but it leaves survivors, and each
 needs a better test or a reason. In the top's present draw (commit ab4e4de's
-RTL: 27 of 30 caught with two proved equivalent and one set aside by rule and
-drawn again, and 17 of 20 control mutants caught) these are 9, 27, 32, 94, 95
-and 108. The lane's mutants are numbered after the top's, and the top's RTL change
+RTL: 27 of 30 caught, and 17 of 20 control mutants caught) these are 9, 27,
+32, 94, 95 and 108 in CI's mutant check, where mutant 30 was set aside by
+rule and drawn again, and 9, 27, 30, 94, 95 and 108 in the release run's
+sign-off (top-route-15), where 30 is the copy engine's queue flag below. The lane's mutants are numbered after the top's, and the top's RTL change
 at ab4e4de moved each of them up by one from the earlier draw (93, 94 and
 107 there, with the same code and the same change):
 
@@ -1123,7 +1155,8 @@ at ab4e4de moved each of them up by one from the earlier draw (93, 94 and
   in every cycle; it fails as it must against a lane that acknowledges at
   once. The exact mutant passed all eleven bench runs.
 
-The draw before ab4e4de also left 30: the reset value of the end flag in
+The draw before ab4e4de also left 30, and the release run's draws it again:
+the reset value of the end flag in
 entry 1 of lane 0's copy engine command queue (``u_copy.fifo_end``) set to 1
 instead of 0. A flag is used only when its entry is popped as the head,
 which needs a command in the queue. Reset also clears both queue pointers

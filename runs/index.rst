@@ -41,7 +41,15 @@ by the machine's memory in its 11th iteration; top-route-13 took its
 placement and tree with M6 kept clear of the north row's pin edges into
 detailed routing, where it was killed by memory after its 5th iteration.
 Top-route-14 routed top-route-12's tree again, stopping after the 6th
-iteration, and went through the swap ECO to sign-off and the own checks. Records of each are in
+iteration, and went through the swap ECO to sign-off and the own checks.
+Top-route-15, the release run, rebuilt both levels on a new machine from an
+empty build folder by ``make signoff`` and ``make handoff`` (the lane's part
+is lane-route-8), with two RTL changes and hold swaps in the ECO, and went
+through sign-off with drc, the own checks and the hand-off; its routed
+database showed the cause of the north-edge violations. Top-route-16 probes
+the guard against that cause: top-route-15's clock tree, global-routed and
+detailed-routed again with M7 obstructions over the tracks that run into
+the spine's straps. Records of each are in
 this folder under the run's name
 (``lane-eco.rst`` holds both ECO runs). Sign-off figures name the check that
 gave them; the others are the flow's own.
@@ -74,6 +82,8 @@ top-route-8   commit e0840f9's RTL, top-route-7's netlist, pins clear of
               the straps (commit 772c1ea)
 top-route-9   commit e0840f9's RTL, both levels rebuilt from synthesis at
               commit 7ef9250 (pins 0.1 um from the straps and off the rail rows)
+top-route-15  commit ab4e4de, one lane reset register per lane and the
+              window's registered entry select
 ============  ===============================================================
 
 .. list-table::

@@ -4,16 +4,16 @@ dcmp,bench_incompressible_write_beats_per_kcycle,976
 dcmp,bench_steady_end_ns,7018.01
 dcmp,bench_steady_start_ns,136.981
 dcmp,bench_write_beats_per_kcycle,1000
-dcmp,cell_area_um2,14336.7
-dcmp,core_area_um2,164749
-dcmp,die_area_um2,165060
+dcmp,cell_area_um2,14177.4
+dcmp,core_area_um2,172399
+dcmp,die_area_um2,172717
 dcmp,excepted_endpoints,762
 dcmp,exceptions,17
-dcmp,hold_slack_ns,-0.099993
+dcmp,hold_slack_ns,-0.022215
 dcmp,max_delays_ns,15.0667
 dcmp,period_ns,1.0667
 dcmp,power_mw,249.602
-dcmp,setup_slack_ns,-0.199948
+dcmp,setup_slack_ns,-0.039396
 dcmp,synth_cells,93470
 dcmp,timed_endpoints,109061
 dcmp,wire_length_um,1.12201e+06

@@ -14,9 +14,9 @@ bursts behind clamps and a four-phase power handshake. The target is ASAP7 at
 but each lane would then have to sustain 5.3 bytes a cycle for one write beat
 per cycle, against the 4 bytes a cycle that a lane is planned for.
 
-![routed top, top-route-14](runs/dcmp_routed.png)
+![routed top, top-route-15](runs/dcmp_routed.png)
 
-The picture is the routed top of run top-route-14 (signal routing, supplies
+The picture is the routed top of run top-route-15 (signal routing, supplies
 left out), with lanes 0 to 3 in the north row, lanes 4 to 7 in the south row
 and the spine between them, the AXI port registers in the north strip and
 the other ports in the west strip. The vertical M7 wires over the north row
@@ -35,9 +35,9 @@ on the routed level.
 | incompressible data | its own bound, 936 | 976 | testbench `+test=incompressible` |
 | testbench runs | all pass | 11 of 11 | `make bench` |
 | line and branch coverage | 90% | 100% and 100%, both levels | CI, lane-route-2 |
-| mutants caught, all and control | 26 of 30, 14 of 20 | lane 90% and 90% | lane-route-2 |
+| mutants caught, all and control | 26 of 30, 14 of 20 | lane 90% and 90% (lane-route-2); top 27 of 30 (90%) and 17 of 20 (85%) | lane-route-2, top-route-15 |
 | retire window model checks | no error | no error, 1,220,056 and 38,852 states | `make model` |
-| lane setup, signed off | at least 0 | func +15.0 ps SS, +116.3 ps TT, +163.0 ps FF; shift +8,948 ps SS | lane-route-7 |
+| lane setup, signed off | at least 0 | func +15.0 ps SS, +116.3 ps TT, +163.0 ps FF; shift +8,948 ps SS | lane-route-7, again in lane-route-8 |
 | lane hold, signed off | at least 0 | +34.4 ps SS, +20.0 ps TT, +11.7 ps FF | lane-route-7 |
 | lane slew | at most 0.32 ns | 0.277 ns at SS, none over (0.333 ns, 18 pins over, before the ECO's slew margin) | lane-route-7 (lane-route-6) |
 | lane static IR drop | 0.4% on each rail | VDDL 0.281%, VSS 0.153% | lane-route-7 |
@@ -45,42 +45,47 @@ on the routed level.
 | lane power on the workload | | 24.10 mW at TT, SRAMs 11.10 mW | lane-route-7 |
 | lane rtl and equivalence | proved | rtl passed (four arrays listed as moved, 62 CRC points on random cycles), equiv passed | lane-route-2 |
 | lane scan chains, routed netlist | all shift | 2 of 2 (1,715 flops each) | `make check-scan-lane` |
-| top placed setup at SS | no worse than -53 ps | func +18.2 ps, lanes_off +18.2 ps, shift +4,303 ps | top-place-16 |
+| top placed setup at SS | no worse than -53 ps | func -34.4 ps, lanes_off -34.4 ps, shift +4,285 ps | top-route-15 (placed) |
 | top setup and hold after the tree | | setup +0.9 ps, hold -50.9 ps after repair (flow's estimate) | top-route-1 |
-| top global route overflow (DR-4) | none | none on any layer, 21.0% usage | top-route-7 |
-| top setup and hold, signed off | at least 0 | setup -25.7 ps SS (func, lanes_off; -132.5 ps before the ECO's threshold-voltage swaps), +59.9 ps TT, +100.5 ps FF; hold -26.6 ps SS, -20.3 ps TT, -19.1 ps FF on port inputs (sign-off without drc, after the swap ECO) | top-route-14 |
-| top port-register skew | at most 53.3 ps | 59.6 ps at SS (52 of 789 over), 42.3 ps TT, 32.4 ps FF; clock slew 115.2 ps at TT on one pin (at most 60) | top-route-14 |
-| top DRC and LVS | clean | 105 routing violations (97 on the north row's pin edge, 29 shorts), LVS 1 short, drc not run | top-route-14 |
+| top global route overflow (DR-4) | none | none on any layer, 21.1% usage | top-route-15 |
+| top setup and hold, signed off | at least 0 | setup -39.4 ps SS (func, lanes_off: the core reset into the write master; -103.7 ps before the ECO's threshold-voltage swaps), +66.7 ps TT, +109.4 ps FF; hold -14.7 ps SS, -7.1 ps TT (one scan hop), -22.2 ps FF (two endpoints), after the ECO's hold swaps | top-route-15 |
+| top port-register skew | at most 53.3 ps | 91.3 ps at SS, 83.0 ps TT, 79.0 ps FF, all from one register on a leaf buffer 140 um away (788 of 789 within); clock slew 224.9 ps at TT on that register (7 pins over 60) | top-route-15 |
+| top DRC and LVS | clean | 127 routing violations (101 at the north row's pin edge, cause found; 35 shorts), LVS 7 shorts, DRC 13 markers in 354 of 1,770 windows, all at the router's violations | top-route-15 |
 | lane utilization | 54%, within one point | 54.1% routed (55.9% in lane-route-5) | lane-route-7 |
 | SLVT share | at most 35% | lane 23.1%, top 22.4% | lane-place-6, top-place-7 |
 | outline | 2:1, die at most 176,500 um2, lane at most 16,500 um2 | die 587.952 x 293.76 um (172,717 um2), lane 135.216 x 121.5 um (16,429 um2) | top-route-7, lane-route-7 |
 | channels between lanes | at most 12 um | 11.664 um | top-route-7 |
 | cells, lane (estimate 23,000) | | 32,582 synthesized, 32,664 routed | lane-route-7 |
-| cells, top | at most 120,000 synthesized without buffers and ties (1.5 times the 80,000 planned) | 78,446 (93,513 with them), 86,007 placed | top-route-7 |
-| sign-off at both levels, all modes | SIGNOFF PASS | lane PASS (29 passed); top not signed off: SIGNOFF FAIL without drc, open on routing, lvs, slack, clocks and electrical | top-route-12 (lane), top-route-14 (top) |
-| static IR drop at the top, VDD, VDDL, VSS | at most 3% at 1.25 times peak, of which 2% at the top (sign-off's limit) | sign-off: VDD 1.19%, VDDL 1.17%, VSS 0.93%; at 1.25 times peak with the lane's drop added: VDD 1.485%, VDDL 1.808%, VSS 1.354% (`make check-targets`) | top-route-14 |
-| power-off proof, reset, scan, flat timing on final netlists | pass | power-off passes (163 of 163), scan passes; reset fails 37 of 38 (`cmd_ready`, X-pessimism in its synthesized reset logic); flat timing fails: setup -72.1 ps at SS in func (the lane reset into `u_lane3`), hold -23.4 ps SS, -23.8 ps TT, -24.3 ps FF | top-route-14 |
+| cells, top | at most 120,000 synthesized without buffers and ties (1.5 times the 80,000 planned) | 78,854 (93,325 with them), 97,605 placed and routed | top-route-15 |
+| sign-off at both levels, all modes | SIGNOFF PASS | lane PASS (29 passed with `--release`); top SIGNOFF FAIL, 22 passed, failed drc and record, open routing, lvs, slack, clocks and electrical | lane-route-8, top-route-15 |
+| static IR drop at the top, VDD, VDDL, VSS | at most 3% at 1.25 times peak, of which 2% at the top (sign-off's limit) | sign-off: VDD 1.19%, VDDL 1.17%, VSS 0.93%; at 1.25 times peak with the lane's drop added: VDD 1.486%, VDDL 1.808%, VSS 1.356% (`make check-targets`) | top-route-15 |
+| power-off proof, reset, scan, flat timing on final netlists | pass | power-off passes (163 of 163), reset passes (38 of 38), scan passes (20 chains); flat timing fails: setup -39.4 ps at SS in func (as sign-off), hold -14.7 ps SS, -7.1 ps TT, -23.5 ps FF, all on one register and one scan hop | top-route-15 |
 
 ## Status
 
-The design is not signed off. The lane passes sign-off on its outline and
-on the GDS that the current flow writes (SIGNOFF PASS, 29 passed, in
-top-route-12's `make signoff`; lane-route-7's figures). The top's figures
-come from top-route-14, the flow at commit a00afd4 through the ECO's swap
-round, the final stage and `signoff run` without drc: SIGNOFF FAIL, with
-ir (VDD 1.19%, VDDL 1.17%, VSS 0.93%) and levels met and their pending rows
-now removed, and routing, lvs, slack, clocks and electrical open. Setup
-misses by 25.7 ps at SS, hold by 26.6 ps at SS to 19.1 ps at FF on port
-inputs, port-register skew is 59.6 ps at SS, one clock pin has 115.2 ps of
-slew, 190 pins miss the slew limit, and 105 routing violations remain, 97 of
-them at the north row's pin edge, where three attempts have not cleared it.
-The ECO's repair round, which mends hold and slew, now routes its touched
-nets with every other net held, but its one trial left 583 violations and
-4 open nets, so it is not in the default flow (`TOP_ECO_ROUNDS="repair swap"`
-runs it). Every open item is listed in `signoff/pending` with its
-figure and cause. Every run is listed in Runs (`runs/index.rst`), and the
-runs from the first synthesis on are told in order in History of runs
-(`runs/history.rst`).
+The design is not signed off. The lane passes sign-off (SIGNOFF PASS, 29
+passed with `--release`, lane-route-8, which reproduced lane-route-7 figure
+for figure). The top's figures come from top-route-15, the release run:
+both levels from an empty build folder by `make signoff` and `make
+handoff`, with the flow at commit 9fba0a0 (later commits change documents,
+records and the make targets of sign-off and hand-off, not a stage). The
+top's sign-off gave SIGNOFF FAIL with 22 checks passed, ir among them
+(VDD 1.19%, VDDL 1.17%, VSS 0.93%), drc and record failed, and routing,
+lvs, slack, clocks and electrical open. Setup misses by 39.4 ps at SS on
+the core reset into the write master; the ECO's new hold swaps cleared the
+port-input hold misses, and hold now misses by 22.2 ps at FF on two
+endpoints and by 14.7 ps at SS on one scan hop. One register hung by the
+tree builder on a leaf buffer 140 um away gives the clock slew (224.9 ps),
+the port-register skew (91.3 ps) and the FF hold miss. 313 pins miss the
+slew limit. 127 routing violations remain: the 101 at the north row's pin
+edge have their cause, found on this run's database (the spine's VSS M7
+straps end 0.072 um short of the lanes, under tracks that are free over
+them), and a guard against it is in `flow/scripts/north_edge_guards.tcl`,
+probed in top-route-16 and not yet in the flow. Every open item is listed
+in `signoff/pending` with its figure and cause. The hand-off views of this
+run are delivered by `make handoff` with their misses listed. Every run is
+listed in Runs (`runs/index.rst`), and the runs from the first synthesis on
+are told in order in History of runs (`runs/history.rst`).
 
 ## Commands
 

@@ -253,4 +253,17 @@ overflow (21.11% usage, M7 resource 3,177,827 against 3,180,173 without
 the guards). Detailed routing at eight threads was stopped twice by this
 machine's memory guard in its first iteration (at 06:08 and 07:13, while
 sign-off and the flat timing check ran beside it), and was started a third
-time at twelve threads; its result is not in this record.
+time at twelve threads, with nothing else running. It took 1:35:03, peak
+25.3 GB, ending after its 6th iteration::
+
+   62493  15761  12655  1119  255  103  78
+
+Against top-route-15's 127, 3 of the 78 lie in the band along the north
+row's pin edge (101 there before: an M2 spacing, an M7 spacing and an M7
+short, at x = 159, 196 and 369 um), 66 in the ``u_dispatch`` spot of the
+spine (x 205 to 213 um, y 128 to 140 um; 25 there before: M2 and M3 shorts
+and end-of-line faults among its own nets), and 9 elsewhere. The guard
+clears the edge; the spine spot, a placement density at the dispatcher's
+cells, is now most of what is left. The probe ran outside ``make`` and did
+not go on to the ECO or sign-off; wiring the guard into the flow changes
+the global route of the released run, so it waits for the next full run.

@@ -81,7 +81,7 @@ slew limit. 127 routing violations remain: the 101 at the north row's pin
 edge have their cause, found on this run's database (the spine's VSS M7
 straps end 0.072 um short of the lanes, under tracks that are free over
 them), and a guard against it is in `flow/scripts/north_edge_guards.tcl`,
-probed in top-route-16 and not yet in the flow. Every open item is listed
+probed in top-route-16 (3 violations left at the edge, 78 in all, detailed route only) and not yet in the flow. Every open item is listed
 in `signoff/pending` with its figure and cause. The hand-off views of this
 run are delivered by `make handoff` with their misses listed. Every run is
 listed in Runs (`runs/index.rst`), and the runs from the first synthesis on

@@ -226,8 +226,8 @@ Power handshake. The controller must keep these rules:
 The block has no time-out. Draining the lanes before ``pwr_off_ack`` rises can
 take about 35 us in ordinary traffic, because a lane may hold two 64 KB
 chunks, and longer while the AXI fabric stalls the block. After
-``pwr_off_req`` falls, the block lowers ``pwr_off_ack`` about 20 ``clk``
-cycles later and resumes.
+``pwr_off_req`` falls, the block lowers ``pwr_off_ack`` within 24 ``clk``
+cycles and resumes.
 
 ``rst_n`` also resets the block's side of the handshake. ``pwr_off_ack`` is low
 during the reset and for at least 4 cycles after it. If ``pwr_off_req`` is

@@ -123,8 +123,9 @@ Command port
 ------------
 
 A transfer happens in a cycle in which ``cmd_valid`` and ``cmd_ready`` are
-both high. ``cmd_ready`` is low while the request table is full and while the
-clk domain is in reset. A cancel also needs ``cmd_ready``.
+both high. ``cmd_ready`` is low while the request table is full, in the cycle
+after a cancel is taken with seven requests in the table, and while the clk
+domain is in reset. A cancel also needs ``cmd_ready``.
 
 .. list-table:: Command format
    :header-rows: 1
@@ -208,6 +209,8 @@ with ``FORMAT_ERR`` when:
   or in the middle of a token, its extension bytes or its offset;
 - ``dlen`` bytes are produced before the input ends.
 
+Other departures from the block format's end-of-block rules are not checked.
+
 A chunk that decompresses cleanly ends with ``CRC_ERR`` when the CRC-32C
 (polynomial 0x1EDC6F41 reflected, initial value 0xFFFFFFFF, final XOR
 0xFFFFFFFF) of its ``dlen`` bytes differs from ``crc``. With a format or CRC
@@ -218,7 +221,8 @@ Completion port
 ---------------
 
 A transfer happens in a cycle in which ``cpl_valid`` and ``cpl_ready`` are both
-high. Completions leave in request order.
+high. Completions leave in request order. Once raised, ``cpl_valid`` and
+``cpl_data`` stay unchanged until the transfer.
 
 .. list-table:: Completion format
    :header-rows: 1
@@ -292,7 +296,10 @@ Request rules
 - A cancel marks every request in the table with its ID. No new descriptor,
   data read or line of a marked request is started, and its write beats stop
   within 10 cycles of the cycle in which the cancel was accepted, except the
-  second beat of a burst whose first beat has been sent. A cancel for an ID
+  second beat of a burst whose first beat has been sent. A descriptor or data
+  read of a marked request may still be presented up to the 4th cycle after
+  the cancel was accepted, or later behind reads that wait for
+  ``axir_arready``, and its data is discarded. A cancel for an ID
   that is not in the table (never submitted, or already completed) has no
   effect. A cancel produces no completion of its own.
 - A cancel accepted before the request's last write response has been
@@ -308,8 +315,9 @@ Request rules
   undefined order, and the content of the overlap is undefined, unless the
   later chunk is fenced. A fenced chunk is dispatched only after every older
   chunk has retired, so its lines are written after all older lines.
-- A fence in a cancelled request is still honoured: the fenced chunk waits for
-  older chunks, then retires as cancelled.
+- A fenced chunk that is not dispatched (its request cancelled, a bad
+  descriptor or a descriptor read error) holds up no chunk behind it, and
+  retires in window order.
 
 AXI4 read master
 ----------------
@@ -357,11 +365,11 @@ Register port
 The register port is synchronous to ``cfg_clk``. The host raises ``reg_req``
 with ``reg_we``, ``reg_addr`` and ``reg_wdata`` stable and holds them until it
 sees ``reg_ack`` high. The block raises ``reg_ack`` for exactly one cycle, with
-``reg_rdata`` valid in that cycle for a read; ``reg_rdata`` is 0 in other
-cycles. The host lowers ``reg_req`` in the cycle after ``reg_ack``, or keeps it
-high to start the next access; the next ``reg_ack`` comes at least two cycles
-after the previous one. ``reg_ack`` stays low while cfg_clk is in reset.
-``reg_addr`` is a byte address; bits 1:0 are ignored.
+``reg_rdata`` valid in that cycle for a read; ``reg_rdata`` is 0 except in
+the acknowledge of a read. The host lowers ``reg_req`` in the cycle after
+``reg_ack``, or keeps it high to start the next access; the next ``reg_ack``
+comes at least two cycles after the previous one. ``reg_ack`` stays low while
+cfg_clk is in reset. ``reg_addr`` is a byte address; bits 1:0 are ignored.
 
 .. list-table:: Registers
    :header-rows: 1
@@ -388,7 +396,7 @@ after the previous one. ``reg_ack`` stays low while cfg_clk is in reset.
      -
      - bit 0 ``busy`` (a request in the table), bit 1 ``lanes_on``
        (lanes powered and released), bits 13:8 window occupancy, bits 19:16
-       request-table occupancy
+       request-table occupancy; other bits read 0
    * - 0x0C
      - ``CHUNKS``
      - RO
@@ -403,11 +411,15 @@ after the previous one. ``reg_ack`` stays low while cfg_clk is in reset.
      - ``ERRORS``
      - RO
      - 0
-     - chunks retired with an error other than a cancel, wrapping
+     - chunks retired with an error other than a cancel, wrapping. A chunk
+       that retires after its request's cancel took effect retires as
+       cancelled and is not counted.
 
 Other addresses read 0 and ignore writes. ``CTRL`` crosses to the clk domain
 through a synchronised handshake that repeats continuously, so a write takes
-effect in the clk domain within 40 ``clk`` cycles plus 8 ``cfg_clk`` cycles.
+effect in the clk domain within 40 ``clk`` cycles plus 8 ``cfg_clk`` cycles,
+counted from the write's acknowledge. A chunk started after that uses the new
+value.
 The read-only registers are a snapshot of clk-domain counters carried across
 by the same kind of handshake, and may be that much behind. The counters reset
 with ``rst_n``. A ``lane_mask`` of 0 with requests pending stalls them until it
@@ -423,7 +435,9 @@ power controller, which switches the lane rail VDDL.
 2. The block stops starting chunks, lets the lanes finish their chunks and
    writes their lines. It then clamps every lane output to 0, asserts lane
    reset, stops the lane clocks and raises ``pwr_off_ack``. Commands are still
-   accepted, and descriptors are still fetched while the window has room.
+   accepted, and descriptors are still fetched while the window and the
+   8-entry descriptor queue, which counts descriptor beats in flight, have
+   room.
 3. The controller switches VDDL off, and later on again. When the rail is
    stable it lowers ``pwr_off_req``.
 4. The block runs the lane clocks with lane reset held for 16 cycles, releases

@@ -33,28 +33,33 @@ the number of descriptors requested so far, the number of live window entries
 of the request, a cancelled bit, and the completion being built (``good``,
 ``first_bad`` and the status). The oldest entry is the head of the table.
 ``cmd_ready`` comes from a flip-flop and is computed from the occupancy that
-the table will have after the current cycle's transfer.
+the table will have after the current cycle, with a command taken in that
+cycle counted as a submit, because commands are decoded only after the port
+register. With seven requests in the table it is therefore low for one cycle
+after a cancel is taken.
 
 Descriptor fetch
 ~~~~~~~~~~~~~~~~
 
 The descriptor fetcher works on the oldest request that still has descriptors
 to read. It reads them with ARID 8 in bursts of up to 8 beats, one descriptor
-per beat, and splits a burst at a 4 KB boundary. At most 16 descriptor beats
+per beat, and splits a burst at a 4 KB boundary. At most 8 descriptor beats
 are outstanding.
 
 Before it issues a read of n beats, the fetcher reserves the next n entries at
-the tail of the window, and the read waits while fewer than n entries are
-free. A reserved entry is live from that cycle until it retires. It stays live
-while its descriptor is in flight, and after the descriptor has been dropped,
-until retire takes it. A request therefore cannot complete with a descriptor
-read outstanding. Reserving at issue also keeps the window in request order,
-although the descriptor beats share the R channel with the lanes' data.
+the tail of the window. A read is issued only while the window and the 8-entry
+descriptor queue, which counts descriptor beats in flight, have room, and n is
+cut to that room. A reserved entry is live from that cycle until it retires.
+It stays live while its descriptor is in flight, and after the descriptor has
+been dropped, until retire takes it. A request therefore cannot complete with
+a descriptor read outstanding. Reserving at issue also keeps the window in
+request order, although the descriptor beats share the R channel with the
+lanes' data.
 
 For example, a submit with a count of 20 whose table starts at 0x1F80, 128
-bytes before a 4 KB boundary, is read as 4 beats at 0x1F80, then 8 beats at
-0x2000 and 8 beats at 0x2100. The fetcher reserves 4, 8 and 8 entries as it
-issues them.
+bytes before a 4 KB boundary, is read as 4 beats at 0x1F80, then bursts of
+up to 8 from 0x2000 as the queue has room. The fetcher reserves one entry for
+each beat as it issues a burst.
 
 A returning descriptor is checked (``dst`` aligned to 64 bytes, ``clen`` and
 ``dlen`` from 1 to 65536) and written into its entry. An entry whose descriptor
@@ -256,9 +261,9 @@ Fences
 A fenced chunk starts only when it is at the window head, that is, when all
 older chunks of any request have retired. Chunks start in window order, and
 the chunks behind it wait too. Retiring the head releases the fenced chunk in
-the next cycle. A fenced chunk of a cancelled request still waits for the head
-and then retires as cancelled without starting. A fenced chunk with a bad
-descriptor retires when it reaches the head, like any other.
+the next cycle. A fenced chunk that is not dispatched (its request cancelled,
+a bad descriptor or a descriptor read error) does not wait for the head and
+holds up no chunk behind it. It retires in window order like any other.
 
 A fence drains the lanes and the write path. The fenced chunk starts only after
 the last B response of the chunks before it, and its first line follows a read
@@ -355,7 +360,8 @@ conditions let the credit counters on both sides restart from their reset
 values after power-up. Isolate keeps the lane clocks running for two cycles
 to let the synchronous lane reset take effect before the clocks stop. While
 the lanes are off, commands are still accepted, descriptors are fetched while
-the window has room, and chunks already done still retire and complete.
+the window and the 8-entry descriptor queue have room, and chunks already
+done still retire and complete.
 
 A lane can hold two chunks of up to 64 KB. Draining can then take about 33,000
 cycles (35 us) at 4 bytes per cycle, and longer while the write master is
@@ -587,13 +593,16 @@ beats per kcycle.
 
 Stored (incompressible) data is one LZ4 literal run per chunk. A 64 KB run
 needs a token, 257 length bytes and the 65,536 literals, which makes ``C``
-65,794 bytes, a ratio of 1.004. The bound is ``1000 * D / (F + 32)`` beats per
-kcycle:
+65,794 bytes, a ratio of 1.004. That exceeds the ``clen`` limit of 65,536, and
+such a chunk ends with ``DESC_ERR``. A stored chunk therefore holds at most
+65,279 bytes, which with a token and 256 length bytes makes ``C`` exactly
+65,536. The bound is ``1000 * D / (F + 32)`` beats per kcycle:
 
 ============  ======  ==============  ============  =======================
 stored chunk  ``C``   ``F``, aligned  ``F``, worst  beats per kcycle, worst
 ============  ======  ==============  ============  =======================
 64 KB         65,794  65,856          65,920        993.7
+65,279 bytes  65,536  65,536          65,600        994.6
 4 KB          4,114   4,160           4,224         962.4
 ============  ======  ==============  ============  =======================
 

@@ -268,8 +268,12 @@ chip must therefore hold ``test_mode`` high for both shift and capture. In
 functional operation the scan ports carry nothing.
 
 The block's constraints hold ``scan_en`` and ``test_mode`` low by case
-analysis in ``func`` and ``lanes_off``. In ``shift`` both are held high and
-the clocks run at the 10 ns test period. VDDL must be on whenever
+analysis in ``func`` and ``lanes_off``. In ``shift`` ``test_mode`` is held
+high, ``scan_en`` is left free and the clocks run at the 10 ns test period.
+Held at 1, ``scan_en`` would hold the test enable of every lane clock gate,
+and the timer then passes no rising clock edge through the gate, so that no
+path into or out of a lane would be timed. With it free, shift and capture
+paths are both timed at the test period. VDDL must be on whenever
 ``test_mode`` is 1, because the clamps then pass the lane outputs through.
 Capture at the shift frequency is slower than functional timing on the same
 paths and needs no constraint of its own.

@@ -182,13 +182,6 @@ proc time_mode {mode} {
   note "$mode: reading $sdc"
   watch "$mode $corner constraints" {
     read_sdc $sdc
-    # OpenSTA drops the lane clock gates' rising CLK to GCLK arc once their
-    # test enable is constant, which leaves every lane register untimed in
-    # shift. Freed here, scan_en lets both shift and capture paths be timed
-    # at the 10 ns test clock, which covers the shift mode and more.
-    if {$mode eq "shift"} {
-      unset_case_analysis [get_ports scan_en]
-    }
 
     # The top's SDC derates every cell by 5%. The SRAMs inside the lanes
     # have typical views only and take 10%, as in the lane's own derate.

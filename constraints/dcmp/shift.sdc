@@ -6,9 +6,12 @@ set constraints_dir [file dirname [info script]]
 source [file join $constraints_dir clocks.sdc]
 source [file join $constraints_dir derate.sdc]
 
-# Shift holds scan enable high and test mode on, which also holds the lane
-# clamps open so that lane chains reach their ports.
-set_case_analysis 1 [get_ports {scan_en test_mode}]
+# Test mode is held on, which also holds the lane clamps open so that lane
+# chains reach their ports. Scan enable is left free: held at 1 it would hold
+# SE of every lane clock gate, and the timer then passes no rising edge
+# through the gate, so no path into or out of a lane would be timed. Capture
+# paths are timed with the shift paths, at the same 10 ns clock.
+set_case_analysis 1 [get_ports test_mode]
 
 source [file join $constraints_dir ports.sdc]
 

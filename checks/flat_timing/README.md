@@ -102,10 +102,9 @@ estimates. The placed netlists still contain the tap cells.
 
 ## Shift mode
 
-In `shift`, `scan_en` is held at 1 by case analysis, and it also drives SE of
-every lane clock gate (`ICGx1_ASAP7_75t_R`). The kit's Liberty gives that
-cell an unconditional CLK to GCLK rise arc beside two fall arcs with `when`
-conditions. Once SE is constant, sta disables the unconditional arc, and no
-rising clock edge reaches a lane. The check therefore frees `scan_en` again
-in `shift`, so that both shift and capture paths are timed at the 10 ns test
-clock. That covers the shift mode and more.
+The top's `shift` constraints hold `test_mode` at 1 and leave `scan_en`
+free. Held at 1, `scan_en` would hold SE of every lane clock gate
+(`ICGx1_ASAP7_75t_R`) constant, and sta then disables the cell's
+unconditional CLK to GCLK rise arc, so that no rising clock edge reaches a
+lane. With `scan_en` free, shift and capture paths are both timed at the
+10 ns test clock.

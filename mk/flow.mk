@@ -134,11 +134,11 @@ ROUTE_SCRIPTS = $(DCMP_ROOT)/flow/$(1)/route.mk $(FLOW_SCRIPTS)/route_layers.tcl
 dcmp_lane_cts_inputs = $(call ROUTE_SCRIPTS,dcmp_lane)
 dcmp_cts_inputs = $(call ROUTE_SCRIPTS,dcmp) $(addprefix $(FLOW_SCRIPTS)/,top_cts_pre.tcl top_post_cts.tcl top_clock_strip.tcl) \
   $(addprefix $(LANE_HANDOFF)/,dcmp_lane.lef dcmp_lane_slow.lib dcmp_lane_fast.lib)
-dcmp_grt_inputs = $(FLOW_SCRIPTS)/top_global_route.tcl
+dcmp_grt_inputs = $(FLOW_SCRIPTS)/top_global_route.tcl $(FLOW_SCRIPTS)/north_edge_guards.tcl
 dcmp_lane_eco_script = $(FLOW_SCRIPTS)/eco.tcl
 dcmp_eco_script = $(FLOW_SCRIPTS)/top_eco.tcl
 dcmp_lane_eco_inputs = $(FLOW_SCRIPTS)/eco.tcl $(FLOW_SCRIPTS)/eco_common.tcl
-dcmp_eco_inputs = $(FLOW_SCRIPTS)/top_eco.tcl $(FLOW_SCRIPTS)/eco_common.tcl $(FLOW_SCRIPTS)/eco_route.tcl $(FLOW_SCRIPTS)/eco_splice.tcl $(FLOW_SCRIPTS)/eco_hold.tcl $(FLOW_SCRIPTS)/eco_extract.tcl $(FLOW_SCRIPTS)/eco_swap.tcl $(FLOW_SCRIPTS)/eco_hold_swap.tcl $(FLOW_SCRIPTS)/eco_apply_swaps.tcl $(FLOW_SCRIPTS)/top_global_route.tcl $(FLOW_SCRIPTS)/route_layers.tcl
+dcmp_eco_inputs = $(FLOW_SCRIPTS)/top_eco.tcl $(FLOW_SCRIPTS)/eco_common.tcl $(FLOW_SCRIPTS)/eco_route.tcl $(FLOW_SCRIPTS)/eco_splice.tcl $(FLOW_SCRIPTS)/eco_hold.tcl $(FLOW_SCRIPTS)/eco_extract.tcl $(FLOW_SCRIPTS)/eco_swap.tcl $(FLOW_SCRIPTS)/eco_hold_swap.tcl $(FLOW_SCRIPTS)/eco_apply_swaps.tcl $(FLOW_SCRIPTS)/top_global_route.tcl $(FLOW_SCRIPTS)/north_edge_guards.tcl $(FLOW_SCRIPTS)/route_layers.tcl
 dcmp_lane_final_inputs = $(DCMP_ROOT)/flow/dcmp_lane/final.mk
 dcmp_final_inputs = $(DCMP_ROOT)/flow/dcmp/final.mk $(FLOW_SCRIPTS)/layer_rc.tcl $(LANE_HANDOFF)/dcmp_lane.gds
 

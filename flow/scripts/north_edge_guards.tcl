@@ -1,9 +1,4 @@
-# North-edge guards for the top's global routing (finding C-4), probed in
-# top-route-16 and not yet part of the flow: the global-routing hook
-# (top_global_route.tcl) would source this file and call
-# dcmp_north_edge_guards beside dcmp_lane_guards, and the file would join the
-# global route's inputs in mk/flow.mk. It uses dcmp_guard_strips from that
-# hook.
+# North-edge guards for the top's global routing, made beside the lane guards
 #
 # M7 is kept off the tracks over the north row that run into the spine's M7
 # straps. Every VSS strap of the spine's grid (5.4 um pitch) ends 0.072 um

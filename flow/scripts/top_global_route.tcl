@@ -58,7 +58,8 @@ set ::dcmp_side_guard_inside 0.4
 # iterations 58 of 92 violations were M6 shorts to the lanes' VSS and VDDL
 # straps 1.0 to 1.6 um above the edge. The router's -grid_origin does not
 # move its grid: it shifts only the guides that it writes, so the grid row
-# cannot be moved that way either.
+# cannot be moved that way either. The cause lay in the spine's M7 straps,
+# and north_edge_guards.tcl closes their tracks over the lanes.
 
 # Obstructions on one layer, made once: boxes already in the database (the
 # ECO stage reads the routed one) are counted as found
@@ -101,12 +102,15 @@ proc dcmp_lane_guards {} {
   puts "lane side guards: $made M7 strips made, [expr {16 - $made}] found"
 }
 
+source [file join [file dirname [info script]] north_edge_guards.tcl]
+
 if {[info commands ::dcmp_global_route] eq ""} {
   rename ::global_route ::dcmp_global_route
   proc ::global_route {args} {
     if {![info exists ::dcmp_clamps_kept]} {
       dcmp_keep_clamps
       dcmp_lane_guards
+      dcmp_north_edge_guards
       set ::dcmp_clamps_kept 1
     }
     set lane [[ord::get_db] findMaster dcmp_lane]

@@ -58,6 +58,7 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
+      "+test=far_latency",
       "+test=incompressible",
       "+test=cancel",
       "+test=fence",

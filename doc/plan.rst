@@ -306,7 +306,7 @@ while the logic behind it is in reset.
 
 ``rst_n`` resets the whole clk domain: request table, window, fetcher,
 dispatcher, both AXI paths with their credit counters, retire, completion
-queue, counters, the clk side of both register handshakes and the power
+queue, counters, the clk side's copy of ``CTRL`` and the power
 sequencer. The sequencer's reset state asserts lane reset with the lane clocks
 running. The lanes are thus reset with the top while VDDL is on, and the credit
 counters on both sides of the lane boundary restart together at 34, 2 and 2.
@@ -314,15 +314,17 @@ The clk side's copy of ``CTRL`` is cleared, so nothing is dispatched until the
 next handshake has delivered the register's value. The register file and the register port
 carry on.
 
-``cfg_rst_n`` resets the register file and the cfg_clk side of both
-handshakes. The clk domain carries on with the last ``CTRL`` it received, and
+``cfg_rst_n`` resets the register file and the cfg_clk copies of the status
+and counters. The clk domain carries on with the last ``CTRL`` it received, and
 requests in flight are not affected.
 
-The register handshakes are four-phase. Either side can be reset alone, and
-the handshake resumes from the other side's state without a false transfer.
-After ``rst_n`` alone, for example, the clk side's acknowledge is low while
-the cfg_clk side may still hold its request high with stable data, and the clk
-side simply takes that value. Lane reset is driven by the power sequencer and
+The register handshakes are toggle handshakes, and either side can be reset
+alone without a false transfer. Their toggles, echoes and hold registers have
+no reset. A sending side in reset only pauses, so an open transfer completes
+with the value it offered, and the hold register never changes under the
+other side's load. A receiving side in reset keeps echoing but loads nothing,
+and its copy is cleared until the next transfer. After ``rst_n`` alone, for
+example, the clk side takes ``CTRL`` again from the next transfer. Lane reset is driven by the power sequencer and
 touches nothing in the top. The outputs held low during ``rst_n`` and the cycle
 of the first access after each reset are given in the interface
 specification, section Resets.
@@ -835,9 +837,9 @@ Crossings
 
 Three signals or groups cross between the domains, each through a synchroniser:
 
-- ``CTRL`` goes from ``cfg_clk`` to ``clk`` over a four-phase handshake that
-  repeats continuously. The data is held while the request is high, and the
-  request and acknowledge each pass a two-flop synchroniser.
+- ``CTRL`` goes from ``cfg_clk`` to ``clk`` over a toggle handshake that
+  repeats continuously. The data is held from one toggle until its echo
+  returns, and the toggle and the echo each pass a two-flop synchroniser.
 - The status registers and counters come back from ``clk`` to ``cfg_clk`` over
   a second handshake of the same kind.
 - ``pwr_off_req`` enters through a two-flop synchroniser in the clk domain.

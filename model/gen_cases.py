@@ -67,6 +67,7 @@ class Case:
         self.next_dest = DEST_AREA
         self.bound = 0
         self.steady_cycles = 0
+        self.fence_checks = True
 
     # address allocation
 
@@ -177,7 +178,7 @@ class Case:
                 buffers.append((descriptor.dst, descriptor.dst + descriptor.dlen, chunk))
         chunk_lines = []
         older_lines = 0
-        fence_checkable = True
+        fence_checkable = self.fence_checks
         for number, chunk in enumerate(result.chunks):
             descriptor = chunk.descriptor or Descriptor(0, 0, 0, 0, 0)
             flags = 0
@@ -287,18 +288,33 @@ def raw_sequence(literals, offset, length_code, extension=b""):
 
 # cases
 
-def case_workload():
-    case = Case("workload", 101)
-    case.steady_cycles = 4000
-    for request in range(4):
-        descriptors = []
-        for _ in range(10):
-            size = case.rng.randint(80, 100) * 64 - case.rng.choice((0, 0, 0, 17, 40))
-            data = synthetic(case.rng, size)
-            block = model.lz4_compress(data, min_match=8, max_match=64)
-            descriptors.append(case.chunk(data, block))
-        case.submit(0x10 + request, descriptors)
+def ratio_chunk(case, size, ratio, literals):
+    """Synthetic data whose block is within 0.5% of the ratio, drawn again until it is."""
+    while True:
+        data = synthetic(case.rng, size, literals=literals)
+        block = model.lz4_compress(data, min_match=8, max_match=64)
+        if abs(len(block) - ratio * size) <= 0.005 * size:
+            return case.chunk(data, block)
+
+
+def sustained(name, seed, ratio, literals, bound):
+    """112 chunks of 2 KB, 14 for each lane, in eight requests."""
+    case = Case(name, seed)
+    case.steady_cycles = 5000
+    case.bound = bound
+    for request in range(8):
+        case.submit(0x10 + request, [ratio_chunk(case, 2048, ratio, literals) for _ in range(14)])
     return case
+
+
+def case_workload():
+    return sustained("workload", 101, 0.80, (80, 150), 1000)
+
+
+# The far corner of the fabric (read latency 250 to 270 cycles, B up to 60)
+# at the envelope's highest ratio is held to 980, the plan's figure there.
+def case_far_latency():
+    return sustained("far_latency", 112, 0.88, (150, 250), 980)
 
 
 def case_incompressible():
@@ -398,6 +414,20 @@ def case_cancel():
         case.submit(0xC0 + step, broken, wait=Wait(after_cpl=done))
         case.cancel(0xC0 + step, completed=done, wait=Wait(gap=24 + step, after_descriptor=True))
         case.submit(0x10 + step, [plain_chunk(case, 512)])
+        done += 2
+
+    # One lane in lane_mask, set by the bench on event 2 and on event 3. The
+    # lane runs the first request's chunk and holds the second's, whose reads
+    # follow the first one's last read. On event 4, which the bench sets at
+    # the second chunk's first read, the second request is cancelled, then the
+    # first d cycles later while its last beats are still on the way.
+    for step in range(8):
+        later = 1 + step % 4
+        case.submit(0x70 + step, [plain_chunk(case, case.rng.randint(3072, 8192))],
+                    wait=Wait(after_cpl=done, event=2 + step // 4))
+        case.submit(0x78 + step, [plain_chunk(case, case.rng.randint(1024, 4096))])
+        case.cancel(0x78 + step, completed=done, wait=Wait(event=4, gap=(0, 3)[step // 4]))
+        case.cancel(0x70 + step, completed=done, wait=Wait(gap=later - 1))
         done += 2
     return case
 
@@ -605,11 +635,25 @@ def case_offsets():
 
 def case_power():
     case = Case("power", 108)
+    # rst_n drops write responses that the fence counts would need
+    case.fence_checks = False
     case.submit(0x90, [plain_chunk(case, 4096) for _ in range(12)])
     case.submit(0x91, [plain_chunk(case, 2048) for _ in range(4)], wait=Wait(event=1))
     case.submit(0x92, [plain_chunk(case, 2048) for _ in range(4)], wait=Wait(event=2))
     case.submit(0x93, [plain_chunk(case, 4096) for _ in range(8)], wait=Wait(event=3))
     case.submit(0x94, [plain_chunk(case, 2048) for _ in range(4)], wait=Wait(event=4))
+
+    # The bench lets each command below go on event 5 and raises pwr_off_req
+    # around the cycle in which the chunk starts: first a chunk that starts
+    # after its descriptor beat, then a fenced chunk that a write response
+    # releases, every other one cancelled a cycle before that response.
+    for _ in range(12):
+        case.submit(0x98, [plain_chunk(case, case.rng.randint(3072, 6144))], wait=Wait(event=5))
+    for step in range(20):
+        case.submit(0xA0 + step, [plain_chunk(case, 64)], wait=Wait(event=5))
+        case.submit(0xC0 + step, [plain_chunk(case, case.rng.randint(3072, 6144), fence=True)], wait=Wait(event=5))
+        if step % 2:
+            case.cancel(0xC0 + step, completed=0, wait=Wait(event=5))
     return case
 
 
@@ -618,6 +662,12 @@ def case_resets():
     case.submit(0xA0, [plain_chunk(case, 4096) for _ in range(10)])
     case.submit(0xA1, [plain_chunk(case, 2048) for _ in range(2)], wait=Wait(event=1))
     case.submit(0xA2, [plain_chunk(case, 2048) for _ in range(16)], wait=Wait(event=2))
+
+    # one request before each reset of the sweeps, each on event 3
+    for step in range(17):
+        data = synthetic(case.rng, case.rng.randint(300, 800))
+        bad = case.chunk(data, model.lz4_compress(data), crc=model.crc32c(data) ^ 1)
+        case.submit(0xA3 + step, [plain_chunk(case, case.rng.randint(300, 800)), bad], wait=Wait(event=3))
     return case
 
 
@@ -653,11 +703,27 @@ def case_rules():
     for number in range(10):
         case.submit(0xD0 + number, [junk_chunk(case.rng.randint(64, 700))])
     case.submit(0x24, [junk_chunk(500) for _ in range(2)])
+    done = 18
+
+    # Runs of count-0 submits, then counted ones, each with a count-0 submit
+    # behind it or not, back to back. The bench takes every completion and
+    # starts each run on its own event.
+    for number, (zeros, interleaved) in enumerate(((10, True), (11, False), (12, True), (16, False))):
+        wait = Wait(after_cpl=done, event=1 + number)
+        for _ in range(zeros):
+            case.submit(0xE0, [], wait=wait)
+            wait = None
+        for request in range(6):
+            count = case.rng.randint(1, 3)
+            case.submit(0xE1 + request, [plain_chunk(case, case.rng.randint(200, 1500)) for _ in range(count)])
+            if interleaved:
+                case.submit(0xE0, [])
+        done += zeros + 6 + (6 if interleaved else 0)
     return case
 
 
-CASES = [case_workload, case_incompressible, case_cancel, case_fence, case_errors, case_stalls,
-         case_offsets, case_power, case_resets, case_regs, case_rules]
+CASES = [case_workload, case_far_latency, case_incompressible, case_cancel, case_fence, case_errors,
+         case_stalls, case_offsets, case_power, case_resets, case_regs, case_rules]
 
 
 def main():

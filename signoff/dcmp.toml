@@ -116,7 +116,7 @@ reason = "the power controller's request is asynchronous to both clocks and ente
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_regs.ctrl_echo", "u_regs.ctrl_toggle", "u_regs.status_echo", "u_regs.status_toggle"]
-reason = "request and acknowledge of the two four-phase register handshakes, each through a two-flop synchroniser"
+reason = "toggle and echo of the two toggle handshakes of the register file, each through a two-flop synchroniser without reset"
 
 [[crossing]]
 scheme = "reset"
@@ -134,13 +134,13 @@ reason = "cfg_rst_n is asserted asynchronously and released through the cfg_clk 
 scheme = "qualified"
 from = ["u_regs.ctrl_hold"]
 to = ["u_regs.ctrl_enable", "u_regs.ctrl_lane_mask"]
-reason = "CTRL is held on the cfg_clk side while the request is high, and the clk side loads it only when its synchronised request differs from its acknowledge"
+reason = "CTRL is loaded into the hold register only with a new toggle, once the previous one has been echoed, and the hold register has no reset, so it is stable while a transfer is open, through a reset of either side; the clk side loads it only when its synchronised toggle differs from its echo"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_regs.status_hold"]
 to = ["u_regs.cfg_beats", "u_regs.cfg_chunks", "u_regs.cfg_errors", "u_regs.cfg_lanes_status", "u_regs.cfg_requests", "u_regs.cfg_window"]
-reason = "the status words are held on the clk side while the request is high, and the cfg_clk side loads them only when its synchronised request differs from its acknowledge"
+reason = "the status words are loaded into the hold register only with a new toggle, once the previous one has been echoed, and the hold register has no reset, so it is stable while a transfer is open, through a reset of either side; the cfg_clk side loads them only when its synchronised toggle differs from its echo"
 
 # Ports that the interface fixes or ignores
 

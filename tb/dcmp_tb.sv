@@ -57,7 +57,7 @@ module dcmp_tb;
   logic         axiw_bready;
   logic [3:0]   axiw_bid;
   logic [1:0]   axiw_bresp;
-  logic [19:0]  scan_out;
+  logic [2*LANES+3:0] scan_out;
 
   dcmp dut (
     .clk          (clk),
@@ -109,7 +109,7 @@ module dcmp_tb;
     .axiw_bresp   (axiw_bresp),
     .scan_en      (1'b0),
     .test_mode    (1'b0),
-    .scan_in      (20'd0),
+    .scan_in      ('0),
     .scan_out     (scan_out)
   );
 
@@ -323,6 +323,18 @@ module dcmp_tb;
     cpl_ready_pct = cpl;
   endtask
 
+  // Throughput runs, with every ready high and latencies drawn per burst.
+  // The knobs are set here rather than in the initial block's case, because
+  // a longer initial block breaks the C++ of its reset fork when Verilator
+  // splits functions, as the sign-off build does (__Vfork_1__sync undeclared).
+  task automatic set_fabric_knobs();
+    case (test_name)
+      "workload": set_knobs(100, 100, 100, 90, 110, 0, 0, 25, 35, 100);
+      "far_latency": set_knobs(100, 100, 100, 250, 270, 0, 0, 50, 60, 100);
+      default: set_knobs(100, 100, 100, 90, 110, 0, 0, 20, 40, 100);
+    endcase
+  endtask
+
   // waits
   task automatic wait_cycles(int count);
     repeat (count) @(negedge clk);
@@ -342,10 +354,56 @@ module dcmp_tb;
     end
   endtask
 
+  // A quarter cycle after a rising edge, clear of the drivers' falling edge
+  task automatic next_quarter();
+    @(posedge clk);
+    #(period_ns / 4.0);
+  endtask
+
+  function automatic bit requests_done();
+    for (int request = 0; request < requests_accepted; request++) begin
+      if (!request_completed[request] && !request_discarded[request]) begin
+        return 0;
+      end
+    end
+    return 1;
+  endfunction
+
+  // every earlier request done and the next command waiting for the event
+  task automatic wait_for_commands_on(int event_number);
+    while (commands_issued < command_count
+           && (int'(command_table[commands_issued][199:192]) != event_number || !requests_done())) begin
+      @(negedge clk);
+    end
+  endtask
+
+  // lets exactly one command waiting for the event go
+  task automatic release_command(int event_number);
+    longint issued;
+    issued = commands_issued;
+    next_quarter();
+    events[event_number] = 1;
+    while (commands_issued == issued) begin
+      next_quarter();
+    end
+    events[event_number] = 0;
+  endtask
+
   // rst_n alone, asserted and released a quarter cycle after a rising edge
   task automatic pulse_reset(int cycles, int event_number = 0);
     @(posedge clk);
     #(period_ns / 4.0);
+    hold_reset(cycles, event_number);
+  endtask
+
+  // rst_n alone, asserted a given time after a rising edge of cfg_clk
+  task automatic pulse_reset_after_cfg_edge(real delay);
+    @(posedge cfg_clk);
+    #(delay);
+    hold_reset(RESET_CYCLES, 0);
+  endtask
+
+  task automatic hold_reset(int cycles, int event_number);
     rst_n = 0;
     for (int request = 0; request < requests_accepted; request++) begin
       if (!request_completed[request]) begin
@@ -362,9 +420,9 @@ module dcmp_tb;
     rst_n = 1;
   endtask
 
-  task automatic pulse_cfg_reset(int cycles);
+  task automatic pulse_cfg_reset(int cycles, real delay = 1.0);
     @(posedge cfg_clk);
-    #1.0;
+    #(delay);
     cfg_rst_n = 0;
     repeat (cycles) @(posedge cfg_clk);
     #1.0;
@@ -383,6 +441,41 @@ module dcmp_tb;
     events[1] = 1;
     wait_cycles(200);
     w_hold = 0;
+
+    // one lane in lane_mask while a running and a held chunk are cancelled
+    for (int round = 0; round < 2; round++) begin
+      logic [7:0] lane_bit;
+      lane_bit = 8'(1) << (round == 0 ? 2 : LANES - 1);
+      wait_for_commands_on(2 + round);
+      u_reg.write(8'h04, {16'd0, lane_bit, 8'h01});
+      wait_cycles(CTRL_SETTLE_CYCLES);
+      lane_allowed = '0;
+      lane_allowed[round == 0 ? 2 : LANES - 1] = 1;
+      lane_check = 1;
+      set_knobs(85, 85, 90, 10, 40, 5, 1, 2, 16, 80);
+      events[2 + round] = 1;
+      for (int pair = 0; pair < 4; pair++) begin
+        int held;
+        while (commands_issued < command_count && int'(command_table[commands_issued][199:192]) != 4) begin
+          @(negedge clk);
+        end
+        held = -1;
+        for (int chunk = 0; chunk < chunk_count; chunk++) begin
+          if (chunk_request[chunk] == requests_accepted - 1) begin
+            held = chunk;
+          end
+        end
+        while (held >= 0 && chunk_reads[held] == 0) begin
+          next_quarter();
+        end
+        release_command(4);
+      end
+    end
+    while (!requests_done() || commands_issued < command_count) begin
+      @(negedge clk);
+    end
+    lane_check = 0;
+    u_reg.write(8'h04, 32'h0000_FF01);
   endtask
 
   task automatic run_stalls();
@@ -408,6 +501,9 @@ module dcmp_tb;
 
   task automatic run_power();
     longint base;
+    longint beats;
+    longint done;
+    longint issued;
 
     // power down in mid-traffic and up again
     wait_beats(200);
@@ -456,10 +552,106 @@ module dcmp_tb;
     u_pwr.wait_ack(0, 64);
     events[4] = 1;
     wait_completions(4);
+
+    // pwr_off_req in the cycles after a chunk's descriptor beat, in steps of
+    // a third of a cycle
+    wait_for_commands_on(5);
+    done = completions;
+    set_knobs(100, 100, 100, 40, 40, 0, 0, 4, 4, 100);
+    for (int step = 0; step < 12; step++) begin
+      beats = descriptor_beats_in;
+      release_command(5);
+      while (descriptor_beats_in == beats) begin
+        next_quarter();
+      end
+      repeat (step / 3) @(posedge clk);
+      #(period_ns * (0.3 * (step % 3)));
+      u_pwr.set_request_now(1);
+      power_cycle(++done);
+    end
+
+    // A fenced chunk released by the write response of the one line ahead of
+    // it, from 6 cycles before to 3 cycles after pwr_off_req rises. Every
+    // other one is cancelled a cycle before that response.
+    for (int step = 0; step < 20; step++) begin
+      int response_cycle;
+      b_hold = 1;
+      beats = w_beats;
+      release_command(5);
+      release_command(5);
+      while (w_beats < beats + 2) begin
+        next_quarter();
+      end
+      wait_cycles(30);
+      response_cycle = 2 + step / 2;
+      issued = commands_issued;
+      for (int moment = 0; moment <= 12; moment++) begin
+        next_quarter();
+        if (moment == 8) begin
+          u_pwr.set_request_now(1);
+        end
+        if (moment == response_cycle - 1) begin
+          events[5] = step % 2;
+        end
+        if (moment == response_cycle) begin
+          events[5] = 0;
+          b_hold = 0;
+        end
+      end
+      if (commands_issued != issued + step % 2) begin
+        fail("cancel of the fenced chunk not taken in its cycle");
+      end
+      done += 2;
+      power_cycle(done);
+    end
+  endtask
+
+  // lanes off once the drain ends, on again, and the request complete
+  task automatic power_cycle(longint done);
+    u_pwr.wait_ack(1, 20000);
+    wait_cycles(20);
+    u_pwr.set_request(0);
+    u_pwr.wait_ack(0, 64);
+    wait_completions(done);
+  endtask
+
+  task automatic run_rules();
+    logic [31:0] chunks_before;
+    int first;
+    int counted;
+
+    // count-0 runs, each under its own read knobs, with every completion taken
+    wait_for_commands_on(1);
+    first = requests_accepted;
+    wait_cycles(CTRL_SETTLE_CYCLES);
+    u_reg.read(8'h0C, chunks_before);
+    for (int run = 1; run <= 4; run++) begin
+      wait_for_commands_on(run);
+      case (run)
+        1: set_knobs(100, 100, 100, 8, 8, 0, 0, 4, 4, 100);
+        2: set_knobs(80, 100, 100, 4, 40, 10, 1, 2, 20, 100);
+        3: set_knobs(100, 100, 100, 40, 40, 0, 0, 4, 4, 100);
+        default: set_knobs(100, 100, 100, 4, 40, 0, 1, 2, 20, 100);
+      endcase
+      events[run] = 1;
+    end
+    while (!requests_done() || commands_issued < command_count) begin
+      @(negedge clk);
+    end
+
+    // each chunk retired once
+    counted = 0;
+    for (int chunk = 0; chunk < chunk_count; chunk++) begin
+      counted += chunk_request[chunk] >= first ? 1 : 0;
+    end
+    wait_cycles(CTRL_SETTLE_CYCLES);
+    u_reg.expect_read(8'h0C, chunks_before + 32'(counted));
   endtask
 
   task automatic run_resets();
     logic [31:0] data;
+    logic [31:0] snapshot [4];
+    int retired;
 
     // rst_n alone, with a command waiting for the first cycle it may go in.
     // The reset clears the clk-domain copy of CTRL, so lanes 4 to 7 stay
@@ -483,15 +675,84 @@ module dcmp_tb;
     wait_cycles(CTRL_SETTLE_CYCLES);
     lanes_seen = '0;
     wait_completions(2);
-    if (lanes_seen[7:4] == 0) begin
+    if ((lanes_seen >> 4) == 0) begin
       fail("lanes 4 to 7 unused after cfg_rst_n restored lane_mask");
     end
 
     // counters restart with rst_n
     wait_cycles(CTRL_SETTLE_CYCLES);
-    u_reg.expect_read(8'h0C, 32'(chunk_count - 10));
+    retired = 0;
+    for (int chunk = 0; chunk < chunk_count; chunk++) begin
+      retired += request_completed[chunk_request[chunk]] ? 1 : 0;
+    end
+    u_reg.expect_read(8'h0C, 32'(retired));
     u_reg.expect_read(8'h10, 32'(w_beats_since_reset));
     u_reg.expect_read(8'h14, 32'h0);
+
+    // rst_n alone, swept over a quarter cycle and two cfg_clk cycles, each
+    // after a request on the lanes of lane_mask 05. The clk side must take
+    // CTRL again, and the snapshots keep their values or go to 0.
+    u_reg.write(8'h04, 32'h0000_0501);
+    wait_cycles(CTRL_SETTLE_CYCLES);
+    lane_allowed = '0;
+    lane_allowed[0] = 1;
+    lane_allowed[2] = 1;
+    lane_check = 1;
+    for (int step = 0; step < 16; step++) begin
+      release_command(3);
+      while (!requests_done()) begin
+        @(negedge clk);
+      end
+      wait_cycles(CTRL_SETTLE_CYCLES + step);
+      read_snapshot(snapshot);
+      fork
+        pulse_reset_after_cfg_edge(0.3 + 0.5 * step);
+        expect_snapshot_or_zero(snapshot, 3);
+      join
+    end
+
+    // cfg_rst_n alone, swept over three cfg_clk cycles, each after CTRL 0501
+    // has reached the clk side
+    lane_check = 0;
+    for (int step = 0; step < 8; step++) begin
+      u_reg.write(8'h04, 32'h0000_0501);
+      wait_cycles(CTRL_SETTLE_CYCLES + step);
+      read_snapshot(snapshot);
+      pulse_cfg_reset(2, 0.3 + 1.7 * step);
+      u_reg.access(0, 8'h04, '0, data, 0, 8);
+      if (data != 32'h0000_FF01) begin
+        fail($sformatf("CTRL reads %08h in the first access after cfg_rst_n", data));
+      end
+      expect_snapshot_or_zero(snapshot, 2);
+    end
+    release_command(3);
+    lanes_seen = '0;
+    while (!requests_done()) begin
+      @(negedge clk);
+    end
+    if ((lanes_seen & ~LANES'(5)) == 0) begin
+      fail("only lanes 0 and 2 used after cfg_rst_n restored lane_mask");
+    end
+  endtask
+
+  // STATUS, CHUNKS, BEATS and ERRORS
+  task automatic read_snapshot(output logic [31:0] values [4]);
+    for (int index = 0; index < 4; index++) begin
+      u_reg.read(8'h08 + 8'(4 * index), values[index]);
+    end
+  endtask
+
+  task automatic expect_snapshot_or_zero(logic [31:0] previous [4], int rounds);
+    logic [31:0] values [4];
+    for (int round = 0; round < rounds; round++) begin
+      read_snapshot(values);
+      for (int index = 0; index < 4; index++) begin
+        if (values[index] != previous[index] && values[index] != 0) begin
+          fail($sformatf("register %02h reads %08h after a reset, neither %08h nor 0", 8 + 4 * index,
+                         values[index], previous[index]));
+        end
+      end
+    end
   endtask
 
   task automatic run_regs();
@@ -648,9 +909,9 @@ module dcmp_tb;
     if (name == "write_beats_per_kcycle") begin
       $display("FIGURE steady_start_ns %0.3f", steady_start_ns);
       $display("FIGURE steady_end_ns %0.3f", last_data_read_ns);
-      if (window < info[5]) begin
-        fail($sformatf("steady window of %0d cycles, shorter than %0d", window, info[5]));
-      end
+    end
+    if (window < info[5]) begin
+      fail($sformatf("steady window of %0d cycles, shorter than %0d", window, info[5]));
     end
     $display("FIGURE %s %0d", name, figure);
     if (bound > 0 && figure < bound) begin
@@ -724,7 +985,8 @@ module dcmp_tb;
     load_case();
 
     case (test_name)
-      "workload", "incompressible", "regs": set_knobs(100, 100, 100, 8, 8, 0, 0, 4, 4, 100);
+      "workload", "far_latency", "incompressible": set_fabric_knobs();
+      "regs": set_knobs(100, 100, 100, 8, 8, 0, 0, 4, 4, 100);
       "cancel": begin
         set_knobs(85, 85, 90, 4, 30, 5, 1, 2, 16, 80);
         descriptor_latency_min = 40;
@@ -769,6 +1031,7 @@ module dcmp_tb;
       "power": run_power();
       "resets": run_resets();
       "regs": run_regs();
+      "rules": run_rules();
       default: ;
     endcase
 
@@ -785,7 +1048,10 @@ module dcmp_tb;
     final_checks();
 
     if (test_name == "workload") begin
-      report_throughput("write_beats_per_kcycle", 0);
+      report_throughput("write_beats_per_kcycle", longint'(info[4]));
+    end
+    if (test_name == "far_latency") begin
+      report_throughput("far_latency_write_beats_per_kcycle", longint'(info[4]));
     end
     if (test_name == "incompressible") begin
       $display("bound from the model's chunk sizes: %0d beats per kcycle", info[4]);

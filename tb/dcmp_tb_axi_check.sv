@@ -48,6 +48,44 @@ module dcmp_tb_axi_check
   int  w_beat = 0;
   longint aw_bursts = 0;
   longint w_bursts = 0;
+  int  descriptors_read [MAX_REQUESTS];
+
+  initial begin
+    for (int request = 0; request < MAX_REQUESTS; request++) begin
+      descriptors_read[request] = 0;
+    end
+  end
+
+  // Descriptors are read in request order and each once. Requests that were
+  // cancelled or dropped by reset may be left unread.
+  function automatic void check_descriptor_read(logic [39:0] address, int beats);
+    int owner = -1;
+    for (int request = 0; request < requests_accepted && owner < 0; request++) begin
+      logic [39:0] table_start;
+      table_start = request_table[request][167:128];
+      if (!request_discarded[request] && address >= table_start
+          && address < table_start + 40'(32 * int'(request_table[request][207:192]))) begin
+        owner = request;
+      end
+    end
+    if (owner < 0) begin
+      return;
+    end
+    for (int request = 0; request < owner; request++) begin
+      int count;
+      count = int'(request_table[request][207:192]);
+      if (!request_discarded[request] && request_cancel_cycle[request] < 0 && descriptors_read[request] < count) begin
+        fail($sformatf("descriptor read 0x%010h of request %0d while request %0d has read %0d of its %0d",
+                       address, owner, request, descriptors_read[request], count));
+        break;
+      end
+    end
+    if (address != request_table[owner][167:128] + 40'(32 * descriptors_read[owner])) begin
+      fail($sformatf("descriptor read 0x%010h of request %0d, which has read %0d of its descriptors from 0x%010h",
+                     address, owner, descriptors_read[owner], request_table[owner][167:128]));
+    end
+    descriptors_read[owner] += beats;
+  endfunction
 
   // The drivers change their outputs at the falling edge by nonblocking
   // assignment, so a ready read here is the one that was in force at the last
@@ -98,6 +136,9 @@ module dcmp_tb_axi_check
       end
 
       // transfers at the last rising edge
+      if (ar_valid && axir_arready && ar_payload[16:13] == 4'(DESC_ID)) begin
+        check_descriptor_read(ar_payload[56:17], int'(ar_payload[12:5]) + 1);
+      end
       if (aw_valid && axiw_awready) begin
         aw_bursts++;
       end

@@ -38,6 +38,7 @@ module dcmp_tb_axi_mem
     int          beat;
     longint      order;
     longint      due;
+    longint      ready;
   } read_burst_t;
 
   typedef struct {
@@ -62,6 +63,7 @@ module dcmp_tb_axi_mem
   write_response_t b_queue [$];
 
   longint read_order = 0;
+  longint id_ready [16];
   int     r_current = -1;
   bit     r_holding = 0;
   bit     b_holding = 0;
@@ -94,6 +96,7 @@ module dcmp_tb_axi_mem
   task automatic clear();
     for (int id = 0; id < 16; id++) begin
       read_queue[id].delete();
+      id_ready[id] = 0;
     end
     w_queue.delete();
     aw_queue.delete();
@@ -218,6 +221,8 @@ module dcmp_tb_axi_mem
     burst.beat = 0;
     burst.order = read_order++;
     burst.due = cycle + 1 + longint'(latency);
+    burst.ready = burst.due > id_ready[id] ? burst.due : id_ready[id];
+    id_ready[id] = burst.ready;
     read_queue[id].push_back(burst);
   endtask
 
@@ -322,8 +327,12 @@ module dcmp_tb_axi_mem
 
   // R beat choice. After each freeze the queued bursts go out lowest ID
   // first without gaps, so one lane gets all of its bursts back to back.
+  // Policy 0 is a fabric's return queue: a burst joins it when its latency
+  // is over and the older bursts of its ID have joined, and the queue goes
+  // out in order of joining, older requests first on a tie.
   function automatic int pick_read();
     int choice = -1;
+    longint first = 0;
     longint oldest = 0;
     int ready [$];
     longint phase;
@@ -357,9 +366,11 @@ module dcmp_tb_axi_mem
       return ready[$urandom % ready.size()];
     end
     foreach (ready[index]) begin
-      if (choice < 0 || read_queue[ready[index]][0].order < oldest) begin
+      read_burst_t head = read_queue[ready[index]][0];
+      if (choice < 0 || head.ready < first || (head.ready == first && head.order < oldest)) begin
         choice = ready[index];
-        oldest = read_queue[ready[index]][0].order;
+        first = head.ready;
+        oldest = head.order;
       end
     end
     return choice;

@@ -30,6 +30,10 @@ module dcmp_tb_pwr_ctrl
     pwr_off_req = value;
   endtask
 
+  task automatic set_request_now(input logic value);
+    pwr_off_req = value;
+  endtask
+
   task automatic wait_ack(input logic value, input int limit);
     int waited = 0;
     while (pwr_off_ack !== value) begin

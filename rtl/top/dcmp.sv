@@ -63,10 +63,13 @@ module dcmp #(
 );
 
   // The write queue backs the root's line credits and covers their six-cycle
-  // loop from a grant to the returned credit. Six R queue entries let beats for
-  // other lanes pass one whose lane is full while the R port stays busy.
+  // loop from a grant to the returned credit. A lane takes a beat every four
+  // cycles at best, and with read latency drawn per burst several bursts of
+  // one lane can arrive back to back. Twelve R queue entries hold such a run
+  // while beats for other lanes pass it and the R port stays busy. Six
+  // emptied the R bus once the latency spread over 20 cycles.
   localparam int DESC_QUEUE_DEPTH = 8;
-  localparam int READ_QUEUE_DEPTH = 6;
+  localparam int READ_QUEUE_DEPTH = 12;
   localparam int WRITE_QUEUE_DEPTH = 6;
 
   // resets

@@ -127,9 +127,15 @@ module dcmp_desc #(
   // With all eight slots taken, the slot after the last one fetched is the
   // oldest request, whose table has been read already. A count of submitted
   // requests not yet passed tells the two apart.
+  // A request of count 0 or a cancelled one can complete at the head before
+  // we reach it, and its slot can then be refilled. We pass an empty slot at
+  // once, without waiting for a load. A freed slot stays empty for at least
+  // the cycle after its completion, so we are never behind the oldest request
+  // except on an empty slot for one cycle, and never load a reused slot.
   assign load = fetch_fresh && unfetched != '0;
-  assign advance = !issue && !fetch_fresh && unfetched != '0
-                   && (slot_cancel[fetch_slot] || fetch_left == '0);
+  assign advance = !issue && unfetched != '0
+                   && (!slot_valid[fetch_slot]
+                       || (!fetch_fresh && (slot_cancel[fetch_slot] || fetch_left == '0)));
 
   assign alloc_valid = issue;
   assign alloc_slot = prop_slot;

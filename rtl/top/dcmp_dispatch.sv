@@ -66,6 +66,8 @@ module dcmp_dispatch #(
 );
 
   localparam int READERS = NUM_LANES + 1;
+  // descriptor reads carry ARID 8 with any lane count
+  localparam logic [3:0] DESC_ID = 4'd8;
   localparam logic [5:0] INPUT_CREDITS = 6'd34;
 
   // Round robin over a registered mask of the requesters after the last
@@ -135,7 +137,7 @@ module dcmp_dispatch #(
   logic [NUM_LANES-1:0][1:0][4:0]  held_entry;
   logic [NUM_LANES-1:0][1:0][2:0]  held_slot;
   logic [NUM_LANES-1:0][1:0]       held_cancel;
-  logic [NUM_LANES-1:0][1:0]       held_flushed;
+  logic [NUM_LANES-1:0]            held_flushed;
   logic [NUM_LANES-1:0]            cur_valid;
   logic [NUM_LANES-1:0][4:0]       cur_entry;
   logic [NUM_LANES-1:0][2:0]       cur_slot;
@@ -294,7 +296,7 @@ module dcmp_dispatch #(
 
   always_ff @(posedge clk) begin
     ar_push_addr <= desc_grant ? desc_addr : {lane_addr, 6'd0};
-    ar_push_id <= encode(reader_grant);
+    ar_push_id <= desc_grant ? DESC_ID : encode(reader_grant);
     ar_push_len <= desc_grant ? desc_len : 8'd1;
   end
 
@@ -304,8 +306,6 @@ module dcmp_dispatch #(
   assign lane_rst_n = rst_n && !lane_clear;
 
   for (genvar l = 0; l < NUM_LANES; l++) begin : g_lane
-    logic [1:0] want_flush;
-    logic       flush_slot;
     logic [1:0] held_cancel_now;
     logic       cur_cancel_now;
     logic       old_cancel_now;
@@ -316,7 +316,7 @@ module dcmp_dispatch #(
     logic [1:0][4:0] held_entry_next;
     logic [1:0][2:0] held_slot_next;
     logic [1:0]      held_cancel_next;
-    logic [1:0]      held_flushed_next;
+    logic            held_flushed_next;
     logic            cur_valid_next;
     logic [4:0]      cur_entry_next;
     logic [2:0]      cur_slot_next;
@@ -348,12 +348,12 @@ module dcmp_dispatch #(
     assign read_entry[l] = read_old ? old_entry[l] : cur_entry[l];
     assign read_drop[l] = read_old ? old_cancel[l] : cur_cancel[l];
 
-    // flush one cancelled chunk at a time
-    assign want_flush[0] = held_valid[l][0] && !held_flushed[l][0] && held_cancel[l][0];
-    assign want_flush[1] = held_valid[l][1] && !held_flushed[l][1] && held_cancel[l][1];
-    assign flush_slot = !want_flush[0];
-    assign flush_issue[l] = lanes_on && !flush_busy[l] && want_flush != '0;
-    assign flush_target[l] = held_entry[l][flush_slot];
+    // Only the older held chunk is flushed. A lane acknowledges a flush when
+    // the flushed chunk ends, so a flush of the chunk queued behind would
+    // wait for the older chunk, whose reads a cancel may already have stopped.
+    assign flush_issue[l] = lanes_on && !flush_busy[l] && held_valid[l][0] && !held_flushed[l]
+                            && held_cancel[l][0];
+    assign flush_target[l] = held_entry[l][0];
 
     always_comb begin
       held_valid_next = held_valid[l];
@@ -363,7 +363,7 @@ module dcmp_dispatch #(
       held_flushed_next = held_flushed[l];
 
       if (flush_issue[l]) begin
-        held_flushed_next[flush_slot] = 1'b1;
+        held_flushed_next = 1'b1;
       end
 
       if (done_valid[l]) begin
@@ -372,12 +372,10 @@ module dcmp_dispatch #(
           held_entry_next[0] = held_entry_next[1];
           held_slot_next[0] = held_slot_next[1];
           held_cancel_next[0] = held_cancel_next[1];
-          held_flushed_next[0] = held_flushed_next[1];
+          held_flushed_next = 1'b0;
           held_valid_next[1] = 1'b0;
-          held_flushed_next[1] = 1'b0;
         end else if (held_valid_next[1] && held_entry_next[1] == done_entry[l]) begin
           held_valid_next[1] = 1'b0;
-          held_flushed_next[1] = 1'b0;
         end
       end
 
@@ -387,13 +385,12 @@ module dcmp_dispatch #(
           held_entry_next[0] = cand_entry;
           held_slot_next[0] = cand_slot;
           held_cancel_next[0] = cand_cancel_now;
-          held_flushed_next[0] = 1'b0;
+          held_flushed_next = 1'b0;
         end else begin
           held_valid_next[1] = 1'b1;
           held_entry_next[1] = cand_entry;
           held_slot_next[1] = cand_slot;
           held_cancel_next[1] = cand_cancel_now;
-          held_flushed_next[1] = 1'b0;
         end
       end
     end
@@ -478,7 +475,7 @@ module dcmp_dispatch #(
     always_ff @(posedge clk) begin
       if (!lane_rst_n) begin
         held_valid[l] <= '0;
-        held_flushed[l] <= '0;
+        held_flushed[l] <= 1'b0;
         cur_valid[l] <= 1'b0;
         cur_left[l] <= '0;
         cur_out[l] <= '0;

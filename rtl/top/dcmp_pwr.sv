@@ -78,14 +78,21 @@ module dcmp_pwr #(
         state_next = ON;
       end
       ON: begin
+        count_next = '0;
         if (request) begin
           state_next = DRAIN;
         end
       end
+      // lanes_run is registered, so the dispatcher can still start a chunk
+      // in the last ON cycle. That chunk shows in lanes_idle one cycle later
+      // and in idle one more, so the first DRAIN cycle ignores idle. No other
+      // term of lanes_idle lags: each one shows a chunk's work before the
+      // term that held it lets go.
       DRAIN: begin
-        count_next = '0;
-        if (idle) begin
+        count_next = 5'd1;
+        if (idle && count != '0) begin
           state_next = CLAMP;
+          count_next = '0;
         end
       end
       CLAMP: begin

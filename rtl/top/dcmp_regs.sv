@@ -1,8 +1,9 @@
 // Register file
 // Accesses are served on cfg_clk. CTRL is carried to the clk domain, and a
 // snapshot of the status and counters back, by two toggle handshakes that
-// restart as soon as they finish. Either side can be reset alone: the other
-// sees a toggle that differs from its own and completes one more transfer.
+// restart as soon as they finish. Either side can be reset alone. A sender
+// in reset only pauses, so an open transfer completes with its value, and a
+// receiver in reset goes on echoing the toggle and only stops loading.
 module dcmp_regs (
   input  logic        clk,
   input  logic        rst_n,
@@ -86,12 +87,22 @@ module dcmp_regs (
     end
   end
 
+  // The toggles, echoes and hold registers have no reset. A reset that moved
+  // a hold register could change it under the other side's load, and a
+  // toggle or echo forced back could meet one still on its way and pass for
+  // the end of a transfer that is still open. A sender pauses on a copy of
+  // its reset taken through two flops, because the reset is asserted
+  // asynchronously and would otherwise reach the toggle and hold register
+  // inside one edge's setup window.
+  logic [1:0] cfg_run;
+
+  always_ff @(posedge cfg_clk) begin
+    cfg_run <= {cfg_run[0], cfg_rst_n};
+  end
+
   // CTRL to clk: a new value is offered each time the echo comes back
   always_ff @(posedge cfg_clk) begin
-    if (!cfg_rst_n) begin
-      ctrl_toggle <= 1'b0;
-      ctrl_hold <= 9'h1ff;
-    end else if (ctrl_echo_sync == ctrl_toggle) begin
+    if (cfg_run[1] && ctrl_echo_sync == ctrl_toggle) begin
       ctrl_toggle <= !ctrl_toggle;
       ctrl_hold <= {cfg_lane_mask, cfg_enable};
     end
@@ -99,8 +110,11 @@ module dcmp_regs (
 
   // status from clk
   always_ff @(posedge cfg_clk) begin
+    status_echo <= status_toggle_sync;
+  end
+
+  always_ff @(posedge cfg_clk) begin
     if (!cfg_rst_n) begin
-      status_echo <= 1'b0;
       cfg_lanes_status <= '0;
       cfg_window <= '0;
       cfg_requests <= '0;
@@ -108,17 +122,16 @@ module dcmp_regs (
       cfg_beats <= '0;
       cfg_errors <= '0;
     end else if (status_toggle_sync != status_echo) begin
-      status_echo <= status_toggle_sync;
       {cfg_lanes_status, cfg_window, cfg_requests, cfg_chunks, cfg_beats, cfg_errors} <= status_hold;
     end
   end
 
-  // clk side
+  // synchronisers
   dcmp_sync #(
     .WIDTH (2)
   ) u_to_clk (
     .clk   (clk),
-    .rst_n (rst_n),
+    .rst_n (1'b1),
     .d     ({status_echo, ctrl_toggle}),
     .q     ({status_echo_sync, ctrl_toggle_sync})
   );
@@ -127,32 +140,45 @@ module dcmp_regs (
     .WIDTH (2)
   ) u_to_cfg (
     .clk   (cfg_clk),
-    .rst_n (cfg_rst_n),
+    .rst_n (1'b1),
     .d     ({status_toggle, ctrl_echo}),
     .q     ({status_toggle_sync, ctrl_echo_sync})
   );
 
+  // clk side
+  logic [1:0] run;
+
+  always_ff @(posedge clk) begin
+    run <= {run[0], rst_n};
+  end
+
+  always_ff @(posedge clk) begin
+    ctrl_echo <= ctrl_toggle_sync;
+  end
+
   // Until the first transfer after rst_n arrives, nothing is dispatched.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      ctrl_echo <= 1'b0;
       ctrl_enable <= 1'b0;
       ctrl_lane_mask <= '0;
     end else if (ctrl_toggle_sync != ctrl_echo) begin
-      ctrl_echo <= ctrl_toggle_sync;
       {ctrl_lane_mask, ctrl_enable} <= ctrl_hold;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      status_toggle <= 1'b0;
-      status_hold <= '0;
-    end else if (status_echo_sync == status_toggle) begin
+    if (run[1] && status_echo_sync == status_toggle) begin
       status_toggle <= !status_toggle;
       status_hold <= {status_lanes_on, status_busy, status_window, status_requests, chunks, beats, errors};
     end
   end
+
+  // hold registers stable while the other side may load them
+  ctrl_hold_stable: assert property (@(posedge clk)
+    !rst_n || ctrl_toggle_sync == ctrl_echo || ctrl_hold == $past(ctrl_hold));
+
+  status_hold_stable: assert property (@(posedge cfg_clk)
+    !cfg_rst_n || status_toggle_sync == status_echo || status_hold == $past(status_hold));
 
   // counters
   // Each counter steps its low byte alone and its upper bits only when the

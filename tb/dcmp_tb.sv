@@ -324,9 +324,9 @@ module dcmp_tb;
   endtask
 
   // Throughput runs, with every ready high and latencies drawn per burst.
-  // The knobs are set here rather than in the initial block's case, because
-  // a longer initial block breaks the C++ of its reset fork when Verilator
-  // splits functions, as the sign-off build does (__Vfork_1__sync undeclared).
+  // The forks below end with join_none and a flag, because a fork with join
+  // in a long initial block broke Verilator's C++ once it split functions
+  // (__Vfork_1__sync undeclared), as the sign-off and coverage builds do.
   task automatic set_fabric_knobs();
     case (test_name)
       "workload": set_knobs(100, 100, 100, 90, 110, 0, 0, 25, 35, 100);
@@ -705,10 +705,15 @@ module dcmp_tb;
       end
       wait_cycles(CTRL_SETTLE_CYCLES + step);
       read_snapshot(snapshot);
+      pulse_done = 0;
       fork
-        pulse_reset_after_cfg_edge(0.3 + 0.5 * step);
-        expect_snapshot_or_zero(snapshot, 3);
-      join
+        begin
+          pulse_reset_after_cfg_edge(0.3 + 0.5 * step);
+          pulse_done = 1;
+        end
+      join_none
+      expect_snapshot_or_zero(snapshot, 3);
+      wait (pulse_done);
     end
 
     // cfg_rst_n alone, swept over three cfg_clk cycles, each after CTRL 0501
@@ -1006,13 +1011,8 @@ module dcmp_tb;
     // reset at time 0, then an access in the first cfg_clk cycle after cfg_rst_n
     rst_n = 0;
     cfg_rst_n = 0;
+    cfg_started = 0;
     fork
-      begin
-        repeat (RESET_CYCLES) @(posedge clk);
-        #(period_ns / 4.0);
-        reset_release_cycle = cycle;
-        rst_n = 1;
-      end
       begin
         repeat (4) @(posedge cfg_clk);
         #1.0;
@@ -1021,8 +1021,14 @@ module dcmp_tb;
         if (id != 32'h4443_0001) begin
           fail($sformatf("ID reads %08h in the first access after cfg_rst_n", id));
         end
+        cfg_started = 1;
       end
-    join
+    join_none
+    repeat (RESET_CYCLES) @(posedge clk);
+    #(period_ns / 4.0);
+    reset_release_cycle = cycle;
+    rst_n = 1;
+    wait (cfg_started);
 
     // the run's own sequence, alongside the commands
     case (test_name)

@@ -79,6 +79,8 @@ package dcmp_tb_pkg;
   longint descriptor_reads;
   longint descriptor_beats_in;
   longint reset_release_cycle;
+  bit     cfg_started;
+  bit     pulse_done;
   bit [LANES-1:0] lanes_seen;
   bit [LANES-1:0] lanes_writing;
   int lane_beats_outstanding [LANES];

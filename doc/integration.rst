@@ -317,8 +317,12 @@ specification, sections AXI4 read master and AXI4 write master. In short:
      - SLVERR and DECERR complete the chunk with ``WRITE_ERR``
 
 For the full rate of one write beat per cycle, read data should return within
-about 270 cycles of its request and B responses within about 60 cycles of
-their burst. Longer latencies are legal and only lower the throughput.
+110 cycles of its request, with the latency of one burst differing from
+another's by up to 20 cycles, and B responses within 35 cycles of their burst.
+This holds for chunks of at least 2 KB at a ratio of 0.8 or less. With read
+latencies of 250 to 270 cycles and B responses within 60, the block keeps
+about 98% of the rate (984 beats per kcycle at a ratio of 0.88). Longer
+latencies are legal and only lower the throughput.
 
 What was not checked
 --------------------

@@ -227,7 +227,7 @@ cycle  step
 2      last cycle in which a descriptor read or a data read of a marked
        request can still be issued, from registered copies of the marks
 3      entries of marked requests marked in the window
-4      flushes sent to the lanes that hold a chunk of a marked entry
+4      flushes sent to the lanes whose older held chunk is of a marked entry
 5      last cycle in which a write burst of a marked entry can start; from
        then on its lines are dropped as they reach the write master
 =====  =======================================================================
@@ -239,10 +239,14 @@ still wait for ``axiw_wready``, as AXI requires. A read issued in cycle 2 is
 answered normally and its beats are dropped by the entry recorded for its
 burst.
 
-The dispatcher sends ``flush_valid`` with the entry to each lane that holds a
-chunk of a marked entry whose done has not arrived. A chunk started in cycle 2
-gets its flush in cycle 4, behind its ``chunk_valid``, and the lane sees the
-two in order. R beats that answer a marked entry's bursts are dropped in the
+The dispatcher sends ``flush_valid`` with the entry to each lane whose older
+held chunk belongs to a marked entry and has not reported done. A chunk
+started in cycle 2 gets its flush in cycle 4, behind its ``chunk_valid``, and
+the lane sees the two in order. A marked chunk queued behind another one in
+its lane gets its flush only once the older chunk has ended. A lane
+acknowledges a flush when the flushed chunk ends, so a flush of the queued
+chunk would hold up the flush of the older one, whose reads the cancel may
+already have stopped, and neither would end. R beats that answer a marked entry's bursts are dropped in the
 top by the entry recorded for their burst, and return their credits at once.
 Descriptors of a marked request that are still in flight are dropped on
 arrival, and their entries retire as not dispatched.
@@ -580,9 +584,10 @@ This is tighter than the lane's bound. It gives the compression ratio
 64 KB     0.998                      0.999
 ========  =========================  ================
 
-We keep the sustained workload at a ratio of 0.9 or less with chunks of at
-least 2 KB. That leaves about 10% for lane changes, token overhead and gaps in
-the read stream.
+We keep the sustained workload at a ratio of 0.8 or less with chunks of at
+least 2 KB. That leaves about 20% for lane changes, token overhead and the gaps
+in the read stream that a read latency varying from burst to burst brings
+(see below).
 
 As a worked example, take 4 KB chunks at a ratio of 0.6. ``C`` is then 2458
 bytes and ``F`` 2521 bytes on average. The R bus carries 2553 bytes for each
@@ -619,10 +624,33 @@ read, 936 beats per kcycle. The 5% allows for the chunk changes, which are
 more frequent than with 64 KB chunks.
 
 Latency must also be covered. Each lane may have 34 beats in flight, which a
-lane reading 4 bytes per cycle uses up in 272 cycles. A read latency of up to
-about 272 cycles (290 ns) does not slow a lane down. On the write side at most
-32 bursts may be outstanding and a burst leaves each second cycle. A B
-response must then return within about 60 cycles of its burst.
+lane reading 4 bytes per cycle uses up in 272 cycles. On the write side at
+most 32 bursts may be outstanding and a burst leaves each second cycle, so a B
+response must return within about 60 cycles of its burst.
+
+A fabric returns read bursts in order of readiness, and when the latency
+varies from burst to burst, several bursts of one lane can arrive back to
+back. A lane takes a beat every four cycles at best, so its beats wait in the
+R queue, and beats of other lanes pass them. With 6 entries the queue filled
+and the R bus stalled, and the testbench's fabric gave 805 beats per kcycle on
+stored chunks. The queue therefore has 12 entries. The testbench draws each
+burst's read and B latency from the ranges below and measures these figures
+(bench at commit f32b55b):
+
+==================  ==========================  =======  =======  ===============
+run                 chunks                      R lat.   B lat.   beats per
+                                                                  kcycle (bound)
+==================  ==========================  =======  =======  ===============
+``workload``        112 of 2 KB, ratio 0.80     90-110   25-35    1000 (1000)
+``incompressible``  16 stored, 6 KB             90-110   20-40    949 (936)
+``far_latency``     112 of 2 KB, ratio 0.88     250-270  50-60    984 (980)
+==================  ==========================  =======  =======  ===============
+
+Full rate is therefore given for ratios of 0.8 or less with chunks of at least
+2 KB, read data within 110 cycles of its request with up to 20 cycles of
+spread between bursts, and B responses within 35 cycles. Toward a read
+latency of 270 cycles and B responses within 60, the rate falls by a few
+percent (984 at a ratio of 0.88).
 
 Floorplan
 ---------
@@ -1082,18 +1110,23 @@ assertions are on in all runs.
 ==================  ===========================================================
 run                 what it covers
 ==================  ===========================================================
-``workload``        sustained traffic on all eight lanes, 40 chunks of 5 to
-                    6.4 KB compressed about 2:1 with matches of 8 to 64 bytes,
-                    ready signals high. It prints
+``workload``        sustained traffic on all eight lanes, 112 chunks of 2 KB
+                    at a ratio of 0.80 with matches of 8 to 64 bytes, ready
+                    signals high, read latency drawn per burst from 90 to 110
+                    cycles and B latency from 25 to 35, bursts returned whole
+                    in order of readiness. It prints
                     ``FIGURE steady_start_ns`` (the first cycle by which each
                     lane has sent a line), ``FIGURE steady_end_ns`` (the last
                     cycle in which all lanes still hold a chunk) and
                     ``FIGURE write_beats_per_kcycle`` over that window, which
                     must be at least 1000. Sign-off takes power over the same
                     window.
-``incompressible``  16 stored 6 KB chunks, data checked, figure printed
-                    against a bound of 95% of written over read bytes (936);
-                    stored 64 KB chunks are too long for the run time
+``incompressible``  16 stored 6 KB chunks with the workload's fabric (B 20 to
+                    40 cycles), data checked, figure held to a bound of 95%
+                    of written over read bytes (936); stored 64 KB chunks are
+                    too long for the run time
+``far_latency``     as ``workload`` at a ratio of 0.88, read latency 250 to
+                    270 cycles and B 50 to 60, figure held to 980
 ``cancel``          cancel during descriptor fetch, within a descriptor read
                     latency and followed by a new submit, before any entry
                     exists, of an unknown ID, of an ID used twice, while a lane
@@ -1101,8 +1134,10 @@ run                 what it covers
                     ``axiw_wready`` held low for 200 cycles and an entry
                     waiting to be reused, a second cancel while the first
                     one's flushes are out, cancels swept over 24 cycles across
-                    the dispatch of a chunk, and the bound on write bursts and
-                    reads after a cancel
+                    the dispatch of a chunk, the bound on write bursts and
+                    reads after a cancel, and with one lane in ``lane_mask``
+                    the queued chunk's request cancelled 1 to 4 cycles before
+                    the running chunk's
 ``fence``           fenced chunks within and across requests, overlapping
                     destinations, a fence in a cancelled request
 ``errors``          each descriptor error including a misaligned ``dst``, each
@@ -1122,16 +1157,23 @@ run                 what it covers
                     lanes are off, ``rst_n`` alone while VDDL is off and in the
                     middle of the handshake (lane outputs forced unknown while
                     off are left to the power-off proof on the netlists,
-                    because the testbench does not reach inside the design)
+                    because the testbench does not reach inside the design),
+                    ``pwr_off_req`` swept over the cycles after a descriptor
+                    beat and around the write response that releases a fenced
+                    chunk, with and without a cancel
 ``resets``          ``rst_n`` alone and ``cfg_rst_n`` alone in mid-traffic,
-                    with the memory model reset together with ``rst_n``, and an
-                    access in the first cycle after each reset ends
+                    with the memory model reset together with ``rst_n``, an
+                    access in the first cycle after each reset ends, and each
+                    reset alone at phases across a register transfer in each
+                    direction, under the hold registers' assertions
 ``regs``            reset values, read-only and unused addresses, ``enable``
                     and ``lane_mask`` in effect, counters, the acknowledge
                     protocol
-``rules``           the request rules: order of completions, count 0, one ID
-                    twice, cancel without effect, status and counts of mixed
-                    requests
+``rules``           the request rules: order of completions, count 0 (runs of
+                    10 to 16 in a row, with and without counted requests
+                    between), one ID twice, cancel without effect, status and
+                    counts of mixed requests; every run checks that
+                    descriptors are read in request order, each once
 ==================  ===========================================================
 
 Mutant survivors
@@ -1238,7 +1280,8 @@ These rules are part of this specification and the RTL must follow them.
   entry that was never dispatched retires on the first condition alone.
 - An entry is reserved when its descriptor read is issued, and it stays live
   until the descriptor returns, even when its request is cancelled.
-- Each lane has at most one flush outstanding, and its ``flush_ack`` is
+- Each lane has at most one flush outstanding, always for its older held
+  chunk, and its ``flush_ack`` is
   matched to the entry held in that lane's flush register. A cancelled entry
   that was flushed retires only after the ``flush_ack``, because a stale flush
   would otherwise drop the next chunk of the same entry on that lane.

@@ -1,9 +1,82 @@
 # Top, after the tree: the north strip's tree is tapped from the main tree
-# (top_clock_strip.tcl), then post_cts.tcl as at both levels
+# (top_clock_strip.tcl), far registers move to a nearer leaf, then
+# post_cts.tcl as at both levels
 source [file join [file dirname [info script]] clock_tree.tcl]
 source [file join [file dirname [info script]] top_clock_strip.tcl]
 set ::clock_tree_built 1
 read_sdc $::env(DCMP_FLOW_SDC)
 estimate_parasitics -placement
 dcmp_strip_tap
+
+# A register hung on a leaf buffer far away is moved to the nearest leaf net
+# of its own tree. In top-route-15 the tree builder put u_cmd/in_count[2], at
+# x 7.6 um, on a leaf buffer at x 148 um: 224.9 ps of clock slew at TT and 91.3
+# ps of port-register skew at SS, against 60 and 53.3.
+proc dcmp_reattach_far_sinks {limit_um} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set limit [expr {$limit_um * $dbu}]
+  set sources {}
+  set drivers {}
+  set sinks {}
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![string match DFF* $master] && ![string match SDF* $master]} {
+      continue
+    }
+    set clk [$inst findITerm CLK]
+    if {$clk eq "NULL" || [$clk getNet] eq "NULL"} {
+      continue
+    }
+    set net [$clk getNet]
+    set name [$net getName]
+    if {![dict exists $sources $name]} {
+      set source [dcmp_clock_source $net]
+      if {$source eq {} || [lindex $source 1] % 2 != 0} {
+        dict set sources $name {}
+        continue
+      }
+      dict set sources $name [lindex $source 0]
+      lassign [[dcmp_driver $net] getLocation] x y
+      dict lappend drivers [lindex $source 0] [list $x $y $net]
+    }
+    if {[dict get $sources $name] ne {}} {
+      lappend sinks $clk
+    }
+  }
+  set moved 0
+  foreach clk $sinks {
+    set net [$clk getNet]
+    set source [dict get $sources [$net getName]]
+    lassign [$clk getAvgXY] ok sx sy
+    lassign [[dcmp_driver $net] getLocation] dx dy
+    if {abs($dx - $sx) + abs($dy - $sy) <= $limit} {
+      continue
+    }
+    set best ""
+    set best_distance 1e30
+    foreach leaf [dict get $drivers $source] {
+      lassign $leaf x y candidate
+      set distance [expr {abs($x - $sx) + abs($y - $sy)}]
+      if {$distance < $best_distance} {
+        set best_distance $distance
+        set best $candidate
+      }
+    }
+    if {$best eq "" || $best eq $net || $best_distance > $limit} {
+      puts [format "far sinks: %s stays on %s, %.1f um from its driver" [[$clk getInst] getName] \
+        [$net getName] [expr {(abs($dx - $sx) + abs($dy - $sy)) / double($dbu)}]]
+      continue
+    }
+    $clk disconnect
+    $clk connect $best
+    incr moved
+    puts [format "far sinks: %s from %s (%.1f um) to %s (%.1f um)" [[$clk getInst] getName] [$net getName] \
+      [expr {(abs($dx - $sx) + abs($dy - $sy)) / double($dbu)}] [$best getName] [expr {$best_distance / double($dbu)}]]
+  }
+  puts "far sinks: $moved registers moved to a nearer leaf"
+}
+
+dcmp_reattach_far_sinks 60
+
 source [file join [file dirname [info script]] post_cts.tcl]

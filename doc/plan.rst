@@ -1180,38 +1180,25 @@ Mutant survivors
 ~~~~~~~~~~~~~~~~
 
 The mutant check passes at both levels, but it leaves survivors, and each
-needs a better test or a reason. In the top's present draw (commit ab4e4de's
-RTL: 27 of 30 caught, and 17 of 20 control mutants caught) these are 9, 27,
-32, 94, 95 and 108 in CI's mutant check, where mutant 30 was set aside by
-rule and drawn again, and 9, 27, 30, 94, 95 and 108 in the release run's
-sign-off (top-route-15), where 30 is the copy engine's queue flag below. The lane's mutants are numbered after the top's, and the top's RTL change
-at ab4e4de moved each of them up by one from the earlier draw (93, 94 and
-107 there, with the same code and the same change):
+needs a better test or a reason. In the top's present draw (CI's mutant check
+on commit f32b55b's RTL: 28 of 30 caught, two others proved equivalent, and
+17 of 20 control mutants caught) these are 27, 30, 93, 94 and 107. The lane's
+mutants are numbered after the top's:
 
-- 9, a constant in the power sequencer's count compare, 95, words accepted
-  by the parser in its finishing state, and 108, a loop value in the copy
-  engine's queue status. The same mutants in an earlier draw were traced and
-  found to change nothing at the ports.
+- 94, words accepted by the parser in its finishing state, and 107, a loop
+  value in the copy engine's queue status. The same mutants in an earlier
+  draw were traced and found to change nothing at the ports.
 - 27, one bit of lane 3's status relay inverted, which was traced to matter
   only if a window entry were reused within about two cycles, which the
   retire rules prevent.
-- 94, the copy engine's look-ahead read (``fin_in_window``), which costs
+- 93, the copy engine's look-ahead read (``fin_in_window``), which costs
   only speed, and no stated figure is fine enough to see it.
-- 32, the flushed mark of lane 0's second held chunk never set
-  (``held_flushed`` in the dispatcher). That mutant changes no flush,
-  because a lane acknowledges a flush only after the flushed chunk's done,
-  one relay cycle behind it, and the dispatcher issues no flush while one is
-  outstanding. So whenever a flush can be issued no held chunk carries a
-  mark, and the mark never changes a decision. A SymbiYosys proof (``abc
-  pdr``) on the dispatcher with one lane's flush and acknowledge logic showed
-  exactly that, and showed the mutant's flush choice equal to the design's
-  in every cycle; it fails as it must against a lane that acknowledges at
-  once. The exact mutant passed all eleven bench runs.
+- 30, a constant bit inverted in a write of lane 0's copy engine command
+  queue flags (``u_copy.fifo_end``). It was not traced on its own. Earlier
+  draws left another mutant of the same flags, traced and proved below.
 
-The draw before ab4e4de also left 30, and the release run's draws it again:
-the reset value of the end flag in
-entry 1 of lane 0's copy engine command queue (``u_copy.fifo_end``) set to 1
-instead of 0. A flag is used only when its entry is popped as the head,
+Earlier draws left the reset value of the end flag in entry 1 of lane 0's
+copy engine command queue (``u_copy.fifo_end``) set to 1 instead of 0. A flag is used only when its entry is popped as the head,
 which needs a command in the queue. Reset also clears both queue pointers
 and the count, so every entry is written by a push before it can be popped,
 and the reset value never reaches a decision. A SymbiYosys proof (``abc
@@ -1219,8 +1206,8 @@ pdr``) on the copy engine shows the mutant's outputs and bank pins equal to
 the design's in every cycle after reset. The two window banks are cut out
 and both copies get the same read data, and the proof carries the queue's
 pointer invariant and the equality of every other register. It fails as it
-must against a variant whose pushes skip entry 1. The exact mutant passes
-all eleven bench runs.
+must against a variant whose pushes skip entry 1. The exact mutant passed
+all eleven bench runs of that draw.
 
 Model checking of the retire window
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -106,7 +106,9 @@ R beats are registered at the north edge, sent down to a shared R queue at the
 spine centre, and broadcast east and west along the spine on one 256-bit bus
 with a valid for each lane. A lane takes a beat into staging only when a slot
 is free, and it empties a slot into its 64-bit input SRAM in four cycles at
-best. Beats for a full lane wait in the R queue. ``axir_rready`` is registered
+best. Beats for a full lane wait in the R queue, and so does a beat of a
+cancelled chunk, which is dropped once its lane has a free slot, so that the
+queue's choice starts from registered staging counts alone. ``axir_rready`` is registered
 and falls as soon as the queue has no room for the beats that may still be on
 their way from the port.
 

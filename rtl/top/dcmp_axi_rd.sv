@@ -149,9 +149,14 @@ module dcmp_axi_rd #(
 
   // Each entry looks up its own lane's state, so the pick selects finished
   // per-entry values instead of looking up the chosen lane after it.
+  // A beat of a cancelled chunk also waits for a free slot of its lane, so
+  // that the pick starts from the staging counts alone. With the drop term
+  // from the dispatcher it missed setup by 162 ps at placement with twelve
+  // entries. The lane frees its slots whatever its chunk, so the beat still
+  // leaves.
   always_comb begin
     for (int l = 0; l < NUM_LANES; l++) begin
-      lane_open[l] = read_drop[l] || staging[l] != '0;
+      lane_open[l] = staging[l] != '0;
     end
     for (int i = 0; i < QUEUE_DEPTH; i++) begin
       entry_lane[i] = NUM_LANES'(1) << entry[i][258:256];

@@ -174,11 +174,15 @@ module dcmp_regs (
   end
 
   // hold registers stable while the other side may load them
+  // Checked from the second cycle out of the receiver's reset: before reset
+  // has acted, and at the first edge, where $past has no earlier value, a
+  // start state can show a change that no transfer sees.
   ctrl_hold_stable: assert property (@(posedge clk)
-    !rst_n || ctrl_toggle_sync == ctrl_echo || ctrl_hold == $past(ctrl_hold));
+    !rst_n || !$past(rst_n) || ctrl_toggle_sync == ctrl_echo || ctrl_hold == $past(ctrl_hold));
 
   status_hold_stable: assert property (@(posedge cfg_clk)
-    !cfg_rst_n || status_toggle_sync == status_echo || status_hold == $past(status_hold));
+    !cfg_rst_n || !$past(cfg_rst_n) || status_toggle_sync == status_echo
+    || status_hold == $past(status_hold));
 
   // counters
   // Each counter steps its low byte alone and its upper bits only when the

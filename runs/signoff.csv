@@ -1,8 +1,9 @@
 name,figure,value
-dcmp,bench_cycles,7537
-dcmp,bench_incompressible_write_beats_per_kcycle,976
-dcmp,bench_steady_end_ns,7018.01
-dcmp,bench_steady_start_ns,136.981
+dcmp,bench_cycles,7604
+dcmp,bench_far_latency_write_beats_per_kcycle,984
+dcmp,bench_incompressible_write_beats_per_kcycle,949
+dcmp,bench_steady_end_ns,7295.17
+dcmp,bench_steady_start_ns,348.049
 dcmp,bench_write_beats_per_kcycle,1000
 dcmp,cell_area_um2,14177.4
 dcmp,core_area_um2,172399
@@ -17,10 +18,10 @@ dcmp,setup_slack_ns,-0.039396
 dcmp,synth_cells,93470
 dcmp,timed_endpoints,109061
 dcmp,wire_length_um,1.12201e+06
-dcmp_lane,bench_cycles,7537
-dcmp_lane,bench_incompressible_write_beats_per_kcycle,976
-dcmp_lane,bench_steady_end_ns,7018.01
-dcmp_lane,bench_steady_start_ns,136.981
+dcmp_lane,bench_cycles,7604
+dcmp_lane,bench_incompressible_write_beats_per_kcycle,949
+dcmp_lane,bench_steady_end_ns,7295.17
+dcmp_lane,bench_steady_start_ns,348.049
 dcmp_lane,bench_write_beats_per_kcycle,1000
 dcmp_lane,cell_area_um2,4074.16
 dcmp_lane,core_area_um2,16355.7
@@ -29,7 +30,7 @@ dcmp_lane,excepted_endpoints,0
 dcmp_lane,exceptions,2
 dcmp_lane,hold_slack_ns,0.011701
 dcmp_lane,period_ns,1.0667
-dcmp_lane,power_mw,24.1023
+dcmp_lane,power_mw,24.066
 dcmp_lane,setup_slack_ns,0.01499
 dcmp_lane,synth_cells,32582
 dcmp_lane,timed_endpoints,15518

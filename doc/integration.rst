@@ -329,8 +329,15 @@ What was not checked
 
 - The top is not signed off. Its open items are listed, each with its figure
   and cause, in the pending list kept with the sign-off settings.
-- The lane is signed off on lane-route-8 (SIGNOFF PASS, 29 checks passed with
-  ``--release``).
+- The lane passed sign-off on lane-route-8 (SIGNOFF PASS, 29 checks passed
+  with ``--release``). Its sign-off runs the top's testbench on the lane's
+  netlist, and since the testbench's throughput runs draw their fabric
+  latencies at random, the workload run gives 999 beats per kcycle against
+  1000 from one of sign-off's random starts (lane-route-9). That is the one
+  failing item of the lane's last sign-off.
+- The top's layout has not been built and signed off with the repaired RTL.
+  Its sign-off figures are those of top-route-15, on the RTL before the
+  repairs.
 - The top's DRC ran on 354 of the die's 1,770 windows, which sign-off draws;
   the rest of the die was not checked by the deck (top-route-15).
 - The top's LVS traces the GDS's metal and vias to the cells' pins and does

@@ -1445,3 +1445,12 @@ Changes after the freeze:
   (50 bits each), and that path missed setup by 25.7 ps at SS in ``func``
   and ``lanes_off`` after the ECO's threshold-voltage swaps (top-route-14,
   317 endpoints).
+* Design repairs, each with a testbench run that failed on the RTL before
+  it (commits f32b55b, f354cbe and f0c8f6c): descriptor reads carry ARID 8
+  with any lane count; the power sequencer's first ``DRAIN`` cycle ignores
+  ``idle``; the descriptor fetcher passes an empty request slot at once; the
+  dispatcher flushes only a lane's older held chunk; the R queue has 12
+  entries and its pick starts from the registered staging counts; the
+  register handshakes' toggles, echoes and hold registers have no reset, a
+  sender in reset pauses, and two assertions hold each hold register stable
+  while its transfer is open.

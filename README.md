@@ -31,11 +31,12 @@ on the routed level.
 
 | target | goal | measured | run |
 | --- | --- | --- | --- |
-| write beats per kcycle, eight lanes, sustained workload | at least 1000 | 1000 | testbench `+test=workload` |
-| incompressible data | its own bound, 936 | 976 | testbench `+test=incompressible` |
-| testbench runs | all pass | 11 of 11 | `make bench` |
+| write beats per kcycle, eight lanes, sustained workload (2 KB chunks at a ratio of 0.80, read latency drawn per burst from 90 to 110 cycles, B from 25 to 35) | at least 1000 | 1000 at the bench's seed; 999 from seed 2 in sign-off's gate-level runs (listed in `signoff/pending`) | testbench `+test=workload` at f0c8f6c; lane-route-9 |
+| incompressible data (16 stored 6 KB chunks, read latency 90 to 110, B 20 to 40) | its own bound, 936 | 949 | testbench `+test=incompressible` at f0c8f6c |
+| far corner of the fabric (ratio 0.88, read latency 250 to 270, B 50 to 60) | at least 980, the plan's figure there | 984 | testbench `+test=far_latency` at f0c8f6c |
+| testbench runs | all pass | 12 of 12; six lanes 10 of 10 | `make bench`, `make check-lanes6` at f0c8f6c |
 | line and branch coverage | 90% | 100% and 100%, both levels | CI, lane-route-2 |
-| mutants caught, all and control | 26 of 30, 14 of 20 | lane 90% and 90% (lane-route-2); top 27 of 30 (90%) and 17 of 20 (85%) | lane-route-2, top-route-15 |
+| mutants caught, all and control | 26 of 30, 14 of 20 | lane 90% and 90% (lane-route-2); top 28 of 30 (93%) and 17 of 20 (85%) | lane-route-2, CI at f32b55b |
 | retire window model checks | no error | no error, 1,220,056 and 38,852 states | `make model` |
 | lane setup, signed off | at least 0 | func +15.0 ps SS, +116.3 ps TT, +163.0 ps FF; shift +8,948 ps SS | lane-route-7, again in lane-route-8 |
 | lane hold, signed off | at least 0 | +34.4 ps SS, +20.0 ps TT, +11.7 ps FF | lane-route-7 |
@@ -91,7 +92,7 @@ are told in order in History of runs (`runs/history.rst`).
 
 | command | what it does |
 | --- | --- |
-| `bash .ci/run` | the test command: model tests, lock, design, testbench, coverage and mutants at both levels, the lane through placement with its floorplan check, the lane views, top synthesis and the early constraint checks |
+| `bash .ci/run` | the test command: model tests, lock, design, testbench, coverage and mutants at both levels, the six-lane testbench, the lane through placement with its floorplan check, the lane views, top synthesis and the early constraint checks |
 | `make cases` | regenerates `tests/cases` from the reference model |
 | `make model` | runs both Murphi models (outside CI, about 2.5 minutes) |
 | `make lane-place`, `make lane-views`, `make top-place` | the flow through placement, each stage redone when its inputs change |
@@ -99,6 +100,7 @@ are told in order in History of runs (`runs/history.rst`).
 | `make signoff` | both levels from the RTL to GDS, the lane's hand-off views, `signoff run` at each level and the project's own checks; each step's exit status and log in `build/signoff/status`, and a summary that fails if any step failed |
 | `make handoff` | the block's hand-off views in `build/handoff` (GDS, abstracts, Liberty per corner, netlists, SPEF from the sign-off runs, SDC, UPF); needs `make signoff` first |
 | `make check-scan`, `check-power-off`, `check-reset-x`, `check-flat-timing`, `check-targets` | the project's own checks on the final netlists and sign-off reports; each has a `-bad` twin that must fail |
+| `make check-lanes6` | the top's testbench on the design built with six lanes (in CI); `LANES6_RTL_ROOT` points it at another tree's RTL, and it failed on commit 53658be's |
 | `make pictures` | layout pictures and congestion maps in `runs/` |
 
 `build/` holds every result and is not committed.
@@ -124,9 +126,11 @@ counts.
 The RTL is frozen at commit b0cf647, the last commit that changed it (the
 lane's RTL last changed at 8d0a148). From here on an RTL change needs a reason
 from a report, a review finding or a failing test, and its commit names it.
-Since the freeze, commit b3316de gave each lane's clamps an enable register of
-their own, for the reasons given in the specification's section on the RTL
-freeze (top-place-9, top-route-4).
+Since the freeze, the top's RTL changed at b3316de (a clamp enable register
+per lane), 1137959 and e0840f9 (scan ports gated by `test_mode`), ab4e4de (a
+lane reset register per lane, the window's registered entry select) and
+f32b55b to f0c8f6c (the design repairs), for the reasons given in the
+specification's section on the RTL freeze.
 
 ## Documents
 

@@ -34,8 +34,11 @@ The second run, from the checkout at f0c8f6c with ``--record``::
 The 20 other gate-level items pass from seeds 1 to 3 and from ones. The
 workload run draws each burst's read and B latency at random, and sign-off
 reseeds the draw: at the bench's seed the figure is 1000, at seed 2 it is
-999, from a gap of a few cycles in the W stream soon after the steady window
-opens. Both items stand in ``signoff/pending``.
+999. An RTL run of the workload at seed 2 with a monitor on the W channel
+showed where: the window runs from cycle 321 to 6790 (6463 beats in 6469
+cycles), and the 6 cycles without a W beat are 324 to 327 and 334 to 335,
+while the lanes' first lines are still ramping up; after them the W channel
+carries a beat in every cycle. Both items stand in ``signoff/pending``.
 
 =========================  ==============  ==============
 figure                     lane-route-8    lane-route-9

@@ -296,7 +296,14 @@ top-check: $(FLOW_BUILD)/dcmp/place_report.stamp
 	  $(FLOW_BUILD)/dcmp/results/asap7/dcmp/base/3_place.odb $(DCMP_ROOT)/flow/dcmp/config.mk \
 	  $(FLOW_BUILD)/dcmp/results/asap7/dcmp/base/scan_chains.txt
 
-.PHONY: lane-synth lane-floorplan lane-place lane-views lane-check top-synth top-floorplan top-place top-bumps top-check
+# Shift paths at every lane's scan pins of the placed top; SHIFT_SDC names
+# other shift constraints to see it fail (with scan_en held at 1 no lane path
+# is timed)
+SHIFT_SDC ?= $(DCMP_ROOT)/constraints/dcmp/shift.sdc
+top-shift-lanes: $(FLOW_BUILD)/dcmp/place.stamp
+	$(call orfs,dcmp,run RUN_SCRIPT=$(FLOW_SCRIPTS)/shift_lane_paths.tcl RUN_LOG_NAME_STEM=3_8_shift_lanes DCMP_SHIFT_SDC=$(SHIFT_SDC))
+
+.PHONY: lane-synth lane-floorplan lane-place lane-views lane-check top-synth top-floorplan top-place top-bumps top-check top-shift-lanes
 lane-synth: $(FLOW_BUILD)/dcmp_lane/synth.stamp
 lane-floorplan: $(FLOW_BUILD)/dcmp_lane/floorplan.stamp
 lane-place: $(FLOW_BUILD)/dcmp_lane/place_report.stamp

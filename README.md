@@ -100,6 +100,7 @@ are told in order in History of runs (`runs/history.rst`).
 | `make signoff` | both levels from the RTL to GDS, the lane's hand-off views, `signoff run` at each level and the project's own checks; each step's exit status and log in `build/signoff/status`, and a summary that fails if any step failed |
 | `make handoff` | the block's hand-off views in `build/handoff` (GDS, abstracts, Liberty per corner, netlists, SPEF from the sign-off runs, SDC, UPF); needs `make signoff` first |
 | `make check-scan`, `check-power-off`, `check-reset-x`, `check-flat-timing`, `check-targets` | the project's own checks on the final netlists and sign-off reports; each has a `-bad` twin that must fail |
+| `make top-shift-lanes` | the placed top's shift-mode paths at every lane's scan pins; fails when a lane has none, as with `scan_en` held at 1 (`SHIFT_SDC=` other constraints) |
 | `make check-lanes6` | the top's testbench on the design built with six lanes (in CI); `LANES6_RTL_ROOT` points it at another tree's RTL, and it failed on commit 53658be's |
 | `make pictures` | layout pictures and congestion maps in `runs/` |
 

@@ -49,7 +49,12 @@ through sign-off with drc, the own checks and the hand-off; its routed
 database showed the cause of the north-edge violations. Top-route-16 probes
 the guard against that cause: top-route-15's clock tree, global-routed and
 detailed-routed again with M7 obstructions over the tracks that run into
-the spine's straps. Records of each are in
+the spine's straps. On the next new machine, lane-route-9 rebuilt the lane
+(figure for figure lane-route-8), top-place-17 placed the top with the
+design repairs and showed the deeper R queue's pick 162 ps short, and
+top-route-18 took the repaired RTL with that path mended, the north-edge
+guards and the far-register move through the clock tree and global route.
+Records of each are in
 this folder under the run's name
 (``lane-eco.rst`` holds both ECO runs). Sign-off figures name the check that
 gave them; the others are the flow's own.
@@ -84,6 +89,9 @@ top-route-9   commit e0840f9's RTL, both levels rebuilt from synthesis at
               commit 7ef9250 (pins 0.1 um from the straps and off the rail rows)
 top-route-15  commit ab4e4de, one lane reset register per lane and the
               window's registered entry select
+top-place-17  commit f32b55b, the design repairs (R queue of 12 entries)
+top-route-18  commit f0c8f6c, the R queue's pick from the staging counts
+              (f354cbe) and the handshake assertions
 ============  ===============================================================
 
 .. list-table::

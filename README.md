@@ -46,9 +46,9 @@ on the routed level.
 | lane power on the workload | | 24.10 mW at TT, SRAMs 11.10 mW | lane-route-7 |
 | lane rtl and equivalence | proved | rtl passed (four arrays listed as moved, 62 CRC points on random cycles), equiv passed | lane-route-2 |
 | lane scan chains, routed netlist | all shift | 2 of 2 (1,715 flops each) | `make check-scan-lane` |
-| top placed setup at SS | no worse than -53 ps | func -34.4 ps, lanes_off -34.4 ps, shift +4,285 ps | top-route-15 (placed) |
-| top setup and hold after the tree | | setup +0.9 ps, hold -50.9 ps after repair (flow's estimate) | top-route-1 |
-| top global route overflow (DR-4) | none | none on any layer, 21.1% usage | top-route-15 |
+| top placed setup at SS | no worse than -53 ps | func -2.5 ps, shift +3,494 ps (top-route-15: func -34.4 ps) | top-route-18 (placed) |
+| top setup and hold after the tree | | setup -11.3 ps, hold met to its 15 ps margin with 9,745 hold buffers, after repair (flow's estimate) | top-route-18 |
+| top global route overflow (DR-4) | none | none on any layer, 23.13% usage; setup +0.1 ps after the repair on global-routing parasitics (flow's estimate) | top-route-18 |
 | top setup and hold, signed off | at least 0 | setup -39.4 ps SS (func, lanes_off: the core reset into the write master; -103.7 ps before the ECO's threshold-voltage swaps), +66.7 ps TT, +109.4 ps FF; hold -14.7 ps SS, -7.1 ps TT (one scan hop), -22.2 ps FF (two endpoints), after the ECO's hold swaps | top-route-15 |
 | top port-register skew | at most 53.3 ps | 91.3 ps at SS, 83.0 ps TT, 79.0 ps FF, all from one register on a leaf buffer 140 um away (788 of 789 within); clock slew 224.9 ps at TT on that register (7 pins over 60) | top-route-15 |
 | top DRC and LVS | clean | 127 routing violations (101 at the north row's pin edge, cause found; 35 shorts), LVS 7 shorts, DRC 13 markers in 354 of 1,770 windows, all at the router's violations | top-route-15 |
@@ -58,35 +58,40 @@ on the routed level.
 | channels between lanes | at most 12 um | 11.664 um | top-route-7 |
 | cells, lane (estimate 23,000) | | 32,582 synthesized, 32,664 routed | lane-route-7 |
 | cells, top | at most 120,000 synthesized without buffers and ties (1.5 times the 80,000 planned) | 78,854 (93,325 with them), 97,605 placed and routed | top-route-15 |
-| sign-off at both levels, all modes | SIGNOFF PASS | lane PASS (29 passed with `--release`); top SIGNOFF FAIL, 22 passed, failed drc and record, open routing, lvs, slack, clocks and electrical | lane-route-8, top-route-15 |
+| sign-off at both levels, all modes | SIGNOFF PASS | lane SIGNOFF FAIL, 27 passed, failed gatesim (the workload run from seed 2, 999 against 1000; PASS with 29 in lane-route-8 before the new testbench); top SIGNOFF FAIL, 22 passed, failed drc and record, open routing, lvs, slack, clocks and electrical, on the RTL before the repairs | lane-route-9, top-route-15 |
 | static IR drop at the top, VDD, VDDL, VSS | at most 3% at 1.25 times peak, of which 2% at the top (sign-off's limit) | sign-off: VDD 1.19%, VDDL 1.17%, VSS 0.93%; at 1.25 times peak with the lane's drop added: VDD 1.486%, VDDL 1.808%, VSS 1.356% (`make check-targets`) | top-route-15 |
 | power-off proof, reset, scan, flat timing on final netlists | pass | power-off passes (163 of 163), reset passes (38 of 38), scan passes (20 chains); flat timing fails: setup -39.4 ps at SS in func (as sign-off), hold -14.7 ps SS, -7.1 ps TT, -23.5 ps FF, all on one register and one scan hop | top-route-15 |
 
 ## Status
 
-The design is not signed off. The lane passes sign-off (SIGNOFF PASS, 29
-passed with `--release`, lane-route-8, which reproduced lane-route-7 figure
-for figure). The top's figures come from top-route-15, the release run:
-both levels from an empty build folder by `make signoff` and `make
-handoff`, with the flow at commit 9fba0a0 (later commits change documents,
-records and the make targets of sign-off and hand-off, not a stage). The
-top's sign-off gave SIGNOFF FAIL with 22 checks passed, ir among them
-(VDD 1.19%, VDDL 1.17%, VSS 0.93%), drc and record failed, and routing,
-lvs, slack, clocks and electrical open. Setup misses by 39.4 ps at SS on
-the core reset into the write master; the ECO's new hold swaps cleared the
-port-input hold misses, and hold now misses by 22.2 ps at FF on two
-endpoints and by 14.7 ps at SS on one scan hop. One register hung by the
-tree builder on a leaf buffer 140 um away gives the clock slew (224.9 ps),
-the port-register skew (91.3 ps) and the FF hold miss. 313 pins miss the
-slew limit. 127 routing violations remain: the 101 at the north row's pin
-edge have their cause, found on this run's database (the spine's VSS M7
-straps end 0.072 um short of the lanes, under tracks that are free over
-them), and a guard against it is in `flow/scripts/north_edge_guards.tcl`,
-probed in top-route-16 (3 violations left at the edge, 78 in all, detailed route only) and not yet in the flow. Every open item is listed
-in `signoff/pending` with its figure and cause. The hand-off views of this
-run are delivered by `make handoff` with their misses listed. Every run is
-listed in Runs (`runs/index.rst`), and the runs from the first synthesis on
-are told in order in History of runs (`runs/history.rst`).
+The design is not signed off. The RTL has changed since the top's last
+routed run: descriptor reads carry ARID 8 with any lane count, the power
+sequencer's drain no longer misses a chunk started as it begins, the
+descriptor fetcher keeps request order, a lane's queued chunk is flushed
+only after its older chunk, the R queue has 12 entries so that a read
+latency drawn per burst keeps the R bus busy, and the register handshakes'
+hold registers stay stable through a reset of either side. Each repair has a
+testbench run that failed before it. The top's shift constraints leave
+`scan_en` free, so that the paths at the lanes' scan pins are timed.
+
+The lane rebuilt on this machine (lane-route-9) repeats lane-route-8 figure
+for figure, but its sign-off now fails one item: the top's testbench, which
+the lane's gate-level runs use, gives 999 write beats per kcycle against
+1000 in the workload run from one of sign-off's random starts, because the
+fabric's latencies are drawn at random and six cycles early in the window
+miss a beat at that seed. The top with the repairs (top-route-18) was placed
+with setup -2.5 ps at SS and taken through its clock tree (-11.3 ps after
+repair, flow's estimate) and global route (no overflow, 23.13% usage, setup
++0.1 ps after repair on global-routing parasitics); it has not been
+detail-routed or signed off. The top's sign-off figures in the table are
+still those of top-route-15, on the RTL before the repairs: SIGNOFF FAIL with
+22 checks passed, setup -39.4 ps at SS on the core reset, hold -22.2 ps at
+FF, one register on a far leaf buffer (clock slew and port skew), 313 slew
+pins and 127 routing violations. The causes found there are mended in the
+flow since then (north-edge guards, far registers moved after the tree) and
+wait for the next routed run. Every open item is listed in `signoff/pending`
+with its figure and cause, one row for each item. Every run is listed in
+Runs (`runs/index.rst`).
 
 ## Commands
 

@@ -7,19 +7,23 @@
 #     eco_before.spef. extract_parasitics drops the router's patches from
 #     the database that it reads (lane-route-3), so the extraction runs in a
 #     session of its own and this one keeps the routed database intact.
-#  2. First round, on that SPEF at both corners: slew and capacitance, setup
-#     by sizing, pin swaps and threshold-voltage swaps only, and hold with a
-#     margin. Setup repair adds no buffer, because a new net has no
-#     parasitics in this session and its delay would read as zero (a clone
-#     from top-route-10's ECO read 246 ps at sign-off).
+#  2. First round, on that SPEF at both corners: "slew" repairs slew and
+#     capacitance to a margin; "repair" repairs them, then setup by sizing,
+#     pin swaps and threshold-voltage swaps only, and hold with a margin.
+#     Setup repair adds no buffer, because a new net has no parasitics in
+#     this session and its delay would read as zero (a clone from
+#     top-route-10's ECO read 246 ps at sign-off).
 #  3. Every cell that repair did not change is locked while the new and
 #     resized cells are legalised, each with a free site on either side.
 #  4. The wires go of every net on a changed or new cell, of every net whose
-#     pins changed, and of the signal nets of cells within a micron of a
-#     changed cell. The incremental global route gives those nets guides. A child session then routes them with every
+#     pins changed, and of the signal nets of cells near a changed cell (a
+#     micron in the repair round, a tenth in the slew round). The
+#     incremental global route gives those nets guides. A child session then
+#     routes them with every
 #     other net held (eco_route.tcl), and another puts the new wires into
-#     the patched database (eco_splice.tcl). A router in this session would
-#     route the held nets again too.
+#     the patched database (eco_splice.tcl), again for the nets of any
+#     violation left. A router in this session would route the held nets
+#     again too.
 #  5. Fill ahead of that route, then a second extraction of the routed result.
 #  6. Second round, on the new SPEF: setup by threshold-voltage swaps only.
 #     The variants of a cell differ only in their implant layer, so no wire
@@ -64,12 +68,23 @@ foreach corner $::env(CORNERS) {
 }
 eco_figures before
 
-# Rounds in order: repair (repair, then route the touched nets) and swap
+# Rounds in order: a first round that changes cells and routes the nets it
+# touched, and the swap round. The first round is "repair" (slew and
+# capacitance, setup by sizing and swaps, hold with buffers) or "slew" (slew
+# and capacitance alone, to the slew margin below).
 set eco_rounds [expr {[info exists ::env(DCMP_ECO_ROUNDS)] ? $::env(DCMP_ECO_ROUNDS) : "swap"}]
-if {$eco_rounds ni {swap {repair swap}}} {
-  error "top ECO: DCMP_ECO_ROUNDS is $eco_rounds, not swap or {repair swap}"
+if {$eco_rounds ni {swap {repair swap} {slew swap}}} {
+  error "top ECO: DCMP_ECO_ROUNDS is $eco_rounds, not swap, {repair swap} or {slew swap}"
 }
-set eco_first_round [expr {"repair" in $eco_rounds}]
+set eco_first_round [expr {"repair" in $eco_rounds || "slew" in $eco_rounds}]
+# Slew and capacitance margin (%) of the slew round: OpenRCX and sign-off's
+# extraction differ by a few percent on long nets.
+set eco_slew_margin 10
+# Signal nets of cells within this distance (um) of a changed cell are routed
+# again with the touched nets. The repair round keeps 1 um (below); the slew
+# round changes cells on long nets only, each legalised with a free site on
+# either side, and takes the cells that abut a changed cell's free sites.
+set eco_neighbour_reach [expr {"slew" in $eco_rounds ? 0.1 : 1.0}]
 
 proc eco_child {script} {
   return [exec $::env(OPENROAD_EXE) -exit -no_splash -threads $::env(NUM_CORES) \
@@ -80,6 +95,80 @@ set block [ord::get_db_block]
 proc eco_state {inst} {
   return [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
 }
+# Route passes of the first round: the touched nets, then the nets of the
+# violations left
+set eco_route_passes 3
+
+# One route pass in child sessions: the nets (names) routed in odb with every
+# other net held, and their wires put into a copy of it, out_odb. Returns the
+# router's violation report.
+proc eco_route_pass {pass odb nets out_odb} {
+  set nets_file $::env(RESULTS_DIR)/eco_nets_$pass.txt
+  set handle [open $nets_file w]
+  puts $handle [join $nets "\n"]
+  close $handle
+  set drc_report $::env(REPORTS_DIR)/5_eco_drc_$pass.rpt
+  set ::env(DCMP_ECO_ODB) $odb
+  set ::env(DCMP_ECO_NETS) $nets_file
+  set ::env(DCMP_ECO_WIRES) $::env(RESULTS_DIR)/eco_wires_$pass.txt
+  set ::env(DCMP_ECO_DRC_OUT) $drc_report
+  set ::env(DCMP_ECO_ROUTE_ITERATIONS) $::eco_route_iterations
+  set ::env(DCMP_ECO_OUT) $out_odb
+  file delete $drc_report
+  set route_log [eco_child eco_route.tcl]
+  puts $route_log
+  set splice_log [eco_child eco_splice.tcl]
+  puts $splice_log
+  foreach line [regexp -all -inline -line {^ECO (?:route|splice): .*$} "$route_log\n$splice_log"] {
+    puts $::eco_report "pass $pass: $line"
+  }
+  if {![regexp -line {^ECO splice: } $splice_log]} {
+    error "top ECO: the routed nets of pass $pass were not put in"
+  }
+  if {![file exists $drc_report]} {
+    error "top ECO: the router of pass $pass wrote no $drc_report"
+  }
+  return $drc_report
+}
+
+# The violations in a router's report
+proc eco_violation_count {drc_report} {
+  set handle [open $drc_report]
+  set count [regexp -all -line {^violation type:} [read $handle]]
+  close $handle
+  return $count
+}
+
+# The signal and clock nets named in a router's violation report
+proc eco_violation_nets {drc_report} {
+  set block [ord::get_db_block]
+  set handle [open $drc_report]
+  set names [dict create]
+  foreach line [split [read $handle] "\n"] {
+    if {![regexp {^\s*srcs:(.*)$} $line -> sources]} {
+      continue
+    }
+    foreach source $sources {
+      if {![string match net:* $source]} {
+        continue
+      }
+      set name [string range $source 4 end]
+      set net [$block findNet $name]
+      if {$net eq "NULL"} {
+        set net [$block findNet [string map {\\ ""} $name]]
+      }
+      if {$net eq "NULL"} {
+        error "top ECO: net $name of $drc_report not found"
+      }
+      if {![$net isSpecial] && [$net getSigType] in {SIGNAL CLOCK}} {
+        dict set names [$net getName] 1
+      }
+    }
+  }
+  close $handle
+  return [dict keys $names]
+}
+
 set routed_odb $::env(RESULTS_DIR)/5_4_eco_routed.odb
 set routed_spef $::env(RESULTS_DIR)/eco_routed.spef
 if {$eco_first_round} {
@@ -106,10 +195,14 @@ if {$eco_first_round} {
 
   remove_fillers
   global_route -start_incremental
-  repair_design
-  repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -sequence "sizeup,swap,vt_swap" \
-    -skip_gate_cloning -skip_buffering -skip_buffer_removal
-  repair_timing -hold -hold_margin $eco_hold_margin
+  if {"slew" in $eco_rounds} {
+    repair_design -slew_margin $eco_slew_margin -cap_margin $eco_slew_margin
+  } else {
+    repair_design
+    repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -sequence "sizeup,swap,vt_swap" \
+      -skip_gate_cloning -skip_buffering -skip_buffer_removal
+    repair_timing -hold -hold_margin $eco_hold_margin
+  }
   eco_figures repaired
 
   # Legalise only what changed: the rest is locked meanwhile
@@ -163,9 +256,9 @@ if {$eco_first_round} {
   # A changed cell can take the access points of its neighbours' pins, and the
   # router then stops with DRT-1231 on a net that was not touched (top-route-7,
   # first try, on a scan-enable pin next to a hold buffer). The signal nets of
-  # cells within a micron of a changed cell go too; clock nets keep their
-  # wires.
-  set reach [expr {round(1.0 * [$block getDbUnitsPerMicron])}]
+  # cells within $eco_neighbour_reach um of a changed cell go too; clock nets
+  # keep their wires.
+  set reach [expr {round($eco_neighbour_reach * [$block getDbUnitsPerMicron])}]
   set rows {}
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] isCore]} {
@@ -212,32 +305,33 @@ if {$eco_first_round} {
   # The touched nets are routed in a child session with every other net held
   # (eco_route.tcl), and their wires then go into this database
   # (eco_splice.tcl). A router in this session would route the whole block
-  # again from its guides, as a full detailed route does.
+  # again from its guides, as a full detailed route does. Where the router
+  # leaves violations, the signal nets that it names in them are routed
+  # again the same way, up to $eco_route_passes passes in all: in a trial on
+  # lane-route-9's routed lane, the first pass left one short between two
+  # nets after its six iterations.
   set patched_odb $::env(RESULTS_DIR)/5_4_eco_patched.odb
   orfs_write_db $patched_odb
-  set handle [open $::env(RESULTS_DIR)/eco_nets.txt w]
+  set nets {}
   foreach net [dict values $touched] {
     if {![$net isSpecial] && [$net getSigType] in {SIGNAL CLOCK}} {
-      puts $handle [$net getName]
+      lappend nets [$net getName]
     }
   }
-  close $handle
-  set ::env(DCMP_ECO_ODB) $patched_odb
-  set ::env(DCMP_ECO_NETS) $::env(RESULTS_DIR)/eco_nets.txt
-  set ::env(DCMP_ECO_WIRES) $::env(RESULTS_DIR)/eco_wires.txt
-  set ::env(DCMP_ECO_DRC_OUT) $::env(REPORTS_DIR)/5_eco_drc.rpt
-  set ::env(DCMP_ECO_ROUTE_ITERATIONS) $eco_route_iterations
-  set ::env(DCMP_ECO_OUT) $routed_odb
-  set route_log [eco_child eco_route.tcl]
-  puts $route_log
-  set splice_log [eco_child eco_splice.tcl]
-  puts $splice_log
-  foreach line [regexp -all -inline -line {^ECO (?:route|splice): .*$} "$route_log\n$splice_log"] {
+  set pass_odb $patched_odb
+  for {set pass 1} {$pass <= $eco_route_passes} {incr pass} {
+    set pass_out $::env(RESULTS_DIR)/5_4_eco_routed_$pass.odb
+    set drc_report [eco_route_pass $pass $pass_odb $nets $pass_out]
+    set pass_odb $pass_out
+    set nets [eco_violation_nets $drc_report]
+    set line "ECO route pass $pass: [eco_violation_count $drc_report] violations left, [llength $nets] signal nets in them"
+    puts $line
     puts $eco_report $line
+    if {[llength $nets] == 0} {
+      break
+    }
   }
-  if {![regexp -line {^ECO splice: } $splice_log]} {
-    error "top ECO: the routed nets were not put in"
-  }
+  file copy -force $pass_odb $routed_odb
 
   # Second round on the routed result, in a child session (eco_swap.tcl)
   eco_extract $routed_odb $routed_spef

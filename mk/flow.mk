@@ -101,10 +101,12 @@ $(eval $(call level_stages,dcmp))
 # settings of the tree and routing), and final.mk for the final report and
 # GDS. The top reads the lane's hand-off views. Detailed routing and the ECO
 # take a fixed number of threads per level, since the router's result depends
-# on it: eight on the lane and ten on the top, which leaves room for four
-# more on this machine's fifteen cores.
+# on it: eight on the lane, which routes beside the top's synthesis and
+# placement, and fourteen on the top, whose routing and ECO run alone on this
+# machine's fifteen cores (the lane's sign-off ends during the top's clock
+# tree). At ten threads the top's detailed routing took 1:47 in top-route-15.
 dcmp_lane_route_cores = 8
-dcmp_route_cores = 10
+dcmp_route_cores = 14
 
 # The top's detailed routing ends after its 6th iteration. Once fewer than
 # 100 violations are left, the router switches to guides-tiles iterations,

@@ -33,8 +33,15 @@ signoff-top-run: $(FLOW_BUILD)/dcmp/final.stamp | signoff-lane-run
 signoff-lane signoff-top: %: %-run
 	@exit $$(cat $(SIGNOFF_STATUS)/$*.status)
 
-OWN_CHECKS = check-scan check-power-off check-reset-x check-flat-timing check-targets
-$(addprefix signoff-,$(OWN_CHECKS)): signoff-%: $(FLOW_BUILD)/dcmp/final.stamp | signoff-top-run
+# The netlist checks read only the final netlists and run beside the top's
+# sign-off; flat timing waits for it, to stay clear of its memory, and the
+# targets read its reports.
+NETLIST_CHECKS = check-scan check-power-off check-reset-x
+REPORT_CHECKS = check-flat-timing check-targets
+OWN_CHECKS = $(NETLIST_CHECKS) $(REPORT_CHECKS)
+$(addprefix signoff-,$(NETLIST_CHECKS)): signoff-%: $(FLOW_BUILD)/dcmp/final.stamp | signoff-lane-run
+	$(call record,$*,$(MAKE) --no-print-directory $*)
+$(addprefix signoff-,$(REPORT_CHECKS)): signoff-%: $(FLOW_BUILD)/dcmp/final.stamp | signoff-top-run
 	$(call record,$*,$(MAKE) --no-print-directory $*)
 
 signoff-checks: $(addprefix signoff-,$(OWN_CHECKS))

@@ -55,15 +55,7 @@ proc dcmp_attach_srams {} {
   set block [ord::get_db_block]
   # Leaf nets of each source: nets that clock a flop, by their source
   set leaves {}
-  foreach inst [$block getInsts] {
-    set master [[$inst getMaster] getName]
-    if {![string match DFF* $master] && ![string match SDF* $master]} {
-      continue
-    }
-    set clk [$inst findITerm CLK]
-    if {$clk eq "NULL" || [$clk getNet] eq "NULL"} {
-      continue
-    }
+  foreach clk [dcmp_flop_clock_pins] {
     set net [$clk getNet]
     set source [dcmp_clock_source $net]
     if {$source eq {} || [lindex $source 1] % 2 != 0} {
@@ -80,16 +72,7 @@ proc dcmp_attach_srams {} {
     }
     set pin [$inst findITerm clk]
     lassign [$pin getAvgXY] ok sx sy
-    set best ""
-    set best_distance 1e30
-    foreach leaf [dict get $leaves $source] {
-      lassign $leaf x y net
-      set distance [expr {abs($x - $sx) + abs($y - $sy)}]
-      if {$distance < $best_distance} {
-        set best_distance $distance
-        set best $net
-      }
-    }
+    lassign [dcmp_nearest [dict get $leaves $source] $sx $sy] best best_distance
     set leaf_buffer [dcmp_driver $best]
     set parent [[$leaf_buffer findITerm A] getNet]
 
@@ -106,6 +89,37 @@ proc dcmp_attach_srams {} {
     puts [format "post_cts: %s clocked by %s from %s, %.1f um from its nearest register" \
       $name [$buffer getName] [$parent getName] [expr {$best_distance / 1000.0}]]
   }
+}
+
+# The clock pins of every flip-flop that has a clock net
+proc dcmp_flop_clock_pins {} {
+  set pins {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![string match DFF* $master] && ![string match SDF* $master]} {
+      continue
+    }
+    set clk [$inst findITerm CLK]
+    if {$clk ne "NULL" && [$clk getNet] ne "NULL"} {
+      lappend pins $clk
+    }
+  }
+  return $pins
+}
+
+# Of a list of {x y net}, the net nearest to a point and its distance
+proc dcmp_nearest {places px py} {
+  set best ""
+  set best_distance 1e30
+  foreach place $places {
+    lassign $place x y net
+    set distance [expr {abs($x - $px) + abs($y - $py)}]
+    if {$distance < $best_distance} {
+      set best_distance $distance
+      set best $net
+    }
+  }
+  return [list $best $best_distance]
 }
 
 # The instance that drives a net

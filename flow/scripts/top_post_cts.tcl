@@ -19,15 +19,7 @@ proc dcmp_reattach_far_sinks {limit_um} {
   set sources {}
   set drivers {}
   set sinks {}
-  foreach inst [$block getInsts] {
-    set master [[$inst getMaster] getName]
-    if {![string match DFF* $master] && ![string match SDF* $master]} {
-      continue
-    }
-    set clk [$inst findITerm CLK]
-    if {$clk eq "NULL" || [$clk getNet] eq "NULL"} {
-      continue
-    }
+  foreach clk [dcmp_flop_clock_pins] {
     set net [$clk getNet]
     set name [$net getName]
     if {![dict exists $sources $name]} {
@@ -53,16 +45,7 @@ proc dcmp_reattach_far_sinks {limit_um} {
     if {abs($dx - $sx) + abs($dy - $sy) <= $limit} {
       continue
     }
-    set best ""
-    set best_distance 1e30
-    foreach leaf [dict get $drivers $source] {
-      lassign $leaf x y candidate
-      set distance [expr {abs($x - $sx) + abs($y - $sy)}]
-      if {$distance < $best_distance} {
-        set best_distance $distance
-        set best $candidate
-      }
-    }
+    lassign [dcmp_nearest [dict get $drivers $source] $sx $sy] best best_distance
     if {$best eq "" || $best eq $net || $best_distance > $limit} {
       puts [format "far sinks: %s stays on %s, %.1f um from its driver" [[$clk getInst] getName] \
         [$net getName] [expr {(abs($dx - $sx) + abs($dy - $sy)) / double($dbu)}]]

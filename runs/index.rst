@@ -54,6 +54,8 @@ the spine's straps. On the next new machine, lane-route-9 rebuilt the lane
 design repairs and showed the deeper R queue's pick 162 ps short, and
 top-route-18 took the repaired RTL with that path mended, the north-edge
 guards and the far-register move through the clock tree and global route.
+Top-route-19 signed off the lane again and began top-route-18's detailed
+routing, and ended in its second iteration when the machine was shut down.
 Records of each are in
 this folder under the run's name
 (``lane-eco.rst`` holds both ECO runs). Sign-off figures name the check that

@@ -56,6 +56,9 @@ top-route-18 took the repaired RTL with that path mended, the north-edge
 guards and the far-register move through the clock tree and global route.
 Top-route-19 signed off the lane again and began top-route-18's detailed
 routing, and ended in its second iteration when the machine was shut down.
+On the next new machine lane-route-10 rebuilt the lane with the clock tree's
+shared procs (figure for figure lane-route-9) and signed it off, and
+top-route-20 rebuilt the top on it.
 Records of each are in
 this folder under the run's name
 (``lane-eco.rst`` holds both ECO runs). Sign-off figures name the check that

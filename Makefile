@@ -12,7 +12,7 @@ all: ci
 include mk/flow.mk
 include mk/model.mk
 include mk/signoff.mk
-include mk/check_scan.mk mk/check_power.mk mk/check_timing.mk mk/check_targets.mk mk/check_lanes6.mk
+include mk/check_scan.mk mk/check_power.mk mk/check_timing.mk mk/check_targets.mk mk/check_lanes6.mk mk/workload_seeds.mk
 
 # Test data from the reference model
 cases:

@@ -31,14 +31,14 @@ on the routed level.
 
 | target | goal | measured | run |
 | --- | --- | --- | --- |
-| write beats per kcycle, eight lanes, sustained workload (2 KB chunks at a ratio of 0.80, read latency drawn per burst from 90 to 110 cycles, B from 25 to 35) | at least 1000 | 1000 at the bench's seed; 999 from seed 2 in sign-off's gate-level runs (listed in `signoff/pending`) | testbench `+test=workload` at f0c8f6c; lane-route-9 |
+| write beats per kcycle, eight lanes, sustained workload (2 KB chunks at a ratio of 0.80, read latency drawn per burst from 90 to 110 cycles, B from 25 to 35) | at least 1000 | 1000 at the bench's seed; 999 from seed 2 in sign-off's gate-level runs (listed in `signoff/pending`), and 999 from 17 of the seeds 1 to 24 in RTL (in the six examined with a monitor on the W channel, every lost cycle lies within 35 cycles of the steady window's start) | testbench `+test=workload` at f0c8f6c; lane-route-10; `make workload-seeds` |
 | incompressible data (16 stored 6 KB chunks, read latency 90 to 110, B 20 to 40) | its own bound, 936 | 949 | testbench `+test=incompressible` at f0c8f6c |
 | far corner of the fabric (ratio 0.88, read latency 250 to 270, B 50 to 60) | at least 980, the plan's figure there | 984 | testbench `+test=far_latency` at f0c8f6c |
 | testbench runs | all pass | 12 of 12; six lanes 10 of 10 | `make bench`, `make check-lanes6` at f0c8f6c |
 | line and branch coverage | 90% | 100% and 100%, both levels | CI, lane-route-2 |
 | mutants caught, all and control | 26 of 30, 14 of 20 | lane 90% and 90% (lane-route-2); top 28 of 30 (93%) and 17 of 20 (85%) | lane-route-2, CI at f32b55b |
 | retire window model checks | no error | no error, 1,220,056 and 38,852 states | `make model` |
-| lane setup, signed off | at least 0 | func +15.0 ps SS, +116.3 ps TT, +163.0 ps FF; shift +8,948 ps SS | lane-route-7, again in lane-route-8 |
+| lane setup, signed off | at least 0 | func +15.0 ps SS, +116.3 ps TT, +163.0 ps FF; shift +8,948 ps SS | lane-route-7, again in lane-route-8 to lane-route-10 |
 | lane hold, signed off | at least 0 | +34.4 ps SS, +20.0 ps TT, +11.7 ps FF | lane-route-7 |
 | lane slew | at most 0.32 ns | 0.277 ns at SS, none over (0.333 ns, 18 pins over, before the ECO's slew margin) | lane-route-7 (lane-route-6) |
 | lane static IR drop | 0.4% on each rail | VDDL 0.281%, VSS 0.153% | lane-route-7 |
@@ -106,6 +106,7 @@ Runs (`runs/index.rst`).
 | `make handoff` | the block's hand-off views in `build/handoff` (GDS, abstracts, Liberty per corner, netlists, SPEF from the sign-off runs, SDC, UPF); needs `make signoff` first |
 | `make check-scan`, `check-power-off`, `check-reset-x`, `check-flat-timing`, `check-targets` | the project's own checks on the final netlists and sign-off reports; each has a `-bad` twin that must fail |
 | `make top-shift-lanes` | the placed top's shift-mode paths at every lane's scan pins; fails when a lane has none, as with `scan_en` held at 1 (`SHIFT_SDC=` other constraints) |
+| `make workload-seeds` | the workload's write-beat figure in RTL from the testbench's seeds 1 to 24 (`WORKLOAD_SEEDS=`), a line each and the count below 1000; a measurement, which fails only when a run prints no figure |
 | `make check-lanes6` | the top's testbench on the design built with six lanes (in CI); `LANES6_RTL_ROOT` points it at another tree's RTL, and it failed on commit 53658be's |
 | `make pictures` | layout pictures and congestion maps in `runs/` |
 

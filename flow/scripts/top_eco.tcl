@@ -148,7 +148,9 @@ proc eco_violation_nets {drc_report} {
     if {![regexp {^\s*srcs:(.*)$} $line -> sources]} {
       continue
     }
-    foreach source $sources {
+    # Split on white space, not as a Tcl list, which would drop the
+    # backslashes of escaped names (src_valid\[3\] of a top port's net)
+    foreach source [regexp -all -inline {\S+} $sources] {
       if {![string match net:* $source]} {
         continue
       }

@@ -342,6 +342,14 @@ runs/%_placed.png: $(FLOW_BUILD)/%/place.stamp $(FLOW_SCRIPTS)/layout_boxes.py $
 	  $(FLOW_BUILD)/$*/results/asap7/$*/base/3_place.odb $(FLOW_BUILD)/$*/placed_boxes.txt
 	klayout -zz -r $(FLOW_SCRIPTS)/layout_picture.py -rd boxes=$(FLOW_BUILD)/$*/placed_boxes.txt -rd png=$@ -rd width=800
 
+# The detailed router's violations over a placed level's picture, drawn
+# from the report that detailed routing leaves (5_route_drc.rpt)
+runs/%_route_markers.png: $(FLOW_BUILD)/%/route.stamp $(FLOW_SCRIPTS)/layout_boxes.py $(FLOW_SCRIPTS)/layout_picture.py
+	openroad -python -exit $(FLOW_SCRIPTS)/layout_boxes.py \
+	  $(FLOW_BUILD)/$*/results/asap7/$*/base/3_place.odb $(FLOW_BUILD)/$*/placed_boxes.txt
+	klayout -zz -r $(FLOW_SCRIPTS)/layout_picture.py -rd boxes=$(FLOW_BUILD)/$*/placed_boxes.txt -rd png=$@ -rd width=1000 \
+	  -rd markers=$(FLOW_BUILD)/$*/reports/asap7/$*/base/5_route_drc.rpt
+
 # Congestion map of a level's global route, routed again from 5_1_grt.odb
 # with the flow's layer settings. The heat map is filled only in GUI mode, so
 # openroad runs with -gui on Qt's offscreen platform. A level whose global

@@ -58,7 +58,9 @@ Top-route-19 signed off the lane again and began top-route-18's detailed
 routing, and ended in its second iteration when the machine was shut down.
 On the next new machine lane-route-10 rebuilt the lane with the clock tree's
 shared procs (figure for figure lane-route-9) and signed it off, and
-top-route-20 rebuilt the top on it.
+top-route-20 took the top on it through detailed routing (564 violations in
+the spine) into the ECO, whose second route pass stopped on an escaped net
+name and was then run by hand.
 Records of each are in
 this folder under the run's name
 (``lane-eco.rst`` holds both ECO runs). Sign-off figures name the check that

@@ -47,8 +47,10 @@ on the routed level.
 | lane rtl and equivalence | proved | rtl passed (four arrays listed as moved, 62 CRC points on random cycles), equiv passed | lane-route-2 |
 | lane scan chains, routed netlist | all shift | 2 of 2 (1,715 flops each) | `make check-scan-lane` |
 | top placed setup at SS | no worse than -53 ps | func -2.5 ps, shift +3,494 ps (top-route-15: func -34.4 ps) | top-route-18 (placed) |
-| top setup and hold after the tree | | setup -11.3 ps, hold met to its 15 ps margin with 9,745 hold buffers, after repair (flow's estimate) | top-route-18 |
-| top global route overflow (DR-4) | none | none on any layer, 23.13% usage; setup +0.1 ps after the repair on global-routing parasitics (flow's estimate) | top-route-18 |
+| top setup and hold after the tree | | setup -11.3 ps, hold met to its 15 ps margin with 9,745 hold buffers, after repair (flow's estimate) | top-route-18, again in top-route-20 |
+| top global route overflow (DR-4) | none | none on any layer, 23.13% usage; setup +0.1 ps after the repair on global-routing parasitics (flow's estimate) | top-route-18, again in top-route-20 |
+| top detailed routing, repaired RTL | no violation | 564 after the 6th iteration, 540 of them in the spine west of its centre (x 160 to 260 um, y 120 to 160 um; `runs/dcmp_route_markers.png`); the ECO's first route pass left 584, and routing their 370 nets again with every other net held left 2,307 | top-route-20 |
+| top setup on extracted wires before the ECO, repaired RTL | | -114.6 ps at SS (flow's constraints), inside the R queue, with 150.3 ps of clock skew between the main register tree and the north strip's tree; 349 slew pins | top-route-20 |
 | top setup and hold, signed off | at least 0 | setup -39.4 ps SS (func, lanes_off: the core reset into the write master; -103.7 ps before the ECO's threshold-voltage swaps), +66.7 ps TT, +109.4 ps FF; hold -14.7 ps SS, -7.1 ps TT (one scan hop), -22.2 ps FF (two endpoints), after the ECO's hold swaps | top-route-15 |
 | top port-register skew | at most 53.3 ps | 91.3 ps at SS, 83.0 ps TT, 79.0 ps FF, all from one register on a leaf buffer 140 um away (788 of 789 within); clock slew 224.9 ps at TT on that register (7 pins over 60) | top-route-15 |
 | top DRC and LVS | clean | 127 routing violations (101 at the north row's pin edge, cause found; 35 shorts), LVS 7 shorts, DRC 13 markers in 354 of 1,770 windows, all at the router's violations | top-route-15 |
@@ -58,40 +60,50 @@ on the routed level.
 | channels between lanes | at most 12 um | 11.664 um | top-route-7 |
 | cells, lane (estimate 23,000) | | 32,582 synthesized, 32,664 routed | lane-route-7 |
 | cells, top | at most 120,000 synthesized without buffers and ties (1.5 times the 80,000 planned) | 78,854 (93,325 with them), 97,605 placed and routed | top-route-15 |
-| sign-off at both levels, all modes | SIGNOFF PASS | lane SIGNOFF FAIL, 27 passed, failed gatesim (the workload run from seed 2, 999 against 1000; PASS with 29 in lane-route-8 before the new testbench); top SIGNOFF FAIL, 22 passed, failed drc and record, open routing, lvs, slack, clocks and electrical, on the RTL before the repairs | lane-route-9, top-route-15 |
+| sign-off at both levels, all modes | SIGNOFF PASS | lane SIGNOFF OPEN, 26 passed, open gatesim (the workload run from seed 2, 999 against 1000, listed in `signoff/pending`; PASS with 29 in lane-route-8 before the new testbench); top not signed off with the repairs; on the RTL before them SIGNOFF FAIL, 22 passed, failed drc and record, open routing, lvs, slack, clocks and electrical | lane-route-10, top-route-15 |
 | static IR drop at the top, VDD, VDDL, VSS | at most 3% at 1.25 times peak, of which 2% at the top (sign-off's limit) | sign-off: VDD 1.19%, VDDL 1.17%, VSS 0.93%; at 1.25 times peak with the lane's drop added: VDD 1.486%, VDDL 1.808%, VSS 1.356% (`make check-targets`) | top-route-15 |
 | power-off proof, reset, scan, flat timing on final netlists | pass | power-off passes (163 of 163), reset passes (38 of 38), scan passes (20 chains); flat timing fails: setup -39.4 ps at SS in func (as sign-off), hold -14.7 ps SS, -7.1 ps TT, -23.5 ps FF, all on one register and one scan hop | top-route-15 |
 
 ## Status
 
 The design is not signed off. The RTL has changed since the top's last
-routed run: descriptor reads carry ARID 8 with any lane count, the power
-sequencer's drain no longer misses a chunk started as it begins, the
-descriptor fetcher keeps request order, a lane's queued chunk is flushed
-only after its older chunk, the R queue has 12 entries so that a read
+signed-off run (top-route-15): descriptor reads carry ARID 8 with any lane
+count, the power sequencer's drain no longer misses a chunk started as it
+begins, the descriptor fetcher keeps request order, a lane's queued chunk is
+flushed only after its older chunk, the R queue has 12 entries so that a read
 latency drawn per burst keeps the R bus busy, and the register handshakes'
 hold registers stay stable through a reset of either side. Each repair has a
 testbench run that failed before it. The top's shift constraints leave
 `scan_en` free, so that the paths at the lanes' scan pins are timed.
 
-The lane rebuilt on this machine (lane-route-9) repeats lane-route-8 figure
-for figure, but its sign-off now fails one item: the top's testbench, which
-the lane's gate-level runs use, gives 999 write beats per kcycle against
-1000 in the workload run from one of sign-off's random starts, because the
-fabric's latencies are drawn at random and six cycles early in the window
-miss a beat at that seed. The top with the repairs (top-route-18) was placed
-with setup -2.5 ps at SS and taken through its clock tree (-11.3 ps after
-repair, flow's estimate) and global route (no overflow, 23.13% usage, setup
-+0.1 ps after repair on global-routing parasitics); it has not been
-detail-routed or signed off. The top's sign-off figures in the table are
-still those of top-route-15, on the RTL before the repairs: SIGNOFF FAIL with
-22 checks passed, setup -39.4 ps at SS on the core reset, hold -22.2 ps at
-FF, one register on a far leaf buffer (clock slew and port skew), 313 slew
-pins and 127 routing violations. The causes found there are mended in the
-flow since then (north-edge guards, far registers moved after the tree) and
-wait for the next routed run. Every open item is listed in `signoff/pending`
-with its figure and cause, one row for each item. Every run is listed in
-Runs (`runs/index.rst`).
+The lane, rebuilt on this machine (lane-route-10), repeats lane-route-8 and
+lane-route-9 figure for figure, and its sign-off is OPEN: everything passes
+but the workload's gate-level runs from seed 2, 999 write beats per kcycle
+against 1000. In RTL, 17 of the testbench's seeds 1 to 24 give 999
+(`make workload-seeds`): the fabric draws each burst's latency, and while
+the lanes take their first chunks' input the R bus is full and a few cycles
+near the steady window's start carry no W beat. The target is therefore
+missed at most random starts of the fabric, by 2 to 6 cycles in about 6,450.
+
+The top with the repairs (top-route-20) was built through detailed routing
+and into the ECO. Placement, the clock tree and global route match
+top-route-18 (no overflow, setup +0.1 ps after repair on global-routing
+parasitics), but detailed routing left 564 violations, 540 of them in the
+spine west of its centre among the dispatcher's, the read master's and the
+line arbiter's nets, where the cells are no denser than elsewhere in the
+spine; routing those nets again among held wires did not clear them. On the
+extracted wires setup is -114.6 ps inside the R queue, whose registers hang
+on both the main register tree and the north strip's tree, 150 ps apart
+there. Both causes change the top from placement on, in the next run. The
+top's sign-off figures in the table are still those of top-route-15, on the
+RTL before the repairs. Every open item is listed in `signoff/pending` with
+its figure and cause, one row for each item. Every run is listed in Runs
+(`runs/index.rst`).
+
+The flow scripts share the clock tree's loop over flip-flop clock pins and
+its nearest-leaf search (`dcmp_flop_clock_pins` and `dcmp_nearest` in
+`clock_tree.tcl`), used by the SRAM attachment and by the far-register move
+after the top's tree.
 
 ## Commands
 

@@ -77,7 +77,7 @@ testbench run that failed before it. The top's shift constraints leave
 `scan_en` free, so that the paths at the lanes' scan pins are timed.
 
 The lane, rebuilt on this machine (lane-route-10), repeats lane-route-8 and
-lane-route-9 figure for figure, and its sign-off is OPEN: everything passes
+lane-route-9 figure for figure, and its sign-off is OPEN: every judged check passes
 but the workload's gate-level runs from seed 2, 999 write beats per kcycle
 against 1000. In RTL, 17 of the testbench's seeds 1 to 24 give 999
 (`make workload-seeds`): the fabric draws each burst's latency, and while

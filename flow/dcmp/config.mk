@@ -52,8 +52,9 @@ export POST_PDN_TCL = $(DCMP_SCRIPTS)/top_pdn_post.tcl
 export SCAN_CHAINS = clk:16 clk:17 clk:18 cfg_clk:19
 export POST_GLOBAL_PLACE_TCL = $(DCMP_SCRIPTS)/top_clamps.tcl
 
-# Placement. Cells may fill at most 65% of the spine between lanes 1 and 5
-# during global placement (spine_blockage.tcl).
+# Placement. Cells may fill at most 65% of the spine between lanes 1 and 5,
+# and of the south channels beside lane 5, during global placement
+# (spine_blockage.tcl).
 export PLACE_DENSITY = 0.60
 export PRE_GLOBAL_PLACE_TCL = $(DCMP_SCRIPTS)/top_gpl_pre.tcl
 export PRE_DETAIL_PLACE_TCL = $(DCMP_SCRIPTS)/top_dpl_pre.tcl

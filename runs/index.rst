@@ -61,6 +61,12 @@ shared procs (figure for figure lane-route-9) and signed it off, and
 top-route-20 took the top on it through detailed routing (564 violations in
 the spine) into the ECO, whose second route pass stopped on an escaped net
 name and was then run by hand.
+Top-route-21 placed the same RTL again with cells limited to 65% of the
+spine under lane 1 and of the south channels beside lane 5 during global
+placement; a first try with the spine alone limited stopped in global
+routing with 30 overflows in one of those channels, and the second went
+through global routing with no overflow and detailed routing with 71
+violations into the ECO.
 Records of each are in
 this folder under the run's name
 (``lane-eco.rst`` holds both ECO runs). Sign-off figures name the check that

@@ -47,10 +47,10 @@ on the routed level.
 | lane rtl and equivalence | proved | rtl passed (four arrays listed as moved, 62 CRC points on random cycles), equiv passed | lane-route-2 |
 | lane scan chains, routed netlist | all shift | 2 of 2 (1,715 flops each) | `make check-scan-lane` |
 | top placed setup at SS | no worse than -53 ps | func -2.5 ps, shift +3,494 ps (top-route-15: func -34.4 ps) | top-route-18 (placed) |
-| top setup and hold after the tree | | setup -11.3 ps, hold met to its 15 ps margin with 9,745 hold buffers, after repair (flow's estimate) | top-route-18, again in top-route-20 |
-| top global route overflow (DR-4) | none | none on any layer, 23.13% usage; setup +0.1 ps after the repair on global-routing parasitics (flow's estimate) | top-route-18, again in top-route-20 |
-| top detailed routing, repaired RTL | no violation | 564 after the 6th iteration, 540 of them in the spine west of its centre (x 160 to 260 um, y 120 to 160 um; `runs/dcmp_route_markers.png`); the ECO's first route pass left 584, and routing their 370 nets again with every other net held left 2,307 | top-route-20 |
-| top setup on extracted wires before the ECO, repaired RTL | | -114.6 ps at SS (flow's constraints), inside the R queue, with 150.3 ps of clock skew between the main register tree and the north strip's tree; 349 slew pins | top-route-20 |
+| top setup and hold after the tree | | setup -17.1 ps, hold met to its 15 ps margin with 9,755 hold buffers, after repair (flow's estimate) | top-route-21 |
+| top global route overflow (DR-4) | none | none on any layer, 23.38% usage; setup -1.1 ps on 3 endpoints after the repair on global-routing parasitics (flow's estimate) | top-route-21 |
+| top detailed routing, repaired RTL | no violation | 71 after the 6th iteration, 63 of them in one spot of the spine at x 146 to 152 um, y 130 to 134 um, the west edge of the placement density limit (`runs/dcmp_route_markers.png`); 564 in top-route-20 without the limit | top-route-21 |
+| top setup on extracted wires before the ECO, repaired RTL | | -141.5 ps at SS (flow's constraints), from the R queue's staging count through its pick to its output register, on long wires between the spine and the queue's entries in the north strip; hold +1.0 ps; 349 slew pins; -128.1 ps after the ECO's slew round | top-route-21 |
 | top setup and hold, signed off | at least 0 | setup -39.4 ps SS (func, lanes_off: the core reset into the write master; -103.7 ps before the ECO's threshold-voltage swaps), +66.7 ps TT, +109.4 ps FF; hold -14.7 ps SS, -7.1 ps TT (one scan hop), -22.2 ps FF (two endpoints), after the ECO's hold swaps | top-route-15 |
 | top port-register skew | at most 53.3 ps | 91.3 ps at SS, 83.0 ps TT, 79.0 ps FF, all from one register on a leaf buffer 140 um away (788 of 789 within); clock slew 224.9 ps at TT on that register (7 pins over 60) | top-route-15 |
 | top DRC and LVS | clean | 127 routing violations (101 at the north row's pin edge, cause found; 35 shorts), LVS 7 shorts, DRC 13 markers in 354 of 1,770 windows, all at the router's violations | top-route-15 |
@@ -85,18 +85,20 @@ the lanes take their first chunks' input the R bus is full and a few cycles
 near the steady window's start carry no W beat. The target is therefore
 missed at most random starts of the fabric, by 2 to 6 cycles in about 6,450.
 
-The top with the repairs (top-route-20) was built through detailed routing
-and into the ECO. Placement, the clock tree and global route match
-top-route-18 (no overflow, setup +0.1 ps after repair on global-routing
-parasitics), but detailed routing left 564 violations, 540 of them in the
-spine west of its centre among the dispatcher's, the read master's and the
-line arbiter's nets, where the cells are no denser than elsewhere in the
-spine; routing those nets again among held wires did not clear them. On the
-extracted wires setup is -114.6 ps inside the R queue, whose registers hang
-on both the main register tree and the north strip's tree, 150 ps apart
-there. Both causes change the top from placement on, in the next run. The
-top's sign-off figures in the table are still those of top-route-15, on the
-RTL before the repairs. Every open item is listed in `signoff/pending` with
+The top with the repairs was built through detailed routing twice.
+Without a placement limit (top-route-20) detailed routing left 564
+violations, 540 of them in the spine west of its centre, where the global
+router's usage was 88% to 92%. With cells limited to 65% of the spine under
+lane 1 and of the south channels beside lane 5 during global placement
+(top-route-21; `flow/scripts/spine_blockage.tcl` gives the trials), the
+global route had no overflow and detailed routing left 71, 63 of them in
+one spot at the limit's west edge. On the extracted wires setup is
+-141.5 ps, on the R queue's pick between the spine and the queue's entries in
+the north strip, against -1.1 ps on global-routing parasitics. Top-route-21
+is recorded through detailed routing and its ECO's slew round; its ECO's
+later rounds, final stages and sign-off are not recorded. The top's
+sign-off figures in the table are still those of top-route-15, on the RTL
+before the repairs. Every open item is listed in `signoff/pending` with
 its figure and cause, one row for each item. Every run is listed in Runs
 (`runs/index.rst`).
 

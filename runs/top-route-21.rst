@@ -191,3 +191,11 @@ short on these long nets, as in top-route-20 (+0.1 ps against -114.6 ps).
 The ECO's slew round found 219 nets over the limit with its margin,
 inserted 94 buffers in 198 nets and resized 55 cells, which left setup at
 -128.1 ps and 112 slew pins on the old wires.
+The changed cells were legalised (largest move 69.0 um), and the ECO's
+first route pass routed 817 nets with 109,002 held in 1,633 s and left 72
+violations on 84 signal nets::
+
+   ECO route pass 1: 72 violations left, 84 signal nets in them
+
+The ECO's later passes and rounds, the final stages, the sign-off, the own
+checks and the hand-off of this run are not recorded here.

@@ -95,8 +95,9 @@ global route had no overflow and detailed routing left 71, 63 of them in
 one spot at the limit's west edge. On the extracted wires setup is
 -141.5 ps, on the R queue's pick between the spine and the queue's entries in
 the north strip, against -1.1 ps on global-routing parasitics. Top-route-21
-is recorded through detailed routing and its ECO's slew round; its ECO's
-later rounds, final stages and sign-off are not recorded. The top's
+is recorded through detailed routing and its ECO's slew round and first
+route pass (72 violations left); its ECO's later rounds, final stages and
+sign-off are not recorded. The top's
 sign-off figures in the table are still those of top-route-15, on the RTL
 before the repairs. Every open item is listed in `signoff/pending` with
 its figure and cause, one row for each item. Every run is listed in Runs

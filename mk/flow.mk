@@ -56,7 +56,7 @@ dcmp_synth_inputs = $(TOP_RTL) $(addprefix $(DCMP_ROOT)/constraints/dcmp/,$(FLOW
   $(DCMP_ROOT)/flow/dcmp/config.mk $(DCMP_ROOT)/flow/common.mk \
   $(LANE_VIEWS)/dcmp_lane.lef $(LANE_VIEWS)/dcmp_lane_slow.lib $(LANE_VIEWS)/dcmp_lane_fast.lib
 dcmp_floorplan_inputs = $(FLOW_SCRIPTS)/top_size.tcl $(FLOW_SCRIPTS)/top_floorplan.tcl $(FLOW_SCRIPTS)/spread_tracks.tcl $(FLOW_SCRIPTS)/pin_groups.tcl \
-  $(FLOW_SCRIPTS)/top_macros.tcl $(FLOW_SCRIPTS)/top_tapcell.tcl $(FLOW_SCRIPTS)/pin_edge_bands.tcl $(FLOW_SCRIPTS)/top_pdn.tcl $(FLOW_SCRIPTS)/top_pdn_post.tcl $(FLOW_SCRIPTS)/layer_rc.tcl $(FLOW_SCRIPTS)/bumps.py $(SCAN_SCRIPTS)
+  $(FLOW_SCRIPTS)/top_macros.tcl $(FLOW_SCRIPTS)/top_tapcell.tcl $(FLOW_SCRIPTS)/pin_edge_bands.tcl $(FLOW_SCRIPTS)/top_pdn.tcl $(FLOW_SCRIPTS)/top_pdn_post.tcl $(FLOW_SCRIPTS)/layer_rc.tcl $(FLOW_SCRIPTS)/top_layer_rc.tcl $(FLOW_SCRIPTS)/bumps.py $(SCAN_SCRIPTS)
 dcmp_place_inputs = $(SCAN_SCRIPTS) $(FLOW_SCRIPTS)/top_clamps.tcl $(FLOW_SCRIPTS)/spine_blockage.tcl $(FLOW_SCRIPTS)/top_gpl_pre.tcl $(FLOW_SCRIPTS)/top_dpl_pre.tcl
 dcmp_modes = func lanes_off shift
 

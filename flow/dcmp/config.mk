@@ -61,3 +61,6 @@ export PRE_DETAIL_PLACE_TCL = $(DCMP_SCRIPTS)/top_dpl_pre.tcl
 
 # Final report
 export PRE_FINAL_REPORT_TCL = $(DCMP_SCRIPTS)/layer_rc.tcl
+# The flow's wire estimates with the signal layers scaled to the extracted
+# top (top_layer_rc.tcl gives the measurement)
+export LAYER_PARASITICS_FILE = $(DCMP_SCRIPTS)/top_layer_rc.tcl

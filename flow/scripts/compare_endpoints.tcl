@@ -13,7 +13,12 @@ source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RESULTS_DIR)/$::env(DCMP_COMPARE_ODB)
 read_sdc [file join $::env(DCMP_CONSTRAINTS) $::env(DESIGN_NAME) $::env(DCMP_COMPARE_SDC).sdc]
-source $::env(PLATFORM_DIR)/setRC.tcl
+# the level's wire parasitics, as the flow reads them (LAYER_PARASITICS_FILE)
+if {[env_var_exists_and_non_empty LAYER_PARASITICS_FILE]} {
+  source $::env(LAYER_PARASITICS_FILE)
+} else {
+  source $::env(PLATFORM_DIR)/setRC.tcl
+}
 estimate_parasitics -placement
 
 set count 100

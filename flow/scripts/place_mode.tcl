@@ -6,7 +6,12 @@ read_db $::env(RESULTS_DIR)/3_place.odb
 
 set mode $::env(DCMP_MODE)
 read_sdc [file join $::env(DCMP_CONSTRAINTS) $::env(DESIGN_NAME) $mode.sdc]
-source $::env(PLATFORM_DIR)/setRC.tcl
+# the level's wire parasitics, as the flow reads them (LAYER_PARASITICS_FILE)
+if {[env_var_exists_and_non_empty LAYER_PARASITICS_FILE]} {
+  source $::env(LAYER_PARASITICS_FILE)
+} else {
+  source $::env(PLATFORM_DIR)/setRC.tcl
+}
 estimate_parasitics -placement
 
 set report [open $::env(REPORTS_DIR)/place_$mode.txt w]

@@ -8,7 +8,12 @@ source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RESULTS_DIR)/3_place.odb
 read_sdc $::env(DCMP_SHIFT_SDC)
-source $::env(PLATFORM_DIR)/setRC.tcl
+# the level's wire parasitics, as the flow reads them (LAYER_PARASITICS_FILE)
+if {[env_var_exists_and_non_empty LAYER_PARASITICS_FILE]} {
+  source $::env(LAYER_PARASITICS_FILE)
+} else {
+  source $::env(PLATFORM_DIR)/setRC.tcl
+}
 estimate_parasitics -placement
 
 set report [open $::env(REPORTS_DIR)/shift_lane_paths.txt w]

@@ -66,7 +66,14 @@ spine under lane 1 and of the south channels beside lane 5 during global
 placement; a first try with the spine alone limited stopped in global
 routing with 30 overflows in one of those channels, and the second went
 through global routing with no overflow and detailed routing with 71
-violations into the ECO.
+violations into the ECO. Taken up again from its routed database, its ECO's
+route passes did not converge (72, 51, then 98 violations) and its slew
+round cost setup, and its sign-off failed (setup -209.45 ps at SS, 170
+router violations); hold, the clocks' skew and slew, IR drop and the
+power-off proof passed. Scratch sessions on its databases showed the
+global route's estimate about 100 ps optimistic on long wires, and
+top-route-22 runs the same top with the flow's signal-layer parasitics
+scaled to the extraction.
 Records of each are in
 this folder under the run's name
 (``lane-eco.rst`` holds both ECO runs). Sign-off figures name the check that

@@ -197,5 +197,167 @@ violations on 84 signal nets::
 
    ECO route pass 1: 72 violations left, 84 signal nets in them
 
-The ECO's later passes and rounds, the final stages, the sign-off, the own
-checks and the hand-off of this run are not recorded here.
+The run stopped there when the machine's session ended. It was taken up
+again from the routed database (the ECO's stamp had not been written, so the
+ECO ran again from its start: the same extraction, the same slew round and
+the same first pass, 72 violations on 84 nets). Its later passes routed the
+nets of the violations left, each with every other net held, and did not
+converge::
+
+   ECO route pass 2: 84 nets routed, 109,735 held,  880 s: 51 violations left, 49 signal nets in them
+   ECO route pass 3: 49 nets routed, 109,770 held,  705 s: 98 violations left, 60 signal nets in them
+
+On the second extraction, after the routing (flow's constraints), and after
+the swap round::
+
+   routed  setup WNS -331.7 ps, TNS -134305.3 ps, hold WNS 3.7 ps, slew violations 237, capacitance violations 0
+   swapped setup WNS -209.5 ps, TNS -21618.8 ps, hold WNS 6.3 ps, slew violations 227, capacitance violations 0, 607 cells swapped
+
+The slew round's buffers and their new wires, routed around 109,000 held
+nets in the crowded spine, cost 190 ps of setup on the worst path, and the
+slew misses rose from 112 to 237 again. The ECO's slew round is therefore
+no gain on this top as it is placed.
+
+Final, sign-off
+---------------
+
+The final stages and ``signoff run signoff/dcmp.toml -j 6 --record`` ran on
+the ECO's result (the lane's sign-off was not run again). Sign-off took
+4,492 s, most of it in drc::
+
+   SIGNOFF FAIL dcmp (not signed off): 20 passed; failed: drc, slack, clocks,
+   electrical; open: gatesim, routing, lvs, levels; not applicable: lock,
+   frozen, antenna, rebuilt, faults, record
+
+Its figures, every mode alike unless named:
+
+- slack: setup -209.45 ps at SS in func and lanes_off (1,187 and 1,176
+  endpoints, 20.6 ns in all), from ``u_line_arb/g_col[0].u_col.second`` to
+  ``u_line_arb/west_beat[107]``; -8.2 ps at TT (2 endpoints); +102.2 ps at
+  FF; shift +3,345.5 ps at SS. Hold met everywhere: +1.3 ps SS, +5.7 ps TT,
+  +4.9 ps FF, on ``axir_rdata[170]`` into ``u_axi_rd/desc_data[170]``.
+  Output setup +43.3 ps at SS. The row for hold had nothing under it.
+- clocks: port-register skew 32.2 ps at SS against 53.3 (0 of 790 over),
+  clock slew 45.2 ps at TT against 60 (0 of 18,638 pins over). The rows for
+  both had nothing under them, hence the failure.
+- electrical: 210 pins over the slew limit at SS (155 TT, 170 FF), worst
+  1.138 ns at ``wire27884/A``; no pin over the capacitance limit (the row
+  for it had nothing under it).
+- routing: 170 router violations, 51 of them shorts: 83 in the spine at x
+  140 to 160 um (the spot of detailed routing's 63), 72 in the spine at x
+  290 to 310 um below the channel between lanes 1 and 2 (new in the ECO's
+  passes, among u_window's nets), 9 elsewhere in the spine and 6 at lane
+  edges.
+- lvs: 26 shorts at those violations.
+- drc, in 354 of 1,770 windows: 2 markers of M6.S.1 at (301.85, 135.90),
+  beside a router spacing violation of a u_window net with VDD on M6. The
+  rows for M7.AUX.3 and V6.S.1-2-3 (top-route-15's north edge) had nothing
+  under them.
+- ir: VDD 1.509%, VSS 1.077%, VDDL 1.164% (at most 2%).
+- power 258.3 mW (SRAMs 192.5 mW) on the workload.
+- gatesim: the workload from seed 2 gives 999 write beats per kcycle on the
+  synthesized and the final netlist, as at the lane; the other 22 runs pass.
+- rtl, equiv, crossings, grid, corners, parasitics, sdc, constrained,
+  exceptions, mutants and the rest pass; levels is open because the lane's
+  own sign-off is OPEN.
+
+``runs/signoff.csv`` holds the figures that sign-off recorded.
+
+The project's own checks on the final netlists, by the same ``make``::
+
+   check-power-off: PASS, 163 of 163 items passed
+   check-reset-x: PASS, 38 of 38 items passed
+   check-scan: 20 chains, 20 pass, 0 fail (lane and top)
+   check-targets: 0 failed (IR at 1.25 times the workload with the lane's drop
+     added: VDD 1.887%, VDDL 1.806%, VSS 1.539%; top SLVT share 19.6% of
+     108,299 cells)
+   check-flat-timing: FAIL, 4 problems: setup -209.5 ps at SS in func (1,267
+     endpoints) and lanes_off (1,176), -8.2 ps at TT in both (2); shift and
+     the fast corner met; hold met in every mode and corner (+1.3 ps at SS
+     in lanes_off, the least)
+
+Estimate against extraction
+---------------------------
+
+Scratch sessions on this run's databases, slow corner, the flow's
+constraints: the routed database before the ECO with the ECO's own OpenRCX
+extraction (setup -141.5 ps), the same netlist with the placement estimate,
+and the same netlist routed globally again with the flow's settings and its
+estimate (the netlist of ``5_1_grt.odb``, whose repair the flow's global
+route had already made).
+
+Setup slack (ps) of the worst endpoints on each::
+
+   path (worst endpoint)                        extracted   global route   placement estimate
+   staging[2] to src_data[199] (R queue)        -141.5      -15.3          +16.0
+   line arbiter read_at[0] to west_beat[123]    -138.4      +46.6          +54.2
+   west_valid to the write queue's bit 285       -84.5      +11.0          +92.2
+   R queue entry 3 to entry bit 214              -82.9       -5.2          +42.7
+
+On the 31 worst extracted paths whose ends could be named in the other
+sessions, the global route's estimate was 103.6 ps better on average and
+the placement estimate 149.0 ps better. The global route run again in one
+pass read -62.1 ps at its worst endpoint, where the flow's own, after its
+repair and the incremental route of the repaired nets, had read -1.1 ps; the
+comparison is on the same endpoints in one session each.
+
+The estimate's global route is not shorter than the router's: routed over
+global length 0.97 to 0.99 for nets of 100 um and more (0.87 over all
+nets), so no detour of the routed nets is missed. The clock arrivals differ
+little, and the adverse skew of these paths is there in both: launch after
+capture by 71.3 against 62.6 ps (R queue), 96.0 against 89.8 ps (line
+arbiter), 60.0 against 86.0 ps (write queue), 98.8 against 114.1 ps (R queue
+entries, whose capture is on the north strip's tree). The data paths are
+slower on extracted wires, and on every long wire: from the R queue's
+staging count to ``src_data[199]`` the data took 991.9 ps on the estimate
+and 1,116.6 ps extracted, 11 to 28 ps more on each of its seven long wires;
+the line arbiter's path took 910.7 against 1,093.1 ps. Extraction gives
+0.19 to 0.21 fF/um on nets of 20 um and more, about 60% of it coupling,
+where the platform's values for M2 to M7 are 0.147 to 0.189 fF/um; its
+resistance on nets of 100 um and more is 19 to 25 ohm/um.
+
+With the signal layers' resistance scaled by 1.10 and their capacitance by
+1.15, the same global route's estimate came to within 35.8 ps of the
+extraction on those 31 paths on average (rms 50.6 ps): the write queue's
+bit 285 within 1 ps, the R queue's entries 16 to 34 ps short, the line
+arbiter's west beat still 63 to 137 ps short. The flow takes those values
+from commit ece4b4c (``flow/scripts/top_layer_rc.tcl``); top-route-22 is
+the first run with them.
+
+The worst path's cells lie far apart: the R queue's pick is in the spine
+(x 187 to 195 um, y 147 to 153 um), its select goes up the channel between
+lanes 0 and 1 to the north strip (buffers at (157, 223) and (151, 281)),
+the entries' AND-OR gate sits at (149, 267), and its output runs 188.8 um of
+wire, over the north row by the north strip, to the OR4x1 at (296, 257) in
+the channel between lanes 1 and 2, beside ``src_data[199]``. Of the R
+queue's 3,137 entry registers, 2,093 were placed in the north strip and 983
+in the upper channels, 61 in the spine; its 256 output registers are spread
+over the spine (80), the channels (132) and the north strip (44). The plan
+puts the R queue at the spine centre.
+
+Trials after the run
+--------------------
+
+From this run's floorplan, placed with the flow's stages in a scratch
+folder, each judged by a global route of the placed top with its clock nets
+left out, per 20 um step of the spine: mean usage and router cells at 95% or
+more. The limit as taken (x 159 to 294 um) is the reference::
+
+   spine limit from     120     140     160     180     200     220     240     260     280     hot cells, x 120 to 300
+   x 159 um (taken)     75/2    84/9    86/7    86/7    82/12   85/10   83/2    78/0    78/0     49
+   x 147.3 um (lane 0)  76/2    81/6    88/23   83/0    80/4    83/17   81/7    76/1    76/2     62
+   x 120 um             73/2    80/24   90/210  86/58   80/4    83/14   81/17   76/2    79/37   368
+
+Taking the limit west over the channel's column lowered the usage at x 140
+um a little and raised it at x 160 and 220 um; taking it to x 120 um moved
+the crowding to x 160 um. Neither was taken. In this proxy the taken limit
+had shown 9 hot cells at x 140 um, where the run's own global route after
+the tree had 105 and the detailed router left 63 violations, so the proxy
+ranks limits but does not size the crowding.
+
+A placement region for the R queue's 3,439 registers (entries, staging
+counts, output registers) in the spine from x 190 to 330 um: global
+placement kept them there, and detailed placement then failed (DPL-0036)
+on cells of the line arbiter, the read master and the clamps that global
+placement had left inside the region. Not taken; a region needs the other
+cells kept out of it in global placement too.

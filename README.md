@@ -50,24 +50,24 @@ on the routed level.
 | top setup and hold after the tree | | setup -17.1 ps, hold met to its 15 ps margin with 9,755 hold buffers, after repair (flow's estimate) | top-route-21 |
 | top global route overflow (DR-4) | none | none on any layer, 23.38% usage; setup -1.1 ps on 3 endpoints after the repair on global-routing parasitics (flow's estimate) | top-route-21 |
 | top detailed routing, repaired RTL | no violation | 71 after the 6th iteration, 63 of them in one spot of the spine at x 146 to 152 um, y 130 to 134 um, the west edge of the placement density limit (`runs/dcmp_route_markers.png`); 564 in top-route-20 without the limit | top-route-21 |
-| top setup on extracted wires before the ECO, repaired RTL | | -141.5 ps at SS (flow's constraints), from the R queue's staging count through its pick to its output register, on long wires between the spine and the queue's entries in the north strip; hold +1.0 ps; 349 slew pins; -128.1 ps after the ECO's slew round | top-route-21 |
-| top setup and hold, signed off | at least 0 | setup -39.4 ps SS (func, lanes_off: the core reset into the write master; -103.7 ps before the ECO's threshold-voltage swaps), +66.7 ps TT, +109.4 ps FF; hold -14.7 ps SS, -7.1 ps TT (one scan hop), -22.2 ps FF (two endpoints), after the ECO's hold swaps | top-route-15 |
-| top port-register skew | at most 53.3 ps | 91.3 ps at SS, 83.0 ps TT, 79.0 ps FF, all from one register on a leaf buffer 140 um away (788 of 789 within); clock slew 224.9 ps at TT on that register (7 pins over 60) | top-route-15 |
-| top DRC and LVS | clean | 127 routing violations (101 at the north row's pin edge, cause found; 35 shorts), LVS 7 shorts, DRC 13 markers in 354 of 1,770 windows, all at the router's violations | top-route-15 |
+| top setup on extracted wires before the ECO, repaired RTL | | -141.5 ps at SS (flow's constraints), from the R queue's staging count through its pick to its output register, on long wires between the spine and the queue's entries in the north strip; hold +1.0 ps; 349 slew pins; -1.1 ps on the flow's global-routing estimate, which was 103.6 ps optimistic on average on the worst paths; after the ECO's slew round and its routing -331.7 ps, after its swaps -209.5 ps | top-route-21 |
+| top setup and hold, signed off | at least 0 | setup -209.45 ps SS (func, lanes_off: 1,187 endpoints, the line arbiter's west beat), -8.2 ps TT (2 endpoints), +102.2 ps FF; shift +3,345.5 ps SS; hold met: +1.3 ps SS, +5.7 ps TT, +4.9 ps FF | top-route-21 |
+| top port-register skew | at most 53.3 ps | 32.2 ps at SS, 24.3 ps TT, 31.9 ps FF (0 of 790 over); clock slew 45.2 ps at TT (0 of 18,638 pins over 60) | top-route-21 |
+| top DRC and LVS | clean | 170 routing violations after the ECO (51 shorts; 83 at the spine's density limit's west edge, 72 from the ECO's route passes below the channel between lanes 1 and 2), LVS 26 shorts, DRC 2 markers (M6.S.1) in 354 of 1,770 windows, at a router violation; none at the north row's pin edge | top-route-21 |
 | lane utilization | 54%, within one point | 54.1% routed (55.9% in lane-route-5) | lane-route-7 |
 | SLVT share | at most 35% | lane 23.1%, top 22.4% | lane-place-6, top-place-7 |
 | outline | 2:1, die at most 176,500 um2, lane at most 16,500 um2 | die 587.952 x 293.76 um (172,717 um2), lane 135.216 x 121.5 um (16,429 um2) | top-route-7, lane-route-7 |
 | channels between lanes | at most 12 um | 11.664 um | top-route-7 |
 | cells, lane (estimate 23,000) | | 32,582 synthesized, 32,664 routed | lane-route-7 |
 | cells, top | at most 120,000 synthesized without buffers and ties (1.5 times the 80,000 planned) | 78,854 (93,325 with them), 97,605 placed and routed | top-route-15 |
-| sign-off at both levels, all modes | SIGNOFF PASS | lane SIGNOFF OPEN, 26 passed, open gatesim (the workload run from seed 2, 999 against 1000, listed in `signoff/pending`; PASS with 29 in lane-route-8 before the new testbench); top not signed off with the repairs; on the RTL before them SIGNOFF FAIL, 22 passed, failed drc and record, open routing, lvs, slack, clocks and electrical | lane-route-10, top-route-15 |
-| static IR drop at the top, VDD, VDDL, VSS | at most 3% at 1.25 times peak, of which 2% at the top (sign-off's limit) | sign-off: VDD 1.19%, VDDL 1.17%, VSS 0.93%; at 1.25 times peak with the lane's drop added: VDD 1.486%, VDDL 1.808%, VSS 1.356% (`make check-targets`) | top-route-15 |
-| power-off proof, reset, scan, flat timing on final netlists | pass | power-off passes (163 of 163), reset passes (38 of 38), scan passes (20 chains); flat timing fails: setup -39.4 ps at SS in func (as sign-off), hold -14.7 ps SS, -7.1 ps TT, -23.5 ps FF, all on one register and one scan hop | top-route-15 |
+| sign-off at both levels, all modes | SIGNOFF PASS | lane SIGNOFF OPEN, 26 passed, open gatesim (the workload run from seed 2, 999 against 1000, listed in `signoff/pending`; PASS with 29 in lane-route-8 before the new testbench); top, repaired RTL: SIGNOFF FAIL, 20 passed, failed drc, slack, clocks and electrical (clocks only for two pending rows with nothing left under them), open gatesim, routing, lvs and levels | lane-route-10, top-route-21 |
+| static IR drop at the top, VDD, VDDL, VSS | at most 3% at 1.25 times peak, of which 2% at the top (sign-off's limit) | sign-off: VDD 1.509%, VDDL 1.164%, VSS 1.077%; at 1.25 times peak with the lane's drop added: VDD 1.887%, VDDL 1.806%, VSS 1.539% (`make check-targets`) | top-route-21 |
+| power-off proof, reset, scan, flat timing on final netlists | pass | power-off passes (163 of 163), reset passes (38 of 38), scan passes (20 chains); flat timing fails on setup alone: -209.5 ps at SS in func and lanes_off (1,267 and 1,176 endpoints), -8.2 ps at TT (2), as sign-off; hold met at every corner and mode, +1.3 ps at least | top-route-21 |
 
 ## Status
 
-The design is not signed off. The RTL has changed since the top's last
-signed-off run (top-route-15): descriptor reads carry ARID 8 with any lane
+The design is not signed off. The RTL carries the design repairs, and
+top-route-21 is the first top signed off with them: descriptor reads carry ARID 8 with any lane
 count, the power sequencer's drain no longer misses a chunk started as it
 begins, the descriptor fetcher keeps request order, a lane's queued chunk is
 flushed only after its older chunk, the R queue has 12 entries so that a read
@@ -92,15 +92,18 @@ router's usage was 88% to 92%. With cells limited to 65% of the spine under
 lane 1 and of the south channels beside lane 5 during global placement
 (top-route-21; `flow/scripts/spine_blockage.tcl` gives the trials), the
 global route had no overflow and detailed routing left 71, 63 of them in
-one spot at the limit's west edge. On the extracted wires setup is
--141.5 ps, on the R queue's pick between the spine and the queue's entries in
-the north strip, against -1.1 ps on global-routing parasitics. Top-route-21
-is recorded through detailed routing and its ECO's slew round and first
-route pass (72 violations left); its ECO's later rounds, final stages and
-sign-off are not recorded. The top's
-sign-off figures in the table are still those of top-route-15, on the RTL
-before the repairs. Every open item is listed in `signoff/pending` with
-its figure and cause, one row for each item. Every run is listed in Runs
+one spot at the limit's west edge. Top-route-21 was signed off: SIGNOFF
+FAIL, setup -209.45 ps at SS after the ECO (-141.5 ps on the extracted
+wires before it, -1.1 ps on the global route's estimate), 170 router
+violations after the ECO's route passes, which did not converge, 26 LVS
+shorts and 2 DRC markers at them; hold, clock skew and slew, IR drop,
+power, the power-off proof, reset, scan and the rest pass. The global
+route's estimate was about 100 ps optimistic on the long wires of the R
+queue and the line arbiter, and the top's flow now scales the signal
+layers' resistance and capacitance to the extraction
+(`flow/scripts/top_layer_rc.tcl`); top-route-22 takes the top through the
+flow with it, and is recorded as far as it has run.
+Every open item is listed in `signoff/pending` with its figure and cause, one row for each item. Every run is listed in Runs
 (`runs/index.rst`).
 
 The flow scripts share the clock tree's loop over flip-flop clock pins and

@@ -72,8 +72,11 @@ round cost setup, and its sign-off failed (setup -209.45 ps at SS, 170
 router violations); hold, the clocks' skew and slew, IR drop and the
 power-off proof passed. Scratch sessions on its databases showed the
 global route's estimate about 100 ps optimistic on long wires, and
-top-route-22 runs the same top with the flow's signal-layer parasitics
-scaled to the extraction.
+top-route-22 ran the same top with the flow's signal-layer parasitics
+scaled to the extraction: detailed routing left 28 violations and the ECO's
+second route pass none, setup before the ECO was -47.2 ps between registers
+(-101.3 ps on an AR input), and the ECO stopped in its hold swaps on an
+output port endpoint, so the run has no sign-off.
 Records of each are in
 this folder under the run's name
 (``lane-eco.rst`` holds both ECO runs). Sign-off figures name the check that

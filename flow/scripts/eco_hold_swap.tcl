@@ -31,14 +31,17 @@ proc eco_path_slack {args} {
 proc eco_hold_swaps {hold_margin setup_margin} {
   set ends [find_timing_paths -path_delay min -slack_max $hold_margin -group_path_count 100000 \
     -endpoint_path_count 1]
+  # The endpoints as the paths give them: a register's pin or an output
+  # port, which get_pins does not find by name (top-route-22)
   set endpoints {}
   foreach end $ends {
-    lappend endpoints [get_full_name [get_property $end endpoint]]
+    set end_pin [get_property $end endpoint]
+    dict set endpoints [get_full_name $end_pin] $end_pin
   }
   set kept 0
   set tried 0
-  foreach endpoint [lsort -unique $endpoints] {
-    set pin [get_pins $endpoint]
+  foreach endpoint [lsort [dict keys $endpoints]] {
+    set pin [dict get $endpoints $endpoint]
     while {1} {
       set hold [eco_path_slack -to $pin -path_delay min]
       if {$hold >= $hold_margin} {

@@ -47,10 +47,10 @@ on the routed level.
 | lane rtl and equivalence | proved | rtl passed (four arrays listed as moved, 62 CRC points on random cycles), equiv passed | lane-route-2 |
 | lane scan chains, routed netlist | all shift | 2 of 2 (1,715 flops each) | `make check-scan-lane` |
 | top placed setup at SS | no worse than -53 ps | func -2.5 ps, shift +3,494 ps (top-route-15: func -34.4 ps) | top-route-18 (placed) |
-| top setup and hold after the tree | | setup -17.1 ps, hold met to its 15 ps margin with 9,755 hold buffers, after repair (flow's estimate) | top-route-21 |
-| top global route overflow (DR-4) | none | none on any layer, 23.38% usage; setup -1.1 ps on 3 endpoints after the repair on global-routing parasitics (flow's estimate) | top-route-21 |
-| top detailed routing, repaired RTL | no violation | 71 after the 6th iteration, 63 of them in one spot of the spine at x 146 to 152 um, y 130 to 134 um, the west edge of the placement density limit (`runs/dcmp_route_markers.png`); 564 in top-route-20 without the limit | top-route-21 |
-| top setup on extracted wires before the ECO, repaired RTL | | -141.5 ps at SS (flow's constraints), from the R queue's staging count through its pick to its output register, on long wires between the spine and the queue's entries in the north strip; hold +1.0 ps; 349 slew pins; -1.1 ps on the flow's global-routing estimate, which was 103.6 ps optimistic on average on the worst paths; after the ECO's slew round and its routing -331.7 ps, after its swaps -209.5 ps | top-route-21 |
+| top setup and hold after the tree | | setup -76.8 ps (855 endpoints), hold +9.5 ps with 11,871 hold buffers, after repair on the scaled wire estimate (flow's figures); top-route-21 on the platform's values: -17.1 ps, hold at its 15 ps margin with 9,755 | top-route-22 |
+| top global route overflow (DR-4) | none | none on any layer, 23.92% usage; setup -47.0 ps on 372 endpoints after the repair on the scaled global-routing estimate (flow's figures) | top-route-22 |
+| top detailed routing, repaired RTL | no violation | 28 after the 6th iteration, 22 of them in the spine at x 302 to 306 um below the channel between lanes 1 and 2, at the east edge of the placement density limit (71 in top-route-21, 564 in top-route-20); none after the ECO's second route pass | top-route-22 |
+| top setup on extracted wires before the ECO, repaired RTL | | -101.3 ps at SS (flow's constraints) on the AR port's input `axir_arready`, -47.2 ps between registers (the R queue's staging count into its entries); hold -16.3 ps; 38 slew pins; after the ECO's routing -119.0 ps, hold -23.3 ps (top-route-21: -141.5 ps between registers, 349 slew pins, -209.45 ps signed off after its ECO) | top-route-22 |
 | top setup and hold, signed off | at least 0 | setup -209.45 ps SS (func, lanes_off: 1,187 endpoints, the line arbiter's west beat), -8.2 ps TT (2 endpoints), +102.2 ps FF; shift +3,345.5 ps SS; hold met: +1.3 ps SS, +5.7 ps TT, +4.9 ps FF | top-route-21 |
 | top port-register skew | at most 53.3 ps | 32.2 ps at SS, 24.3 ps TT, 31.9 ps FF (0 of 790 over); clock slew 45.2 ps at TT (0 of 18,638 pins over 60) | top-route-21 |
 | top DRC and LVS | clean | 170 routing violations after the ECO (51 shorts; 83 at the spine's density limit's west edge, 72 from the ECO's route passes below the channel between lanes 1 and 2), LVS 26 shorts, DRC 2 markers (M6.S.1) in 354 of 1,770 windows, at a router violation; none at the north row's pin edge | top-route-21 |
@@ -101,8 +101,12 @@ power, the power-off proof, reset, scan and the rest pass. The global
 route's estimate was about 100 ps optimistic on the long wires of the R
 queue and the line arbiter, and the top's flow now scales the signal
 layers' resistance and capacitance to the extraction
-(`flow/scripts/top_layer_rc.tcl`); top-route-22 takes the top through the
-flow with it, and is recorded as far as it has run.
+(`flow/scripts/top_layer_rc.tcl`). With it, top-route-22's detailed routing
+left 28 violations and the ECO's second route pass none, and the extracted
+setup before the ECO was -47.2 ps between registers and -101.3 ps on the AR
+port's input; its ECO then stopped in the swap round's hold swaps on an
+output port endpoint, since mended, so it has no final stages or
+sign-off.
 Every open item is listed in `signoff/pending` with its figure and cause, one row for each item. Every run is listed in Runs
 (`runs/index.rst`).
 

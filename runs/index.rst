@@ -76,7 +76,8 @@ top-route-22 ran the same top with the flow's signal-layer parasitics
 scaled to the extraction: detailed routing left 28 violations and the ECO's
 second route pass none, setup before the ECO was -47.2 ps between registers
 (-101.3 ps on an AR input), and the ECO stopped in its hold swaps on an
-output port endpoint, so the run has no sign-off.
+output port endpoint; run again with that mended, it ended at -115.8 ps.
+Its sign-off is not recorded.
 Records of each are in
 this folder under the run's name
 (``lane-eco.rst`` holds both ECO runs). Sign-off figures name the check that

@@ -127,8 +127,16 @@ the session went through::
    ECO hold swaps: 92 endpoints under 5 ps, 74 swaps tried, 74 kept
    swapped setup WNS -115.8 ps, TNS -28022.2 ps, hold WNS -12.4 ps, slew violations 26, capacitance violations 0, 255 cells swapped
 
-Those swaps were written to the scratch folder only and are not in the
-database. The ECO stage is to run again from its start with the change.
+Those swaps were written to the scratch folder only. The ECO stage then ran
+again from its start at commit d60a9ce, by the same ``make``: the same
+extraction, slew round and route passes (36, then 0 violations), the same
+figures after the routing, and then the swap round and its application::
+
+   swapped setup WNS -115.8 ps, TNS -28022.2 ps, hold WNS -12.4 ps, slew violations 26, capacitance violations 0, 255 cells swapped
+   ECO swaps: 255 cells swapped, 113282 nets keep their wires
+
+The final stages, sign-off and the own checks were started after it and are
+not recorded here.
 
 What the figures point to
 -------------------------

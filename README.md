@@ -50,7 +50,7 @@ on the routed level.
 | top setup and hold after the tree | | setup -76.8 ps (855 endpoints), hold +9.5 ps with 11,871 hold buffers, after repair on the scaled wire estimate (flow's figures); top-route-21 on the platform's values: -17.1 ps, hold at its 15 ps margin with 9,755 | top-route-22 |
 | top global route overflow (DR-4) | none | none on any layer, 23.92% usage; setup -47.0 ps on 372 endpoints after the repair on the scaled global-routing estimate (flow's figures) | top-route-22 |
 | top detailed routing, repaired RTL | no violation | 28 after the 6th iteration, 22 of them in the spine at x 302 to 306 um below the channel between lanes 1 and 2, at the east edge of the placement density limit (71 in top-route-21, 564 in top-route-20); none after the ECO's second route pass | top-route-22 |
-| top setup on extracted wires before the ECO, repaired RTL | | -101.3 ps at SS (flow's constraints) on the AR port's input `axir_arready`, -47.2 ps between registers (the R queue's staging count into its entries); hold -16.3 ps; 38 slew pins; after the ECO's routing -119.0 ps, hold -23.3 ps (top-route-21: -141.5 ps between registers, 349 slew pins, -209.45 ps signed off after its ECO) | top-route-22 |
+| top setup on extracted wires before the ECO, repaired RTL | | -101.3 ps at SS (flow's constraints) on the AR port's input `axir_arready`, -47.2 ps between registers (the R queue's staging count into its entries); hold -16.3 ps; 38 slew pins; after the ECO's routing -119.0 ps, hold -23.3 ps, after its swaps -115.8 ps, hold -12.4 ps (top-route-21: -141.5 ps between registers, 349 slew pins, -209.45 ps signed off after its ECO) | top-route-22 |
 | top setup and hold, signed off | at least 0 | setup -209.45 ps SS (func, lanes_off: 1,187 endpoints, the line arbiter's west beat), -8.2 ps TT (2 endpoints), +102.2 ps FF; shift +3,345.5 ps SS; hold met: +1.3 ps SS, +5.7 ps TT, +4.9 ps FF | top-route-21 |
 | top port-register skew | at most 53.3 ps | 32.2 ps at SS, 24.3 ps TT, 31.9 ps FF (0 of 790 over); clock slew 45.2 ps at TT (0 of 18,638 pins over 60) | top-route-21 |
 | top DRC and LVS | clean | 170 routing violations after the ECO (51 shorts; 83 at the spine's density limit's west edge, 72 from the ECO's route passes below the channel between lanes 1 and 2), LVS 26 shorts, DRC 2 markers (M6.S.1) in 354 of 1,770 windows, at a router violation; none at the north row's pin edge | top-route-21 |
@@ -104,9 +104,9 @@ layers' resistance and capacitance to the extraction
 (`flow/scripts/top_layer_rc.tcl`). With it, top-route-22's detailed routing
 left 28 violations and the ECO's second route pass none, and the extracted
 setup before the ECO was -47.2 ps between registers and -101.3 ps on the AR
-port's input; its ECO then stopped in the swap round's hold swaps on an
-output port endpoint, since mended, so it has no final stages or
-sign-off.
+port's input; its ECO stopped in the swap round's hold swaps on an output
+port endpoint, and with that mended it ended at -115.8 ps and hold -12.4 ps
+on its own extraction. Its final stages and sign-off are not recorded.
 Every open item is listed in `signoff/pending` with its figure and cause, one row for each item. Every run is listed in Runs
 (`runs/index.rst`).
 

@@ -953,16 +953,21 @@ anything, because in a new session the router does not keep the wires of
 the untouched nets (run top-route-3, and again on the lane in top-route-12,
 where 291 touched nets gave a detailed route as long as a full one).
 The top's ECO has two rounds. The first, on the extracted wires, repairs
-slew and hold and repairs setup by sizing, pin swaps and threshold-voltage
-swaps only, since a new net has no parasitics in that session and a buffer
-or clone would count as free (top-route-10's ECO read +5.9 ps and sign-off
-then -109.2 ps). Its detailed route costs as much as the first one. The
-second round extracts the routed result and repairs setup by
-threshold-voltage swaps alone. The variants of a cell differ only in their
-implant layer, so no wire changes and its figures stand on extracted wires
-throughout. On top-route-10's database, swaps alone took setup from
--113.4 ps to -18.2 ps and sizing with swaps to +0.7 ps (top-route-12).
-``TOP_ECO_ROUNDS=swap`` runs the second round alone.
+slew and capacitance to a 10% margin and then hold by buffers to a 15 ps
+margin, which allows for the cost of routing the touched nets with every
+other net held (7.0 ps of hold in top-route-22), and routes those nets in
+child sessions. It repairs setup by no new cell, since a new net has no
+parasitics in that session and a buffer or clone would count as free
+(top-route-10's ECO read +5.9 ps and sign-off then -109.2 ps); its
+"repair" variant (``TOP_ECO_ROUNDS="repair swap"``) repairs setup by
+sizing, pin swaps and threshold-voltage swaps as well. The second round
+extracts the routed result and repairs setup by threshold-voltage swaps
+alone. The variants of a cell differ only in their implant layer, so no
+wire changes and its figures stand on extracted wires throughout. On
+top-route-10's database, swaps alone took setup from -113.4 ps to -18.2 ps
+and sizing with swaps to +0.7 ps (top-route-12). ``TOP_ECO_ROUNDS=swap``
+runs the second round alone, and ``TOP_ECO_ROUNDS="slew swap"`` leaves the
+hold repair out.
 After global routing the top repairs setup only. Hold repair there places
 its new buffers before it legalises them, some over a lane, and the router
 then stopped the stage with DRT-0073 (no access point for the buffer's pin)

@@ -117,14 +117,17 @@ dcmp_route_cores = 14
 # of top-route-12 took the count only from 113 to 97, 96 of those at the
 # north row's pin edge, so the later iterations gain little there.
 dcmp_route_iterations = 6
-# The top's ECO (top_eco.tcl) runs its slew round and then its swap round by
-# default. The slew round repairs slew and capacitance on the extracted
-# wires (top-route-15 signed off with 313 pins over the slew limit after a
-# swap round alone) and routes the nets that it touched with every other net
-# held; the swap round then swaps threshold voltages on the routed wires,
-# with no routing. "swap" runs the swap round alone, and "repair swap" runs
-# the repair round (slew, setup by sizing, hold) ahead of it.
-TOP_ECO_ROUNDS ?= slew swap
+# The top's ECO (top_eco.tcl) runs its slew round with hold repair and then
+# its swap round by default. The slew round repairs slew and capacitance on
+# the extracted wires (top-route-15 signed off with 313 pins over the slew
+# limit after a swap round alone), then hold by buffers to a margin over
+# its routing's cost (a clean build of commit 46edbdf signed off with hold
+# -12.4 ps at FF after a slew round without it), and routes the nets that
+# it touched with every other net held; the swap round then swaps threshold
+# voltages on the routed wires, with no routing. "slew swap" leaves hold
+# repair out, "swap" runs the swap round alone, and "repair swap" runs the
+# repair round (slew, setup by sizing, hold) ahead of it.
+TOP_ECO_ROUNDS ?= slew hold swap
 dcmp_eco_rounds = $(TOP_ECO_ROUNDS)
 LANE_HANDOFF = $(FLOW_BUILD)/dcmp_lane/handoff
 LANE_RESULTS = $(FLOW_BUILD)/dcmp_lane/results/asap7/dcmp_lane/base

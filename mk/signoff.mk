@@ -1,9 +1,8 @@
 # Sign-off of both levels from the routed databases, and the project's own
 # checks. Each step records its exit status under build/signoff/status and
 # succeeds, so that the steps after it still run, and the summary fails if
-# any step failed. A failing step used to stop the steps behind it: in
-# top-route-15 the top's sign-off failed and make skipped every own check.
-# signoff-lane and signoff-top alone exit with their step's status.
+# any step failed; a failing sign-off does not keep the own checks from
+# running. signoff-lane and signoff-top alone exit with their step's status.
 
 SIGNOFF_JOBS ?= 6
 # More arguments for both runs: SIGNOFF_ARGS=--record writes a run's figures

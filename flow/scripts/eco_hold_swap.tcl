@@ -32,7 +32,7 @@ proc eco_hold_swaps {hold_margin setup_margin} {
   set ends [find_timing_paths -path_delay min -slack_max $hold_margin -group_path_count 100000 \
     -endpoint_path_count 1]
   # The endpoints as the paths give them: a register's pin or an output
-  # port, which get_pins does not find by name (top-route-22)
+  # port, which get_pins does not find by name
   set endpoints {}
   foreach end $ends {
     set end_pin [get_property $end endpoint]

@@ -8,8 +8,10 @@
 #     the database that it reads (lane-route-3), so the extraction runs in a
 #     session of its own and this one keeps the routed database intact.
 #  2. First round, on that SPEF at both corners: "slew" repairs slew and
-#     capacitance to a margin; "repair" repairs them, then setup by sizing,
-#     pin swaps and threshold-voltage swaps only, and hold with a margin.
+#     capacitance to a margin, and with "hold" then hold by buffers, to a
+#     margin that allows for the routing that follows; "repair" repairs
+#     slew and capacitance, then setup by sizing, pin swaps and
+#     threshold-voltage swaps only, and hold with a margin.
 #     Setup repair adds no buffer, because a new net has no parasitics in
 #     this session and its delay would read as zero (a clone from
 #     top-route-10's ECO read 246 ps at sign-off).
@@ -36,6 +38,11 @@
 # extraction; hold margin (ps) so that later changes keep the fast corner.
 set eco_setup_margin 10
 set eco_hold_margin 5
+# Hold margin (ps) of the slew round's hold repair, ahead of routing: the
+# routing of the touched nets with every other net held cost 7.0 ps of hold
+# in top-route-22 (-16.3 to -23.3 ps at FF), and the swap round after it
+# mends only misses within its own margin by threshold-voltage swaps.
+set eco_hold_route_margin 15
 # as many router iterations as the flow's detailed route
 set eco_route_iterations $::env(DETAILED_ROUTE_END_ITERATION)
 
@@ -71,10 +78,10 @@ eco_figures before
 # Rounds in order: a first round that changes cells and routes the nets it
 # touched, and the swap round. The first round is "repair" (slew and
 # capacitance, setup by sizing and swaps, hold with buffers) or "slew" (slew
-# and capacitance alone, to the slew margin below).
+# and capacitance, to the slew margin below, and with "hold" hold by buffers).
 set eco_rounds [expr {[info exists ::env(DCMP_ECO_ROUNDS)] ? $::env(DCMP_ECO_ROUNDS) : "swap"}]
-if {$eco_rounds ni {swap {repair swap} {slew swap}}} {
-  error "top ECO: DCMP_ECO_ROUNDS is $eco_rounds, not swap, {repair swap} or {slew swap}"
+if {$eco_rounds ni {swap {repair swap} {slew swap} {slew hold swap}}} {
+  error "top ECO: DCMP_ECO_ROUNDS is $eco_rounds, not swap, {repair swap}, {slew swap} or {slew hold swap}"
 }
 set eco_first_round [expr {"repair" in $eco_rounds || "slew" in $eco_rounds}]
 # Slew and capacitance margin (%) of the slew round: OpenRCX and sign-off's
@@ -199,6 +206,9 @@ if {$eco_first_round} {
   global_route -start_incremental
   if {"slew" in $eco_rounds} {
     repair_design -slew_margin $eco_slew_margin -cap_margin $eco_slew_margin
+    if {"hold" in $eco_rounds} {
+      repair_timing -hold -hold_margin $eco_hold_route_margin
+    }
   } else {
     repair_design
     repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -sequence "sizeup,swap,vt_swap" \

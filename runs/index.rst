@@ -77,7 +77,14 @@ scaled to the extraction: detailed routing left 28 violations and the ECO's
 second route pass none, setup before the ECO was -47.2 ps between registers
 (-101.3 ps on an AR input), and the ECO stopped in its hold swaps on an
 output port endpoint; run again with that mended, it ended at -115.8 ps.
-Its sign-off is not recorded.
+Its sign-off is not recorded here; the sign-off of a clean build of commit
+46edbdf, which is top-route-22's flow, read hold -12.4 ps at FF,
+port-register skew 100.74 ps at SS and setup -56.87 ps. top-cts-23 rebuilt
+both levels on a new machine (the lane as lane-route-10, sign-off OPEN),
+took the top to its clock tree, and tried four ways to bring the west
+strip's port registers within the skew limit, none taken; the top's ECO
+gained a hold round before its routing (commit f23bbb3), tried on the
+lane's routed database only.
 Records of each are in
 this folder under the run's name
 (``lane-eco.rst`` holds both ECO runs). Sign-off figures name the check that

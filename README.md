@@ -51,8 +51,8 @@ on the routed level.
 | top global route overflow (DR-4) | none | none on any layer, 23.92% usage; setup -47.0 ps on 372 endpoints after the repair on the scaled global-routing estimate (flow's figures) | top-route-22 |
 | top detailed routing, repaired RTL | no violation | 28 after the 6th iteration, 22 of them in the spine at x 302 to 306 um below the channel between lanes 1 and 2, at the east edge of the placement density limit (71 in top-route-21, 564 in top-route-20); none after the ECO's second route pass | top-route-22 |
 | top setup on extracted wires before the ECO, repaired RTL | | -101.3 ps at SS (flow's constraints) on the AR port's input `axir_arready`, -47.2 ps between registers (the R queue's staging count into its entries); hold -16.3 ps; 38 slew pins; after the ECO's routing -119.0 ps, hold -23.3 ps, after its swaps -115.8 ps, hold -12.4 ps (top-route-21: -141.5 ps between registers, 349 slew pins, -209.45 ps signed off after its ECO) | top-route-22 |
-| top setup and hold, signed off | at least 0 | setup -209.45 ps SS (func, lanes_off: 1,187 endpoints, the line arbiter's west beat), -8.2 ps TT (2 endpoints), +102.2 ps FF; shift +3,345.5 ps SS; hold met: +1.3 ps SS, +5.7 ps TT, +4.9 ps FF | top-route-21 |
-| top port-register skew | at most 53.3 ps | 32.2 ps at SS, 24.3 ps TT, 31.9 ps FF (0 of 790 over); clock slew 45.2 ps at TT (0 of 18,638 pins over 60) | top-route-21 |
+| top setup and hold, signed off | at least 0 | top-route-22's flow (sign-off of a clean build of commit 46edbdf): setup -56.87 ps, hold -12.4 ps FF (8 endpoints, `u_regs/ctrl_lane_mask[6]` into `u_dispatch/lane_mask[6]`), -2.0 ps TT; top-route-21: setup -209.45 ps SS (func, lanes_off: 1,187 endpoints, the line arbiter's west beat), -8.2 ps TT (2 endpoints), +102.2 ps FF; shift +3,345.5 ps SS; hold met: +1.3 ps SS, +5.7 ps TT, +4.9 ps FF. The ECO's hold round (commit f23bbb3) has not run through the top | 46edbdf, top-route-21 |
+| top port-register skew | at most 53.3 ps | the present flow's tree (sign-off of a clean build of commit 46edbdf): 100.74 ps at SS, 82.9 ps TT, 72.9 ps FF, 41 of 790 over, the worst `u_cmd/in_table[2]` (listed in `signoff/pending`; 41 of 791 beyond 53.3 ps at the placement estimate after the tree, top-cts-23); top-route-21: 32.2 ps at SS (0 of 790 over), clock slew 45.2 ps at TT (0 of 18,638 pins over 60) | 46edbdf, top-cts-23, top-route-21 |
 | top DRC and LVS | clean | 170 routing violations after the ECO (51 shorts; 83 at the spine's density limit's west edge, 72 from the ECO's route passes below the channel between lanes 1 and 2), LVS 26 shorts, DRC 2 markers (M6.S.1) in 354 of 1,770 windows, at a router violation; none at the north row's pin edge | top-route-21 |
 | lane utilization | 54%, within one point | 54.1% routed (55.9% in lane-route-5) | lane-route-7 |
 | SLVT share | at most 35% | lane 23.1%, top 22.4% | lane-place-6, top-place-7 |
@@ -60,7 +60,7 @@ on the routed level.
 | channels between lanes | at most 12 um | 11.664 um | top-route-7 |
 | cells, lane (estimate 23,000) | | 32,582 synthesized, 32,664 routed | lane-route-7 |
 | cells, top | at most 120,000 synthesized without buffers and ties (1.5 times the 80,000 planned) | 78,854 (93,325 with them), 97,605 placed and routed | top-route-15 |
-| sign-off at both levels, all modes | SIGNOFF PASS | lane SIGNOFF OPEN, 26 passed, open gatesim (the workload run from seed 2, 999 against 1000, listed in `signoff/pending`; PASS with 29 in lane-route-8 before the new testbench); top, repaired RTL: SIGNOFF FAIL, 20 passed, failed drc, slack, clocks and electrical (clocks only for two pending rows with nothing left under them), open gatesim, routing, lvs and levels | lane-route-10, top-route-21 |
+| sign-off at both levels, all modes | SIGNOFF PASS | lane SIGNOFF OPEN, 28 passed in top-cts-23's rebuild (26 in lane-route-10), open gatesim (the workload run from seed 2, 999 against 1000, listed in `signoff/pending`; PASS with 29 in lane-route-8 before the new testbench); top, repaired RTL: SIGNOFF FAIL, 20 passed, failed drc, slack, clocks and electrical (clocks only for two pending rows with nothing left under them), open gatesim, routing, lvs and levels | lane-route-10, top-cts-23, top-route-21 |
 | static IR drop at the top, VDD, VDDL, VSS | at most 3% at 1.25 times peak, of which 2% at the top (sign-off's limit) | sign-off: VDD 1.509%, VDDL 1.164%, VSS 1.077%; at 1.25 times peak with the lane's drop added: VDD 1.887%, VDDL 1.806%, VSS 1.539% (`make check-targets`) | top-route-21 |
 | power-off proof, reset, scan, flat timing on final netlists | pass | power-off passes (163 of 163), reset passes (38 of 38), scan passes (20 chains); flat timing fails on setup alone: -209.5 ps at SS in func and lanes_off (1,267 and 1,176 endpoints), -8.2 ps at TT (2), as sign-off; hold met at every corner and mode, +1.3 ps at least | top-route-21 |
 
@@ -68,8 +68,7 @@ on the routed level.
 
 The design is not signed off. The RTL carries the design repairs, and
 top-route-21 is the first top signed off with them: descriptor reads carry ARID 8 with any lane
-count, the power sequencer's drain no longer misses a chunk started as it
-begins, the descriptor fetcher keeps request order, a lane's queued chunk is
+count, the power sequencer's drain keeps a chunk started as it begins, the descriptor fetcher keeps request order, a lane's queued chunk is
 flushed only after its older chunk, the R queue has 12 entries so that a read
 latency drawn per burst keeps the R bus busy, and the register handshakes'
 hold registers stay stable through a reset of either side. Each repair has a
@@ -106,7 +105,21 @@ left 28 violations and the ECO's second route pass none, and the extracted
 setup before the ECO was -47.2 ps between registers and -101.3 ps on the AR
 port's input; its ECO stopped in the swap round's hold swaps on an output
 port endpoint, and with that mended it ended at -115.8 ps and hold -12.4 ps
-on its own extraction. Its final stages and sign-off are not recorded.
+on its own extraction. Its final stages and sign-off are not recorded
+here. The sign-off of a clean build of commit 46edbdf, which is
+top-route-22's flow, missed hold at FF (-12.4 ps) and TT (-2.0 ps) and the
+port-register skew (100.74 ps at SS, against 53.3), read setup -56.87 ps,
+and its figures differ from the records in `runs/signoff.csv`, which are
+top-route-21's. The top's ECO now repairs hold by buffers ahead of its
+routing (tried on the lane's routed database only: hold 5.2 to 14.1 ps
+after the routing, top-cts-23). The skew comes from the west strip's
+command and completion registers, which the main tree reaches last; the
+trials in top-cts-23 (other leaves, and a tree of their own) did not
+bring it within the limit without a hold miss, and it is listed in
+`signoff/pending`, as are the records. No top built by the present flow
+has been signed off: on the machine of top-cts-23 the lane's detailed
+routing took 61 minutes against 27 before, and the top's stages after its
+tree and its sign-off outlast a working session there.
 Every open item is listed in `signoff/pending` with its figure and cause, one row for each item. Every run is listed in Runs
 (`runs/index.rst`).
 

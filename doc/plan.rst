@@ -953,10 +953,13 @@ anything, because in a new session the router does not keep the wires of
 the untouched nets (run top-route-3, and again on the lane in top-route-12,
 where 291 touched nets gave a detailed route as long as a full one).
 The top's ECO has two rounds. The first, on the extracted wires, repairs
-slew and capacitance to a 10% margin and then hold by buffers to a 15 ps
+slew and capacitance to a 10% margin and then hold by buffers to a 10 ps
 margin, which allows for the cost of routing the touched nets with every
 other net held (7.0 ps of hold in top-route-22), and routes those nets in
-child sessions. It repairs setup by no new cell, since a new net has no
+child sessions. The tree's repair leaves endpoints at its own 15 ps margin,
+so a margin as large would buffer over a thousand of them (1,321 endpoints
+under 15 ps at FF and 323 under 10 at the global route's estimate of
+top-route-24). It repairs setup by no new cell, since a new net has no
 parasitics in that session and a buffer or clone would count as free
 (top-route-10's ECO read +5.9 ps and sign-off then -109.2 ps); its
 "repair" variant (``TOP_ECO_ROUNDS="repair swap"``) repairs setup by

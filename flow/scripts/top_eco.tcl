@@ -41,8 +41,12 @@ set eco_hold_margin 5
 # Hold margin (ps) of the slew round's hold repair, ahead of routing: the
 # routing of the touched nets with every other net held cost 7.0 ps of hold
 # in top-route-22 (-16.3 to -23.3 ps at FF), and the swap round after it
-# mends only misses within its own margin by threshold-voltage swaps.
-set eco_hold_route_margin 15
+# mends only misses within its own margin by threshold-voltage swaps. The
+# tree's repair leaves endpoints at its own margin of 15 ps, so a margin as
+# large would buffer over a thousand of them, each a net for the ECO's
+# route pass: at the global route's estimate of top-route-24, 1,321
+# endpoints lie under 15 ps at FF and 323 under 10.
+set eco_hold_route_margin 10
 # as many router iterations as the flow's detailed route
 set eco_route_iterations $::env(DETAILED_ROUTE_END_ITERATION)
 

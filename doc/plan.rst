@@ -934,7 +934,24 @@ and the fast corner. In a scratch trial on the placed top of top-place-10,
 every register on ``clk`` but one arrived within 53 ps of the mean (618 to
 685 ps at SS), the 794 registers on port paths within 34 ps of their own
 mean, and hold repair after the tree met its 15 ps margin with 7,793
-buffers. The next top run is the first with this tree.
+buffers.
+
+Three changes to the port registers' clocks follow the taps, ahead of timing
+repair (``flow/scripts/top_port_clocks.tcl``). The main tree reaches the west
+strip last, and the command port's registers there arrived 81 to 90 ps after
+the port registers' mean (top-cts-23). Every port register more than 40 ps
+after the mean moves onto leaf buffers of its own under a hub at their
+middle, fed by a chain of buffers from the main tree's net that brings them
+nearest the mean; the chain starts at that net's driver, so the main tree
+takes one more buffer input and no long wire. The registers that
+``axiw_wready`` reaches get their clock through one more buffer on each leaf
+net, about 35 ps later: the W port's paths from that input were the worst
+after the tree, and their hold from it was at least 61 ps at FF. The nets of
+the AXI handshake inputs (``axir_arready``, ``axiw_wready``, ``axiw_awready``,
+``axiw_bvalid``) and of their input buffers are held from repair, so that
+hold repair delays the short branches behind them: on ``axir_arready`` it had
+put two hold buffers (80 ps at SS) ahead of the AR port's load gate.
+Top-route-24's trials on the tree give the figures.
 
 Routing and hand-off
 ~~~~~~~~~~~~~~~~~~~~

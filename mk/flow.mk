@@ -140,7 +140,7 @@ orfs_route = $(MAKE) --no-print-directory -j1 -f $(FLOW_HOME)/Makefile \
 ROUTE_SCRIPTS = $(DCMP_ROOT)/flow/$(1)/route.mk $(FLOW_SCRIPTS)/route_layers.tcl $(FLOW_SCRIPTS)/cts_pre.tcl $(FLOW_SCRIPTS)/clock_tree.tcl \
   $(FLOW_SCRIPTS)/post_cts.tcl
 dcmp_lane_cts_inputs = $(call ROUTE_SCRIPTS,dcmp_lane)
-dcmp_cts_inputs = $(call ROUTE_SCRIPTS,dcmp) $(addprefix $(FLOW_SCRIPTS)/,top_cts_pre.tcl top_post_cts.tcl top_clock_strip.tcl) \
+dcmp_cts_inputs = $(call ROUTE_SCRIPTS,dcmp) $(addprefix $(FLOW_SCRIPTS)/,top_cts_pre.tcl top_post_cts.tcl top_clock_strip.tcl top_port_clocks.tcl) \
   $(addprefix $(LANE_HANDOFF)/,dcmp_lane.lef dcmp_lane_slow.lib dcmp_lane_fast.lib)
 dcmp_grt_inputs = $(FLOW_SCRIPTS)/top_global_route.tcl $(FLOW_SCRIPTS)/north_edge_guards.tcl
 dcmp_lane_eco_script = $(FLOW_SCRIPTS)/eco.tcl

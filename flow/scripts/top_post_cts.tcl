@@ -1,6 +1,7 @@
 # Top, after the tree: the north strip's tree is tapped from the main tree
-# (top_clock_strip.tcl), far registers move to a nearer leaf, then
-# post_cts.tcl as at both levels
+# (top_clock_strip.tcl), far registers move to a nearer leaf, the port
+# registers' clocks are set (top_port_clocks.tcl), then post_cts.tcl as at
+# both levels
 source [file join [file dirname [info script]] clock_tree.tcl]
 source [file join [file dirname [info script]] top_clock_strip.tcl]
 set ::clock_tree_built 1
@@ -62,4 +63,19 @@ proc dcmp_reattach_far_sinks {limit_um} {
 
 dcmp_reattach_far_sinks 60
 
+# The port registers' clocks (top_port_clocks.tcl): the late ones on a tap
+# of their own, the W port's a buffer later, and the AXI handshake inputs'
+# nets held from hold repair
+source [file join [file dirname [info script]] top_port_clocks.tcl]
+estimate_parasitics -placement
+set port_registers [dcmp_port_registers]
+dcmp_port_spread "after the tree" $port_registers 53.3
+dcmp_port_tap 40 20 16 300 6
+dcmp_ready_skew {axiw_wready} BUFx4_ASAP7_75t_L
+estimate_parasitics -placement
+dcmp_port_spread "after their taps" $port_registers 53.3
+dcmp_hold_trunks {axir_arready axiw_wready axiw_awready axiw_bvalid}
+
 source [file join [file dirname [info script]] post_cts.tcl]
+estimate_parasitics -placement
+dcmp_port_spread "after repair" $port_registers 53.3

@@ -77,5 +77,13 @@ dcmp_port_spread "after their taps" $port_registers 53.3
 dcmp_hold_trunks {axir_arready axiw_wready axiw_awready axiw_bvalid}
 
 source [file join [file dirname [info script]] post_cts.tcl]
+
+# The tree's timing repair ends its hold repair after its passes with
+# endpoints under the margin (RSZ-0064: +9.5 ps against 15 in top-route-22
+# after 10,230 passes, and -41.4 ps at the command port's scan inputs in
+# top-route-24's trial with the port tap, whose moved registers now launch
+# 85 ps earlier): hold repair goes on from there with more passes.
+repair_timing_helper -hold -max_passes 40000
+detailed_placement
 estimate_parasitics -placement
 dcmp_port_spread "after repair" $port_registers 53.3

@@ -84,7 +84,13 @@ both levels on a new machine (the lane as lane-route-10, sign-off OPEN),
 took the top to its clock tree, and tried four ways to bring the west
 strip's port registers within the skew limit, none taken; the top's ECO
 gained a hold round before its routing (commit f23bbb3), tried on the
-lane's routed database only.
+lane's routed database only. Top-route-24 took that flow on the same
+machine from its placement through the tree and global route (figure for
+figure top-route-22) into detailed routing, which was stopped in its
+fourth iteration; scratch sessions on its global route found the AXI ready
+inputs the worst paths, and trials on its tree gave the present flow's
+port-register tap, the W port's later clock and the handshake inputs held
+from hold repair, with which the top was taken again from its tree.
 Records of each are in
 this folder under the run's name
 (``lane-eco.rst`` holds both ECO runs). Sign-off figures name the check that

@@ -47,12 +47,12 @@ on the routed level.
 | lane rtl and equivalence | proved | rtl passed (four arrays listed as moved, 62 CRC points on random cycles), equiv passed | lane-route-2 |
 | lane scan chains, routed netlist | all shift | 2 of 2 (1,715 flops each) | `make check-scan-lane` |
 | top placed setup at SS | no worse than -53 ps | func -2.5 ps, shift +3,494 ps (top-route-15: func -34.4 ps) | top-route-18 (placed) |
-| top setup and hold after the tree | | setup -76.8 ps (855 endpoints), hold +9.5 ps with 11,871 hold buffers, after repair on the scaled wire estimate (flow's figures); top-route-21 on the platform's values: -17.1 ps, hold at its 15 ps margin with 9,755 | top-route-22 |
+| top setup and hold after the tree | | present flow: setup -54.9 ps (261 endpoints), hold +14.3 ps with 11,784 hold buffers, after repair on the scaled wire estimate (flow's figures); top-route-22's tree: -76.8 ps (855 endpoints), +9.5 ps with 11,871; top-route-21 on the platform's values: -17.1 ps, hold at its 15 ps margin with 9,755 | top-route-24, top-route-22 |
 | top global route overflow (DR-4) | none | none on any layer, 23.92% usage; setup -47.0 ps on 372 endpoints after the repair on the scaled global-routing estimate (flow's figures) | top-route-22 |
 | top detailed routing, repaired RTL | no violation | 28 after the 6th iteration, 22 of them in the spine at x 302 to 306 um below the channel between lanes 1 and 2, at the east edge of the placement density limit (71 in top-route-21, 564 in top-route-20); none after the ECO's second route pass | top-route-22 |
 | top setup on extracted wires before the ECO, repaired RTL | | -101.3 ps at SS (flow's constraints) on the AR port's input `axir_arready`, -47.2 ps between registers (the R queue's staging count into its entries); hold -16.3 ps; 38 slew pins; after the ECO's routing -119.0 ps, hold -23.3 ps, after its swaps -115.8 ps, hold -12.4 ps (top-route-21: -141.5 ps between registers, 349 slew pins, -209.45 ps signed off after its ECO) | top-route-22 |
 | top setup and hold, signed off | at least 0 | top-route-22's flow (sign-off of a clean build of commit 46edbdf): setup -56.87 ps, hold -12.4 ps FF (8 endpoints, `u_regs/ctrl_lane_mask[6]` into `u_dispatch/lane_mask[6]`), -2.0 ps TT; top-route-21: setup -209.45 ps SS (func, lanes_off: 1,187 endpoints, the line arbiter's west beat), -8.2 ps TT (2 endpoints), +102.2 ps FF; shift +3,345.5 ps SS; hold met: +1.3 ps SS, +5.7 ps TT, +4.9 ps FF. The ECO's hold round (commit f23bbb3) has not run through the top | 46edbdf, top-route-21 |
-| top port-register skew | at most 53.3 ps | the present flow's tree (sign-off of a clean build of commit 46edbdf): 100.74 ps at SS, 82.9 ps TT, 72.9 ps FF, 41 of 790 over, the worst `u_cmd/in_table[2]` (listed in `signoff/pending`; 41 of 791 beyond 53.3 ps at the placement estimate after the tree, top-cts-23); top-route-21: 32.2 ps at SS (0 of 790 over), clock slew 45.2 ps at TT (0 of 18,638 pins over 60) | 46edbdf, top-cts-23, top-route-21 |
+| top port-register skew | at most 53.3 ps | the present flow's tree at the placement estimate: 0 of 791 beyond 53.3 ps, the farthest 42.0 ps from their mean at SS (`u_axi_rd/desc_data[55]`) and 29.1 ps at FF, after the tree's repair (top-route-24). The previous tree (sign-off of a clean build of commit 46edbdf): 100.74 ps at SS, 82.9 ps TT, 72.9 ps FF, 41 of 790 over, the worst `u_cmd/in_table[2]` (listed in `signoff/pending`; 41 of 791 beyond 53.3 ps at the placement estimate after the tree, top-cts-23); top-route-21: 32.2 ps at SS (0 of 790 over), clock slew 45.2 ps at TT (0 of 18,638 pins over 60) | top-route-24, 46edbdf, top-cts-23, top-route-21 |
 | top DRC and LVS | clean | 170 routing violations after the ECO (51 shorts; 83 at the spine's density limit's west edge, 72 from the ECO's route passes below the channel between lanes 1 and 2), LVS 26 shorts, DRC 2 markers (M6.S.1) in 354 of 1,770 windows, at a router violation; none at the north row's pin edge | top-route-21 |
 | lane utilization | 54%, within one point | 54.1% routed (55.9% in lane-route-5) | lane-route-7 |
 | SLVT share | at most 35% | lane 23.1%, top 22.4% | lane-place-6, top-place-7 |
@@ -110,16 +110,26 @@ here. The sign-off of a clean build of commit 46edbdf, which is
 top-route-22's flow, missed hold at FF (-12.4 ps) and TT (-2.0 ps) and the
 port-register skew (100.74 ps at SS, against 53.3), read setup -56.87 ps,
 and its figures differ from the records in `runs/signoff.csv`, which are
-top-route-21's. The top's ECO now repairs hold by buffers ahead of its
-routing (tried on the lane's routed database only: hold 5.2 to 14.1 ps
-after the routing, top-cts-23). The skew comes from the west strip's
-command and completion registers, which the main tree reaches last; the
-trials in top-cts-23 (other leaves, and a tree of their own) did not
-bring it within the limit without a hold miss, and it is listed in
-`signoff/pending`, as are the records. No top built by the present flow
-has been signed off: on the machine of top-cts-23 the lane's detailed
-routing took 61 minutes against 27 before, and the top's stages after its
-tree and its sign-off outlast a working session there.
+top-route-21's (both record items are listed in `signoff/pending`).
+
+The present flow changes the top from its clock tree on, and no top built
+by it has been signed off. Its ECO repairs hold by buffers to a 10 ps
+margin ahead of its routing (tried on the lane's routed database only:
+hold 5.2 to 14.1 ps after the routing at a 15 ps margin, top-cts-23). After
+the tree, the port registers more than 40 ps after their mean (the command
+and completion ports' registers in the west strip, which the main tree
+reaches last) move onto a tap of their own, the W port's registers behind
+`axiw_wready` get their clock one buffer later, and the nets of the AXI
+handshake inputs are held from hold repair, which had put its buffers
+ahead of the AR port's load gate (`flow/scripts/top_port_clocks.tcl`).
+Top-route-24 took the top from its placement with that tree: after the
+tree's repair no port register lies beyond 53.3 ps of their mean (41
+before), setup is -54.9 ps on 261 endpoints (-76.8 ps on 855 before) and
+hold +14.3 ps, on the placement estimate (flow's figures). Its stages after
+the tree have not run to their end: on this machine the top's detailed
+routing ran three of its six iterations in three hours (top-route-24, on
+the previous tree), so the top's stages after global routing and its
+sign-off outlast a working session here.
 Every open item is listed in `signoff/pending` with its figure and cause, one row for each item. Every run is listed in Runs
 (`runs/index.rst`).
 

@@ -90,7 +90,9 @@ figure top-route-22) into detailed routing, which was stopped in its
 fourth iteration; scratch sessions on its global route found the AXI ready
 inputs the worst paths, and trials on its tree gave the present flow's
 port-register tap, the W port's later clock and the handshake inputs held
-from hold repair, with which the top was taken again from its tree.
+from hold repair, with which the top was taken again from its tree
+through global routing (no overflow, setup -8.5 ps on the estimate after
+repair, against -47.0 ps).
 Records of each are in
 this folder under the run's name
 (``lane-eco.rst`` holds both ECO runs). Sign-off figures name the check that

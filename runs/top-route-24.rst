@@ -8,7 +8,7 @@ commit dcf91ea before the ECO stage began. The lane's stages were not
 redone (lane-route-10's lane, rebuilt in top-cts-23). Detailed routing was stopped in its fourth
 iteration, once trials on the tree had changed the flow, and the top was
 taken again from its tree with the port registers' clocks of commits
-3b74540 and 596f933. That second tree stage is recorded at the end; the
+3b74540 and 596f933. That second tree stage and its global route are recorded at the end; the
 top's later stages, its ECO and its sign-off had not run at this record.
 
 Clock tree and global route
@@ -173,4 +173,13 @@ and ended at +14.3 ps with 338 more buffers. After both::
 
 Against the first tree: setup -54.9 ps on 261 endpoints (-76.8 ps on 855),
 hold +14.3 ps with 11,784 buffers (+9.5 ps with 11,871), no port register
-beyond 53.3 ps (41). The stage took 30:22. Global routing followed and had not ended at this record; the stages after it have not run.
+beyond 53.3 ps (41). The stage took 30:22.
+
+Global route: no overflow on any layer, 23.95% usage, 1,487,390 um of
+wire. Setup repair on the global route's estimate started from -105.7 ps
+(1,701 endpoints, TNS -39.4 ns) and ended at -8.5 ps on 29 endpoints (TNS
+-74.7 ps), the worst on the W port's ``u_axi_wr/u_w/out_data[121]``, after
+234 resizes, 39 buffers, 10 buffers removed and 69 pin swaps (494 s).
+Against the first pass (top-route-22's figures): from -133.5 ps on 4,898
+endpoints to -47.0 ps on 372 (TNS -8,571 ps). Detailed routing, the ECO,
+the final stages and sign-off had not run at this record.

@@ -48,7 +48,7 @@ on the routed level.
 | lane scan chains, routed netlist | all shift | 2 of 2 (1,715 flops each) | `make check-scan-lane` |
 | top placed setup at SS | no worse than -53 ps | func -2.5 ps, shift +3,494 ps (top-route-15: func -34.4 ps) | top-route-18 (placed) |
 | top setup and hold after the tree | | present flow: setup -54.9 ps (261 endpoints), hold +14.3 ps with 11,784 hold buffers, after repair on the scaled wire estimate (flow's figures); top-route-22's tree: -76.8 ps (855 endpoints), +9.5 ps with 11,871; top-route-21 on the platform's values: -17.1 ps, hold at its 15 ps margin with 9,755 | top-route-24, top-route-22 |
-| top global route overflow (DR-4) | none | none on any layer, 23.92% usage; setup -47.0 ps on 372 endpoints after the repair on the scaled global-routing estimate (flow's figures) | top-route-22 |
+| top global route overflow (DR-4) | none | present flow: none on any layer, 23.95% usage; setup -8.5 ps on 29 endpoints after the repair on the scaled global-routing estimate (flow's figures); top-route-22's tree: none, 23.92%, -47.0 ps on 372 | top-route-24, top-route-22 |
 | top detailed routing, repaired RTL | no violation | 28 after the 6th iteration, 22 of them in the spine at x 302 to 306 um below the channel between lanes 1 and 2, at the east edge of the placement density limit (71 in top-route-21, 564 in top-route-20); none after the ECO's second route pass | top-route-22 |
 | top setup on extracted wires before the ECO, repaired RTL | | -101.3 ps at SS (flow's constraints) on the AR port's input `axir_arready`, -47.2 ps between registers (the R queue's staging count into its entries); hold -16.3 ps; 38 slew pins; after the ECO's routing -119.0 ps, hold -23.3 ps, after its swaps -115.8 ps, hold -12.4 ps (top-route-21: -141.5 ps between registers, 349 slew pins, -209.45 ps signed off after its ECO) | top-route-22 |
 | top setup and hold, signed off | at least 0 | top-route-22's flow (sign-off of a clean build of commit 46edbdf): setup -56.87 ps, hold -12.4 ps FF (8 endpoints, `u_regs/ctrl_lane_mask[6]` into `u_dispatch/lane_mask[6]`), -2.0 ps TT; top-route-21: setup -209.45 ps SS (func, lanes_off: 1,187 endpoints, the line arbiter's west beat), -8.2 ps TT (2 endpoints), +102.2 ps FF; shift +3,345.5 ps SS; hold met: +1.3 ps SS, +5.7 ps TT, +4.9 ps FF. The ECO's hold round (commit f23bbb3) has not run through the top | 46edbdf, top-route-21 |
@@ -125,8 +125,9 @@ ahead of the AR port's load gate (`flow/scripts/top_port_clocks.tcl`).
 Top-route-24 took the top from its placement with that tree: after the
 tree's repair no port register lies beyond 53.3 ps of their mean (41
 before), setup is -54.9 ps on 261 endpoints (-76.8 ps on 855 before) and
-hold +14.3 ps, on the placement estimate (flow's figures). Its stages after
-the tree have not run to their end: on this machine the top's detailed
+hold +14.3 ps, on the placement estimate (flow's figures). Its global route
+has no overflow and its setup repair there ends at -8.5 ps on 29 endpoints
+(-47.0 ps on 372 before). Its stages after global routing have not run: on this machine the top's detailed
 routing ran three of its six iterations in three hours (top-route-24, on
 the previous tree), so the top's stages after global routing and its
 sign-off outlast a working session here.

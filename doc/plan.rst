@@ -1236,6 +1236,23 @@ pointer invariant and the equality of every other register. It fails as it
 must against a variant whose pushes skip entry 1. The exact mutant passed
 all eleven bench runs of that draw.
 
+The lane's sign-off in top-route-24 (lane-route-10's lane, sign-off's own
+draw) caught 27 of 30 mutants and 18 of 20 control mutants, both 90%, and
+left these survivors, numbered as sign-off numbers them. None has been
+traced, and none has a better test yet:
+
+- 10, bit 16 of the copy engine's ``d_end + head_length`` stuck at 1
+  (``u_copy.d_end``).
+- 15, the copy engine's reset skipped for its command queue's end flags
+  (``u_copy.fifo_end``). The argument of the proof above, that every entry
+  is written by a push before it can be popped, holds for any reset value,
+  but this mutant has not been proved on its own.
+- 23, the parser's ``take`` without its ``state == IDLE`` term.
+- 94 (control), the parser's ``produced`` update for a flushed chunk never
+  taken.
+- 96 (control), the lane's ``flush_ack`` with its ``ack_pend != 0`` test
+  inverted.
+
 Model checking of the retire window
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 

@@ -8,8 +8,8 @@ commit dcf91ea before the ECO stage began. The lane's stages were not
 redone (lane-route-10's lane, rebuilt in top-cts-23). Detailed routing was stopped in its fourth
 iteration, once trials on the tree had changed the flow, and the top was
 taken again from its tree with the port registers' clocks of commits
-3b74540 and 596f933. That second tree stage and its global route are recorded at the end; the
-top's later stages, its ECO and its sign-off had not run at this record.
+3b74540 and 596f933. That second tree stage, its global route and the
+stages after it are recorded from `The top again from its tree`_ on.
 
 Clock tree and global route
 ---------------------------
@@ -181,5 +181,29 @@ wire. Setup repair on the global route's estimate started from -105.7 ps
 -74.7 ps), the worst on the W port's ``u_axi_wr/u_w/out_data[121]``, after
 234 resizes, 39 buffers, 10 buffers removed and 69 pin swaps (494 s).
 Against the first pass (top-route-22's figures): from -133.5 ps on 4,898
-endpoints to -47.0 ps on 372 (TNS -8,571 ps). Detailed routing, the ECO,
-the final stages and sign-off had not run at this record.
+endpoints to -47.0 ps on 372 (TNS -8,571 ps).
+
+Detailed routing on the present tree
+------------------------------------
+
+In a later session on the same machine, by ``make
+build/flow/dcmp/final.stamp`` at commit 71d5064, from the global route's
+database (the stamps of the tree and the global route held). Fourteen
+threads, 13,119 s (3:38:39), peak 26.3 GB. Violations after each
+iteration, against top-route-22::
+
+   top-route-24  69045  17458  13625   782  140   77   37
+   top-route-22  69071  16928  13142   985  190  102   28
+
+With 77 left after the sixth iteration, the seventh was a guides-tiles
+iteration; it peaked at 25 GB and took 6 minutes (top-route-12 and
+top-route-13 went past 48 GB in theirs). The lane's sign-off ran beside
+the router for part of the time, so the time is not the router's alone.
+
+Of the 37, 22 lie in the spine at x 302 to 305 um, y 135 to 142 um, among
+the retire window's nets (``u_window``) and ``done_status[3]``, the spot
+of top-route-22's 22; 8 at lane 0's east edge at (147.2, 159.3) um, where
+the descriptor queue's nets (``u_desc``) meet the lane's obstruction from
+M3 to M7; 6 in the dispatcher at (165, 131) um on M2 and M4; and 1 at
+lane 1's edge. By type: 14 metal spacing, 12 end-of-line keep-out, 5
+end-of-line spacing, 5 shorts, 1 cut spacing.

@@ -207,3 +207,36 @@ the descriptor queue's nets (``u_desc``) meet the lane's obstruction from
 M3 to M7; 6 in the dispatcher at (165, 131) um on M2 and M4; and 1 at
 lane 1's edge. By type: 14 metal spacing, 12 end-of-line keep-out, 5
 end-of-line spacing, 5 shorts, 1 cut spacing.
+
+ECO
+---
+
+On the ECO's extraction of the routed wires, before any change (the flow's
+constraints, both corners), against top-route-22's::
+
+   top-route-24  setup WNS -31.2 ps, TNS -5823.5 ps, hold WNS -21.0 ps, slew violations 74, capacitance violations 0
+   top-route-22  setup WNS -101.3 ps, TNS -28976.6 ps, hold WNS -16.3 ps, slew violations 38, capacitance violations 0
+
+The slew round inserted 42 buffers in 70 nets and resized 10 cells (74
+slew violations to 4 on the old wires); its hold repair, at the 10 ps
+margin, found 136 endpoints under it (the worst -21.0 ps at
+``u_axi_rd/src_data[43]``) and inserted 221 buffers, hold +10.1 ps. The
+273 changed cells were legalised (largest move 63.1 um). The route passes,
+each with every other net held::
+
+   ECO route pass 1: 1,583 nets routed, 112,403 held, 2,719 s: 33 violations left, 49 signal nets in them
+   ECO route pass 2:    49 nets routed, 113,937 held, 1,681 s:  6 violations left, 12 signal nets in them
+   ECO route pass 3:    12 nets routed, 113,974 held,   558 s:  4 violations left,  6 signal nets in them
+
+The 4 left are shorts: 3 at (157.2, 148.8) um on M3 to M5, where an R
+queue net (``u_axi_rd``) meets two others of the R queue and the line
+arbiter, and 1 at (400.4, 139.7) um on M3 between two line arbiter nets.
+
+On the second extraction, after the routing, and after the swap round::
+
+   routed  setup WNS -67.8 ps, TNS -7116.9 ps, hold WNS 7.0 ps, slew violations 21, capacitance violations 0
+   swapped setup WNS -32.9 ps, TNS -4198.1 ps, hold WNS 7.0 ps, slew violations 21, capacitance violations 0, 158 cells swapped
+
+The routing of the touched nets cost 36.6 ps of setup on the worst path,
+and the swap round won it back; hold stayed at +7.0 ps, and no endpoint was
+under the hold swaps' 5 ps margin. The stage took 1:47.

@@ -14,9 +14,9 @@ bursts behind clamps and a four-phase power handshake. The target is ASAP7 at
 but each lane would then have to sustain 5.3 bytes a cycle for one write beat
 per cycle, against the 4 bytes a cycle that a lane is planned for.
 
-![routed top, top-route-15](runs/dcmp_routed.png)
+![routed top, top-route-24](runs/dcmp_routed.png)
 
-The picture is the routed top of run top-route-15 (signal routing, supplies
+The picture is the routed top of run top-route-24 (signal routing, supplies
 left out), with lanes 0 to 3 in the north row, lanes 4 to 7 in the south row
 and the spine between them, the AXI port registers in the north strip and
 the other ports in the west strip. The vertical M7 wires over the north row
@@ -49,8 +49,8 @@ on the routed level.
 | top placed setup at SS | no worse than -53 ps | func -2.5 ps, shift +3,494 ps (top-route-15: func -34.4 ps) | top-route-18 (placed) |
 | top setup and hold after the tree | | present flow: setup -54.9 ps (261 endpoints), hold +14.3 ps with 11,784 hold buffers, after repair on the scaled wire estimate (flow's figures); top-route-22's tree: -76.8 ps (855 endpoints), +9.5 ps with 11,871; top-route-21 on the platform's values: -17.1 ps, hold at its 15 ps margin with 9,755 | top-route-24, top-route-22 |
 | top global route overflow (DR-4) | none | present flow: none on any layer, 23.95% usage; setup -8.5 ps on 29 endpoints after the repair on the scaled global-routing estimate (flow's figures); top-route-22's tree: none, 23.92%, -47.0 ps on 372 | top-route-24, top-route-22 |
-| top detailed routing, repaired RTL | no violation | 28 after the 6th iteration, 22 of them in the spine at x 302 to 306 um below the channel between lanes 1 and 2, at the east edge of the placement density limit (71 in top-route-21, 564 in top-route-20); none after the ECO's second route pass | top-route-22 |
-| top setup on extracted wires before the ECO, repaired RTL | | -101.3 ps at SS (flow's constraints) on the AR port's input `axir_arready`, -47.2 ps between registers (the R queue's staging count into its entries); hold -16.3 ps; 38 slew pins; after the ECO's routing -119.0 ps, hold -23.3 ps, after its swaps -115.8 ps, hold -12.4 ps (top-route-21: -141.5 ps between registers, 349 slew pins, -209.45 ps signed off after its ECO) | top-route-22 |
+| top detailed routing, repaired RTL | no violation | present flow: 37 after the 7th iteration, 22 of them in the spine at x 302 to 305 um below the channel between lanes 1 and 2, at the east edge of the placement density limit, 8 at lane 0's east edge; 4 shorts after the ECO's third route pass (top-route-22: 28, and none after the ECO's second pass; top-route-21: 71) | top-route-24, top-route-22 |
+| top setup on extracted wires before the ECO, repaired RTL | | present flow: -31.2 ps at SS (flow's constraints), hold -21.0 ps, 74 slew pins; after the ECO's routing -67.8 ps, hold +7.0 ps, after its swaps -32.9 ps, hold +7.0 ps, 21 slew pins (top-route-22: -101.3 ps on the AR port's input `axir_arready`, -115.8 ps after its ECO; top-route-21: -141.5 ps between registers) | top-route-24, top-route-22 |
 | top setup and hold, signed off | at least 0 | top-route-22's flow (sign-off of a clean build of commit 46edbdf): setup -56.87 ps, hold -12.4 ps FF (8 endpoints, `u_regs/ctrl_lane_mask[6]` into `u_dispatch/lane_mask[6]`), -2.0 ps TT; top-route-21: setup -209.45 ps SS (func, lanes_off: 1,187 endpoints, the line arbiter's west beat), -8.2 ps TT (2 endpoints), +102.2 ps FF; shift +3,345.5 ps SS; hold met: +1.3 ps SS, +5.7 ps TT, +4.9 ps FF. The ECO's hold round (commit f23bbb3) has not run through the top | 46edbdf, top-route-21 |
 | top port-register skew | at most 53.3 ps | the present flow's tree at the placement estimate: 0 of 791 beyond 53.3 ps, the farthest 42.0 ps from their mean at SS (`u_axi_rd/desc_data[55]`) and 29.1 ps at FF, after the tree's repair (top-route-24). The previous tree (sign-off of a clean build of commit 46edbdf): 100.74 ps at SS, 82.9 ps TT, 72.9 ps FF, 41 of 790 over, the worst `u_cmd/in_table[2]` (listed in `signoff/pending`; 41 of 791 beyond 53.3 ps at the placement estimate after the tree, top-cts-23); top-route-21: 32.2 ps at SS (0 of 790 over), clock slew 45.2 ps at TT (0 of 18,638 pins over 60) | top-route-24, 46edbdf, top-cts-23, top-route-21 |
 | top DRC and LVS | clean | 170 routing violations after the ECO (51 shorts; 83 at the spine's density limit's west edge, 72 from the ECO's route passes below the channel between lanes 1 and 2), LVS 26 shorts, DRC 2 markers (M6.S.1) in 354 of 1,770 windows, at a router violation; none at the north row's pin edge | top-route-21 |

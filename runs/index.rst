@@ -92,7 +92,11 @@ inputs the worst paths, and trials on its tree gave the present flow's
 port-register tap, the W port's later clock and the handshake inputs held
 from hold repair, with which the top was taken again from its tree
 through global routing (no overflow, setup -8.5 ps on the estimate after
-repair, against -47.0 ps).
+repair, against -47.0 ps), and in a later session through detailed
+routing (37 violations), the ECO (setup -32.9 ps and hold +7.0 ps on its
+extraction) and sign-off of both levels: the top read setup -14.2 ps at
+SS and +67.5 ps at TT, hold and the port-register skew met, and 42
+router violations.
 Records of each are in
 this folder under the run's name
 (``lane-eco.rst`` holds both ECO runs). Sign-off figures name the check that

@@ -240,3 +240,55 @@ On the second extraction, after the routing, and after the swap round::
 The routing of the touched nets cost 36.6 ps of setup on the worst path,
 and the swap round won it back; hold stayed at +7.0 ps, and no endpoint was
 under the hold swaps' 5 ps margin. The stage took 1:47.
+
+Sign-off
+--------
+
+Both levels were signed off, the lane at commit 71d5064 while the top was
+routed and the top after its final stages at commit 03562f7 (records only
+since 71d5064) (``signoff run
+signoff/dcmp_lane.toml -j 4`` and ``signoff run signoff/dcmp.toml -j 12
+--record``), with the project's netlist checks beside the top's run and
+flat timing beside its layout checks.
+
+The lane (lane-route-10's lane, rebuilt in top-cts-23): SIGNOFF OPEN, 28
+passed, open gatesim (the workload run from seed 2, 999 against 1000, as
+in lane-route-10); setup +15.0 ps and hold +11.7 ps, the figures of
+runs/signoff.csv. A first run at ``-j 1``, beside the top's detailed
+routing, failed its rtl check, 7,968 s into the run (655 of 3,376
+registers' next states and 89 of 617 macro inputs not matched to the
+RTL); the run at ``-j 4``, on the same netlist, passed it (7 of 7 items,
+61 of 11,208 compare points on random cycles, as before).
+
+The top: SIGNOFF FAIL, 21 passed; failed drc, slack, clocks and record,
+open gatesim, routing, lvs, electrical and levels. The failed checks
+failed on pending rows with nothing left under them (setup at TT, the
+port-register skew, the two record rows) and on 4 DRC markers of M4.S.1,
+a rule no row listed. The run took 6,179 s at ``-j 12``, most of it in
+drc (354 of 1,770 windows) and routing. Its figures, every mode alike
+unless named:
+
+- slack: setup -14.2 ps at SS in func and lanes_off (139 endpoints,
+  0.69 ns in all), all five worst ``axiw_wready`` into the W port's output
+  registers (``u_axi_wr/u_w/out_data[96]`` first); +67.5 ps at TT,
+  +108.4 ps at FF; shift +3,277.2 ps at SS. Hold met: +17.5 ps SS,
+  +11.0 ps TT, +1.8 ps FF (``cpl_ready`` into ``u_cpl.cpl_data[45]``).
+- clocks: port-register skew 45.7 ps at SS (``u_axi_rd/desc_data[32]``,
+  early), 31.7 ps TT, 33.9 ps FF, 0 of 790 over 53.3 ps; clock slew
+  43.7 ps at TT.
+- electrical: 21 pins over the slew limit at SS, 13 at TT and FF, worst
+  1.104 ns at ``wire33022/A``, behind the ECO slew round's BUFx2 buffers.
+- routing: 42 violations (9 shorts), 37 of them detailed routing's, which
+  the ECO's route passes did not reach; lvs 7 shorts at them; drc 4
+  markers (M4.S.1) at them.
+- ir: VDD 1.496%, VDDL 1.164%, VSS 1.043%; record: cell area 16,107 um2,
+  power 260.6 mW, written to runs/signoff.csv by ``--record``.
+
+Beside it, the project's checks: power-off 163 of 163, reset 38 of 38,
+scan 20 chains, check-targets 0 failed (IR at 1.25 times with the lane's
+drop: VDD 1.870%, VDDL 1.806%, VSS 1.496%). Flat timing fails on 4
+problems: setup -19.8 ps at SS in func (191 endpoints) and -14.2 ps in
+lanes_off (139), on the same input, and hold -3.7 ps at FF in func and
+shift on 2 input endpoints (``cpl_ready`` into ``u_cpl.cpl_data[45]``,
+``axir_rdata[165]``), where the flat netlist's input budget starts 5.6 ps
+earlier (389.2 ps at FF against sign-off's 394.8 ps).

@@ -51,18 +51,18 @@ on the routed level.
 | top global route overflow (DR-4) | none | present flow: none on any layer, 23.95% usage; setup -8.5 ps on 29 endpoints after the repair on the scaled global-routing estimate (flow's figures); top-route-22's tree: none, 23.92%, -47.0 ps on 372 | top-route-24, top-route-22 |
 | top detailed routing, repaired RTL | no violation | present flow: 37 after the 7th iteration, 22 of them in the spine at x 302 to 305 um below the channel between lanes 1 and 2, at the east edge of the placement density limit, 8 at lane 0's east edge; 4 shorts after the ECO's third route pass (top-route-22: 28, and none after the ECO's second pass; top-route-21: 71) | top-route-24, top-route-22 |
 | top setup on extracted wires before the ECO, repaired RTL | | present flow: -31.2 ps at SS (flow's constraints), hold -21.0 ps, 74 slew pins; after the ECO's routing -67.8 ps, hold +7.0 ps, after its swaps -32.9 ps, hold +7.0 ps, 21 slew pins (top-route-22: -101.3 ps on the AR port's input `axir_arready`, -115.8 ps after its ECO; top-route-21: -141.5 ps between registers) | top-route-24, top-route-22 |
-| top setup and hold, signed off | at least 0 | top-route-22's flow (sign-off of a clean build of commit 46edbdf): setup -56.87 ps, hold -12.4 ps FF (8 endpoints, `u_regs/ctrl_lane_mask[6]` into `u_dispatch/lane_mask[6]`), -2.0 ps TT; top-route-21: setup -209.45 ps SS (func, lanes_off: 1,187 endpoints, the line arbiter's west beat), -8.2 ps TT (2 endpoints), +102.2 ps FF; shift +3,345.5 ps SS; hold met: +1.3 ps SS, +5.7 ps TT, +4.9 ps FF. The ECO's hold round (commit f23bbb3) has not run through the top | 46edbdf, top-route-21 |
-| top port-register skew | at most 53.3 ps | the present flow's tree at the placement estimate: 0 of 791 beyond 53.3 ps, the farthest 42.0 ps from their mean at SS (`u_axi_rd/desc_data[55]`) and 29.1 ps at FF, after the tree's repair (top-route-24). The previous tree (sign-off of a clean build of commit 46edbdf): 100.74 ps at SS, 82.9 ps TT, 72.9 ps FF, 41 of 790 over, the worst `u_cmd/in_table[2]` (listed in `signoff/pending`; 41 of 791 beyond 53.3 ps at the placement estimate after the tree, top-cts-23); top-route-21: 32.2 ps at SS (0 of 790 over), clock slew 45.2 ps at TT (0 of 18,638 pins over 60) | top-route-24, 46edbdf, top-cts-23, top-route-21 |
-| top DRC and LVS | clean | 170 routing violations after the ECO (51 shorts; 83 at the spine's density limit's west edge, 72 from the ECO's route passes below the channel between lanes 1 and 2), LVS 26 shorts, DRC 2 markers (M6.S.1) in 354 of 1,770 windows, at a router violation; none at the north row's pin edge | top-route-21 |
+| top setup and hold, signed off | at least 0 | present flow: setup -14.2 ps at SS in func and lanes_off (139 endpoints, 0.69 ns in all; `axiw_wready` into the W port's output registers, listed in `signoff/pending`), +67.5 ps at TT, +108.4 ps at FF; hold met: +17.5 ps SS, +11.0 ps TT, +1.8 ps FF. Top-route-15, before the design repairs: -39.4 ps SS, +66.7 ps TT. A clean build of commit 46edbdf (top-route-22's flow): setup -56.87 ps, hold -12.4 ps FF; top-route-21: setup -209.45 ps SS | top-route-24, 46edbdf, top-route-21, top-route-15 |
+| top port-register skew | at most 53.3 ps | 45.7 ps at SS (`u_axi_rd/desc_data[32]`, early), 31.7 ps TT, 33.9 ps FF, 0 of 790 over; clock slew 43.7 ps at TT (0 of 18,638 pins over 60). The previous tree (a clean build of commit 46edbdf): 100.74 ps at SS, 41 of 790 over | top-route-24, 46edbdf |
+| top DRC and LVS | clean | 42 router violations (9 shorts): 37 left by detailed routing, which the ECO's route passes did not reach (22 in the spine at x 302 to 306 um below the channel between lanes 1 and 2, 8 at lane 0's east edge, 6 in the dispatcher, 1 at lane 1's edge), and 5 shorts from the ECO's routing; LVS 7 shorts at them; DRC 4 markers (M4.S.1) in 354 of 1,770 windows, at router violations against the supplies (top-route-21: 170 violations, 26 LVS shorts, 2 DRC markers) | top-route-24 |
 | lane utilization | 54%, within one point | 54.1% routed (55.9% in lane-route-5) | lane-route-7 |
 | SLVT share | at most 35% | lane 23.1%, top 22.4% | lane-place-6, top-place-7 |
 | outline | 2:1, die at most 176,500 um2, lane at most 16,500 um2 | die 587.952 x 293.76 um (172,717 um2), lane 135.216 x 121.5 um (16,429 um2) | top-route-7, lane-route-7 |
 | channels between lanes | at most 12 um | 11.664 um | top-route-7 |
 | cells, lane (estimate 23,000) | | 32,582 synthesized, 32,664 routed | lane-route-7 |
 | cells, top | at most 120,000 synthesized without buffers and ties (1.5 times the 80,000 planned) | 78,854 (93,325 with them), 97,605 placed and routed | top-route-15 |
-| sign-off at both levels, all modes | SIGNOFF PASS | lane SIGNOFF OPEN, 28 passed in top-cts-23's rebuild (26 in lane-route-10), open gatesim (the workload run from seed 2, 999 against 1000, listed in `signoff/pending`; PASS with 29 in lane-route-8 before the new testbench); top, repaired RTL: SIGNOFF FAIL, 20 passed, failed drc, slack, clocks and electrical (clocks only for two pending rows with nothing left under them), open gatesim, routing, lvs and levels | lane-route-10, top-cts-23, top-route-21 |
-| static IR drop at the top, VDD, VDDL, VSS | at most 3% at 1.25 times peak, of which 2% at the top (sign-off's limit) | sign-off: VDD 1.509%, VDDL 1.164%, VSS 1.077%; at 1.25 times peak with the lane's drop added: VDD 1.887%, VDDL 1.806%, VSS 1.539% (`make check-targets`) | top-route-21 |
-| power-off proof, reset, scan, flat timing on final netlists | pass | power-off passes (163 of 163), reset passes (38 of 38), scan passes (20 chains); flat timing fails on setup alone: -209.5 ps at SS in func and lanes_off (1,267 and 1,176 endpoints), -8.2 ps at TT (2), as sign-off; hold met at every corner and mode, +1.3 ps at least | top-route-21 |
+| sign-off at both levels, all modes | SIGNOFF PASS | lane SIGNOFF OPEN, 28 passed, open gatesim (the workload run from seed 2, 999 against 1000, listed in `signoff/pending`); top SIGNOFF FAIL, 21 passed, failed drc, slack, clocks and record only on rows of `signoff/pending` that the run left with nothing under them (removed since) and the new DRC rule M4.S.1 (listed since), open gatesim, routing, lvs, electrical and levels | top-route-24 |
+| static IR drop at the top, VDD, VDDL, VSS | at most 3% at 1.25 times peak, of which 2% at the top (sign-off's limit) | sign-off: VDD 1.496%, VDDL 1.164%, VSS 1.043%; at 1.25 times peak with the lane's drop added: VDD 1.870%, VDDL 1.806%, VSS 1.496% (`make check-targets`) | top-route-24 |
+| power-off proof, reset, scan, flat timing on final netlists | pass | power-off passes (163 of 163), reset passes (38 of 38), scan passes (20 chains); flat timing fails: setup -19.8 ps at SS in func (191 endpoints) and -14.2 ps in lanes_off (139), hold -3.7 ps at FF in func and shift (2 input endpoints, `cpl_ready` into `u_cpl`), which sign-off reads as met (+1.8 ps); TT and the other corners' hold met (listed in `signoff/pending`) | top-route-24 |
 
 ## Status
 
@@ -76,7 +76,7 @@ testbench run that failed before it. The top's shift constraints leave
 `scan_en` free, so that the paths at the lanes' scan pins are timed.
 
 The lane, rebuilt on this machine (lane-route-10), repeats lane-route-8 and
-lane-route-9 figure for figure, and its sign-off is OPEN: every judged check passes
+lane-route-9 figure for figure, and its sign-off (again in top-route-24) is OPEN: every judged check passes
 but the workload's gate-level runs from seed 2, 999 write beats per kcycle
 against 1000. In RTL, 17 of the testbench's seeds 1 to 24 give 999
 (`make workload-seeds`): the fabric draws each burst's latency, and while
@@ -84,53 +84,41 @@ the lanes take their first chunks' input the R bus is full and a few cycles
 near the steady window's start carry no W beat. The target is therefore
 missed at most random starts of the fabric, by 2 to 6 cycles in about 6,450.
 
-The top with the repairs was built through detailed routing twice.
-Without a placement limit (top-route-20) detailed routing left 564
-violations, 540 of them in the spine west of its centre, where the global
-router's usage was 88% to 92%. With cells limited to 65% of the spine under
-lane 1 and of the south channels beside lane 5 during global placement
-(top-route-21; `flow/scripts/spine_blockage.tcl` gives the trials), the
-global route had no overflow and detailed routing left 71, 63 of them in
-one spot at the limit's west edge. Top-route-21 was signed off: SIGNOFF
-FAIL, setup -209.45 ps at SS after the ECO (-141.5 ps on the extracted
-wires before it, -1.1 ps on the global route's estimate), 170 router
-violations after the ECO's route passes, which did not converge, 26 LVS
-shorts and 2 DRC markers at them; hold, clock skew and slew, IR drop,
-power, the power-off proof, reset, scan and the rest pass. The global
+Two runs of the top with the repairs have been signed off. Top-route-21, on the
+platform's wire estimates, signed off at setup -209.45 ps at SS: the global
 route's estimate was about 100 ps optimistic on the long wires of the R
-queue and the line arbiter, and the top's flow now scales the signal
-layers' resistance and capacitance to the extraction
-(`flow/scripts/top_layer_rc.tcl`). With it, top-route-22's detailed routing
-left 28 violations and the ECO's second route pass none, and the extracted
-setup before the ECO was -47.2 ps between registers and -101.3 ps on the AR
-port's input; its ECO stopped in the swap round's hold swaps on an output
-port endpoint, and with that mended it ended at -115.8 ps and hold -12.4 ps
-on its own extraction. Its final stages and sign-off are not recorded
-here. The sign-off of a clean build of commit 46edbdf, which is
-top-route-22's flow, missed hold at FF (-12.4 ps) and TT (-2.0 ps) and the
-port-register skew (100.74 ps at SS, against 53.3), read setup -56.87 ps,
-and its figures differ from the records in `runs/signoff.csv`, which are
-top-route-21's (both record items are listed in `signoff/pending`).
+queue and the line arbiter. The top's flow now scales the signal layers'
+resistance and capacitance to the extraction
+(`flow/scripts/top_layer_rc.tcl`); after the tree it moves the port
+registers more than 40 ps after their mean (the command and completion
+ports' registers in the west strip, which the main tree reaches last) onto
+a tap of their own, gives the W port's registers behind `axiw_wready`
+their clock one buffer later, and holds the nets of the AXI handshake
+inputs from hold repair (`flow/scripts/top_port_clocks.tcl`); and its ECO
+repairs slew and then hold by buffers to a 10 ps margin ahead of routing
+the nets that it touched, and swaps threshold voltages after it.
 
-The present flow changes the top from its clock tree on, and no top built
-by it has been signed off. Its ECO repairs hold by buffers to a 10 ps
-margin ahead of its routing (tried on the lane's routed database only:
-hold 5.2 to 14.1 ps after the routing at a 15 ps margin, top-cts-23). After
-the tree, the port registers more than 40 ps after their mean (the command
-and completion ports' registers in the west strip, which the main tree
-reaches last) move onto a tap of their own, the W port's registers behind
-`axiw_wready` get their clock one buffer later, and the nets of the AXI
-handshake inputs are held from hold repair, which had put its buffers
-ahead of the AR port's load gate (`flow/scripts/top_port_clocks.tcl`).
-Top-route-24 took the top from its placement with that tree: after the
-tree's repair no port register lies beyond 53.3 ps of their mean (41
-before), setup is -54.9 ps on 261 endpoints (-76.8 ps on 855 before) and
-hold +14.3 ps, on the placement estimate (flow's figures). Its global route
-has no overflow and its setup repair there ends at -8.5 ps on 29 endpoints
-(-47.0 ps on 372 before). Its stages after global routing have not run: on this machine the top's detailed
-routing ran three of its six iterations in three hours (top-route-24, on
-the previous tree), so the top's stages after global routing and its
-sign-off outlast a working session here.
+Top-route-24 is the top built by that flow. Its sign-off is SIGNOFF FAIL,
+with 21 checks passed: each item that it failed is listed in
+`signoff/pending`, but for four rows that it left with nothing under them
+(setup at TT, port skew and the two record rows, removed since) and 4 DRC
+markers of a rule not listed before (M4.S.1, listed since).
+Setup is -14.2 ps at SS in func and lanes_off (139 endpoints, all five
+worst the input `axiw_wready` into the W port's output registers), +67.5
+ps at TT and +108.4 ps at FF: the top is faster than before the design
+repairs (top-route-15: -39.4 ps at SS, +66.7 ps at TT), but setup at SS is
+not met. Hold is met at every corner (+1.8 ps at FF the least), and no
+port register lies beyond the skew limit (45.7 ps at SS against 53.3).
+The layout keeps 42 router violations: 37 that detailed routing left
+(22 at the retire window's spot in the spine, at the east edge of its
+placement density limit), which the ECO's route passes, routing only the
+nets that it touched, did not reach, and 5 shorts from the ECO's routing;
+LVS finds 7 shorts and DRC 4 markers at them. 21 pins are over the slew
+limit at SS, behind buffers that the ECO's slew round inserted. The project's flat
+timing on the same layout reads setup -19.8 ps at SS in func and hold
+-3.7 ps at FF on two input ports (`cpl_ready` into `u_cpl`, and
+`axir_rdata[165]`), which sign-off's top-level timing, with the lanes as
+their views, reads as met.
 Every open item is listed in `signoff/pending` with its figure and cause, one row for each item. Every run is listed in Runs
 (`runs/index.rst`).
 
